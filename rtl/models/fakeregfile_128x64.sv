@@ -1,0 +1,30 @@
+// Behavioral model of the kit's fakeregfile_128x64 macro
+module fakeregfile_128x64 (
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] words [128];
+
+  // Both ports use nonblocking assignments, so a read on the edge that
+  // writes the same word returns the old word.
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      words[waddr_in] <= (words[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= words[raddr_in];
+    end
+  end
+
+endmodule
