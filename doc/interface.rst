@@ -1,0 +1,238 @@
+====================
+Marlow-MCC Interface
+====================
+
+The block has three clock domains, each with its own clock and active-low
+reset pin, and three interfaces: the trace stream into the checker, the
+violation stream out of it, and a node on the chip's register ring. The
+checking rules, the record formats and the reset lengths are in *Marlow-MCC
+Specification*.
+
+
+Ports
+=====
+
+The ports appear in the module header in this order. A reset value holds from
+the first clock edge after the domain's synchronized reset asserts.
+
+====================  ====  ======  ===============  ====================================================  =================
+Port                  Dir   Width   Clock            Meaning                                               Reset value
+====================  ====  ======  ===============  ====================================================  =================
+``clk_core``          in    1                        core clock, 900 MHz
+``rst_core_n``        in    1                        core domain reset, active low, asynchronous
+``clk_trace``         in    1                        trace clock, 625 MHz
+``rst_trace_n``       in    1                        trace domain reset, active low, asynchronous
+``clk_ring``          in    1                        ring clock, 100 MHz
+``rst_ring_n``        in    1                        ring domain reset, active low, asynchronous
+``trace_valid``       in    1       ``clk_trace``    a record is offered
+``trace_ready``       out   1       ``clk_trace``    the block takes the record offered                    0
+``trace_data``        in    128     ``clk_trace``    trace record
+``viol_valid``        out   1       ``clk_core``     a violation record is offered                         0
+``viol_ready``        in    1       ``clk_core``     the host takes the record offered
+``viol_data``         out   64      ``clk_core``     violation record                                      0
+``ring_in_valid``     in    1       ``clk_ring``     a frame arrives from the previous node
+``ring_in_data``      in    48      ``clk_ring``     incoming frame
+``ring_out_valid``    out   1       ``clk_ring``     a frame leaves to the next node                       not reset
+``ring_out_data``     out   48      ``clk_ring``     outgoing frame                                        not reset
+``ring_node_id``      in    6       static           this node's ring address (strap)
+``scan_en``           in    1                        scan shift enable and the clock gates' test enable
+``scan_in``           in    8       chain's clock    scan chain inputs
+``scan_out``          out   8       chain's clock    scan chain outputs                                    0 until stitched
+====================  ====  ======  ===============  ====================================================  =================
+
+``ring_out_valid`` and ``ring_out_data`` are never reset. They follow the
+ring input one ``clk_ring`` cycle later in every cycle, reset or not, so they
+are known one cycle after the ring input is. ``viol_data`` and
+``ring_out_data`` carry meaning only while their valid is high. ``scan_en`` is
+low in the functional mode. The scan chains and their clocks are listed in the
+specification (Modes, scan and clock gating).
+
+
+Trace stream
+============
+
+A record is transferred on every rising ``clk_trace`` edge at which
+``trace_valid`` and ``trace_ready`` are both high. ``trace_ready`` comes from a
+register and never depends on ``trace_valid`` in the same cycle. The block
+makes no assumption about the source holding a record until it is taken.
+
+The trace side accepts one record per ``clk_trace`` cycle while the FIFO has
+room. The FIFO holds 128 records. ``trace_ready`` falls when the trace side
+counts 128 records waiting, and because the core's read pointer reaches it
+late, it can stay low for a few cycles after room has appeared. The core side
+drains the FIFO at one record per core cycle while the checker is enabled, so
+with the checker enabled ``trace_ready`` never falls for lack of room at the
+full trace rate. While the checker is disabled the FIFO fills and then holds
+its records.
+
+``trace_ready`` is low while the trace domain is in reset, while the core
+domain is in reset once the trace side has learned of it, and while the FIFO's
+reset handshake completes after either reset (at most 40 ns after the later
+reset pin rises).
+
+
+Violation stream
+================
+
+A record is transferred on every rising ``clk_core`` edge at which
+``viol_valid`` and ``viol_ready`` are both high. Once ``viol_valid`` is high,
+it stays high and ``viol_data`` stays stable until the record is taken, except
+that a core reset withdraws it. ``viol_valid`` does not depend on
+``viol_ready`` in the same cycle. Records leave in the order of their events'
+sequence numbers. The host may hold ``viol_ready`` low for any time, and the
+log's drop rule then applies (specification, Violation log).
+
+A record reaches ``viol_data`` 8 core cycles after its event was at the FIFO
+head when the log is empty and the host ready, and never later than 11 in that
+case.
+
+
+Register ring
+=============
+
+Frames are 48 bits.
+
+=======  ==========  ====================================================
+Bits     Field       Meaning
+=======  ==========  ====================================================
+47:46    kind        0 read request, 1 write request, 2 read response,
+                     3 write acknowledge
+45:40    node        target node
+39:32    register    register address
+31:0     data        write data, or the value answered
+=======  ==========  ====================================================
+
+Every frame with ``ring_in_valid`` high leaves on ``ring_out_*`` exactly one
+``clk_ring`` cycle later. A request (kind 0 or 1) whose node equals
+``ring_node_id`` leaves in the same cycle as its own answer, with kind 2 for a
+read or 3 for a write, the same node and register, and as data the register's
+value (for a write, the value the register holds after the write). Every other
+frame leaves unchanged, responses addressed to this node included. The node
+never holds or drops a frame, so the ring has no backpressure.
+
+While the ring domain is in reset, every frame leaves unchanged one cycle
+later and no request is answered. The requester then sees its own request come
+back round the ring.
+
+
+Registers
+=========
+
+Unlisted addresses read 0, and writes to them or to read-only registers are
+ignored and acknowledged with the register's current value.
+
+=========  ==============  ======  ================================================
+Address    Name            Access  Content
+=========  ==============  ======  ================================================
+0x00       ID              RO      ``0x4D43_0000`` plus ``WINDOW`` (0x4D43_0040)
+0x01       CONTROL         RW      checker enable and mode, reset 0
+0x02       STATUS          RO      handshake and core state
+0x03       SCRATCH         RW      32 bits, reset 0
+0x10       EVENTS          RO      events that completed checking
+0x11       VIOLATIONS      RO      violation records formed, dropped ones included
+0x12       DROPPED         RO      records dropped at the log
+0x13       UNCHECKED       RO      loads counted as unchecked
+0x14       CLASS1          RO      ordering cycle records
+0x15       CLASS2          RO      coherence records
+0x16       CLASS3          RO      value never written records
+0x17       CLASS4          RO      value from another address records
+0x18       CLASS5          RO      trace error records
+=========  ==============  ======  ================================================
+
+CONTROL:
+
+=====  ==========  ====================================================
+Bit    Name        Meaning
+=====  ==========  ====================================================
+0      enable      1 lets the core side take records
+1      mode        0 SC, 1 TSO, taken by the core only at a restart
+31:2               read 0, writes ignored
+=====  ==========  ====================================================
+
+STATUS:
+
+=====  ================  ===============================================================
+Bit    Name              Meaning
+=====  ================  ===============================================================
+0      shadows_valid     the counter shadows hold a snapshot taken since the last reset
+                         of either domain
+1      restart_pending   an enable written from 0 to 1 has not yet reached the core
+2      core_enabled      the core side's enable, from the last snapshot
+3      core_mode         the mode the core side checks in, from the last snapshot
+31:4                     read 0
+=====  ================  ===============================================================
+
+Bits 2 and 3 read 0 while bit 0 is 0.
+
+
+Counters
+========
+
+The counters are 32 bits wide, wrap, live in the core domain and are reset
+only by a core reset, not by a restart. EVENTS counts every event that
+completes checking, trace errors included, so records discarded by a restart
+are not counted. VIOLATIONS counts every record formed and equals the sum of
+CLASS1 to CLASS5, dropped records included. DROPPED counts records that the
+log refused, and UNCHECKED counts loads classified as unchecked.
+
+A ring read returns the ring-side shadow, which the snapshot handshake keeps
+no more than about 100 ns behind the counter. While ``STATUS.shadows_valid``
+is 0 (after a reset of either domain until the first snapshot completes), the
+counter registers read 0. A read issued 200 ns after the last event left the
+pipeline returns the final counts.
+
+
+Configuration timing
+====================
+
+A CONTROL write takes effect in the ring registers at once, so a read in the
+next ring cycle returns the new value. It reaches the core side within 200 ns
+(the configuration handshake takes about 46 ns a round, and at most one
+transfer can be ahead of it). The core side applies enable as soon as it
+arrives, and changes mode only at a restart. Writing enable from 0 to 1 sets
+``STATUS.restart_pending``, and the core then restarts and takes the current
+mode, even if it never saw enable at 0. Writing enable as 1 while it is already
+1 does not restart, so a mode written while the checker runs waits for the next
+enable.
+
+
+Where requests meet
+===================
+
+======================================  =============================================================
+Case                                    Outcome
+======================================  =============================================================
+Two events on one order-table set in    The second sees the first's update through forwarding, so
+consecutive cycles                      allocation, victim choice, live bits and edges come out as if
+                                        the two were processed one after the other.
+A store and a load of one store-table   A load after the store in the trace reads the store's new
+entry                                   entry. A load naming a store 128 or more serials older than its
+                                        core's last is unchecked, so an overwritten entry is never
+                                        used.
+Log read and write in one cycle         The macro does one access per cycle, chosen by the
+                                        specification's order (forced write, read, write). Record
+                                        order is kept either way.
+A record and a restart in one cycle     Events inside the pipeline are discarded without a record.
+                                        Records already formed stay in the log and are delivered.
+Ring request to a node in reset         The frame passes unchanged and is not answered.
+Ring response addressed to this node    Passes unchanged. Only requests are answered.
+Core reset during a FIFO transfer       Records accepted until the trace side learns of the reset
+                                        are flushed. None is delivered to the checker.
+Trace reset during a FIFO transfer      Every record in the FIFO is flushed and the checker restarts.
+                                        A record offered while ``trace_ready`` is low is not taken.
+Ring reset during a configuration       The core may take the transfer in flight or the defaults
+transfer                                first, and it holds the defaults (disabled) within 6 ring
+                                        cycles after the reset ends.
+Core or ring reset during a snapshot    ``STATUS.shadows_valid`` clears, and the counter registers read
+                                        0 until a new snapshot completes.
+CONTROL writes during a transfer        The registers change at once. The transfer in flight keeps its
+                                        data, and the next one carries the latest value, so
+                                        intermediate values may never reach the core. A 0 to 1 enable
+                                        among them always causes a restart.
+Counter reads before the first          Read 0 with ``STATUS.shadows_valid`` at 0.
+snapshot
+Access in the first cycle after a       Trace: the record waits until ``trace_ready`` rises.
+reset ends                              Violation stream: nothing is offered until a new record forms.
+                                        Ring: requests are answered from the first cycle, with
+                                        registers at their reset values.
+======================================  =============================================================

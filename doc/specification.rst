@@ -1,0 +1,761 @@
+========================
+Marlow-MCC Specification
+========================
+
+Marlow-MCC checks a live trace of one emulated coherence domain of up to 16
+cores against a memory model, sequential consistency (SC) or total store order
+(TSO). Every emulated store writes a unique value, so the value a load returns
+names the store it read from. The checker builds the execution's order graph as
+the events arrive and reports any cycle in it, together with loads whose values
+cannot be right. The trace-analysis chip carries two copies of the block, one
+per coherence domain, and each copy learns its ring address from strap pins.
+
+The block is one flat level, ``marlow_mcc``, of about 50,000 placed cells and
+eight SRAM macros on ASAP7, with a 900 MHz core clock. Events arrive as 128-bit
+records on a valid/ready stream in the trace clock and cross into the core
+clock through a two-clock FIFO. The core side takes one event per core cycle,
+and each violation leaves as a 64-bit record on a second valid/ready stream.
+Configuration and counters are reached over the chip's register ring. The
+ports, the ring registers and the handshakes are given in *Marlow-MCC
+Interface*.
+
+The graph window holds the last ``WINDOW`` events (64 planned, 48 to 80 legal,
+and not only powers of two). It bounds the span of a cycle that can be found,
+not the throughput. Every unit works at any legal value.
+
+
+Trace contract
+==============
+
+Each record is one event.
+
+============  =========  ================================================================
+Bits          Field      Meaning
+============  =========  ================================================================
+1:0           kind       0 load, 1 store, 2 fence, 3 reserved (trace error)
+5:2           core       issuing core
+15:6          reserved   must be zero (trace error otherwise)
+63:16         address    byte address bits 47:0, 8-byte aligned (record bits 18:16 zero)
+127:64        value      store: ``{core[3:0], serial[59:0]}``, load: the value read
+                         (0 for initial memory), fence: ignored
+============  =========  ================================================================
+
+Serials count each core's stores from 1. Below, ``vc`` and ``vs`` are a value's
+core and serial fields (record bits 127:124 and 123:64), and an address means
+the byte address.
+
+The emulator lists each core's events in program order, each address's stores
+in coherence order, and each load after the store it reads. For every legal
+execution in either mode such an order exists, because program order,
+reads-from and coherence together are acyclic whenever the TSO graph is.
+
+An illegal execution can make those three orders cyclic, and then no trace
+meets the contract. For example, core 0 stores x (A) and then y (B), core 1
+stores y (C) and then x (D), and memory orders B before C and D before A. The
+emulator then lists the events by the rules below, and the checker reports the
+execution through the rule that is broken:
+
+* When program order and coherence alone are acyclic, both are kept and a load
+  may be listed ahead of the store it reads. That load is reported as "value
+  never written".
+* When the cycle is made of stores alone, coherence order is kept and a core's
+  stores are listed out of program order. The serial check reports the store
+  that breaks its core's sequence as a trace error. In the example the
+  emulator sends B, C, D, A, and both B and A are serial gaps.
+
+Both reports depend on the store's core being synchronized (see Restarts),
+because a load naming an unsynchronized core is unchecked and a core's first
+store after a restart sets its serial without an error.
+
+
+Trace errors
+------------
+
+A record can raise several detail bits at once.
+
+===  =======================================================================
+Bit  Cause
+===  =======================================================================
+0    kind is 3
+1    reserved bits 15:6 not zero
+2    address not 8-byte aligned (not checked for a fence)
+3    store whose ``vc`` is not the issuing core, or whose ``vs`` is 0
+4    serial gap: a store on a synchronized core whose serial is not the
+     previous one plus 1 (a serial that goes backwards is also a gap)
+===  =======================================================================
+
+Bits 0 to 3 are format errors. A record with any of them is reported, takes a
+sequence number and a window slot, and enters the graph as an empty node
+without edges, table accesses or per-core updates. A fence's address and value
+are ignored, so a fence can only raise bits 0 and 1. A serial gap alone is
+reported, and the store is otherwise checked normally. It resynchronizes its
+core and raises the core's floor to the new serial.
+
+
+Checking rules
+==============
+
+Sequence numbers and slots
+--------------------------
+
+Every record that the core side takes from the FIFO gets a 32-bit sequence
+number, trace errors included, and the slot ``sequence mod WINDOW``. Both
+counters are cleared by a restart. Entering slot k evicts the event that held
+it, so the window always holds the last ``WINDOW`` events.
+
+Each slot keeps a record of its event: occupied, kind, core, the low 7 serial
+bits of a store, the location tag with its valid bit, and for a store a live
+bit. The location tag is the order-table set and way of the address (9 bits).
+A store's live bit is set when it enters and clears when a newer store with the
+same tag arrives or when the order table gives the location to another address
+(a location eviction). A location eviction also clears the tag of every slot
+that carries it.
+
+Older events are found by ownership, never by sequence number, which wraps. A
+pointer to a slot counts only while that slot still holds an event of the
+expected core, kind and, where given, tag and serial bits. Each core keeps
+pointers to its last load, last store and last fence.
+
+
+Per-core state and load values
+------------------------------
+
+Each core keeps a synchronized bit, its last serial and its floor (60 bits
+each). A restart clears every synchronized bit.
+
+* A store on an unsynchronized core sets last serial and floor to its serial
+  and synchronizes the core, without an error.
+* A store whose serial is last plus 1 is normal. Any other serial on a
+  synchronized core is a serial gap, and the core's last serial and floor both
+  take the new serial.
+
+A load's value is classified by the first rule that applies.
+
+====  ==================================================  ===================================
+Rule  Condition (value = ``{vc, vs}``)                    Outcome
+====  ==================================================  ===================================
+1     value is 0                                          initial memory
+2     ``vs`` is 0                                         value never written
+3     core ``vc`` is not synchronized                     unchecked
+4     ``vs`` is above ``vc``'s last serial                value never written
+5     ``vs`` below ``vc``'s floor, or ``vs + 128`` at     unchecked
+      most ``vc``'s last serial
+6     otherwise                                           checked against the store table
+====  ==================================================  ===================================
+
+The load's own core need not be synchronized. A checked load reads the store
+table entry at ``{vc, vs[6:0]}``, which holds the slot of that store and its
+address bits 34:3. When those bits differ from the load's, the load is
+reported as "value from another address". An unchecked load is counted, forms
+no reads-from or from-read edges and gets no local check. It still keeps its
+location tag in its slot, so later stores on its address take a from-read edge
+from it. A load with a value error keeps no location tag, because the store it
+names may still arrive and would then get a false from-read edge from it.
+
+
+Edges
+-----
+
+For the event in slot k, the edge builder forms a predecessor mask P and a
+successor mask S over the window slots. Bit k is always cleared. Below, c is
+the event's core and t its location tag.
+
+=============  ==================================================  =================  ====================
+Edge           Formed at the new event                             SC                 TSO
+=============  ==================================================  =================  ====================
+po (load)      P += last load, last fence of c                     also last store    no store-to-load edge
+po (store)     P += last load, last store, last fence of c         yes                yes
+po (fence)     P += last load, last store, last fence of c         yes                yes
+rf             P += ks, the store slot that the load read          yes                only if vc is not c
+co             P += the location's last store, if live with tag t  yes                yes
+fr at a store  P += every load slot with tag t                     yes                yes
+fr at a load   S += every store slot with tag t younger than ks    yes                yes
+=============  ==================================================  =================  ====================
+
+The reads-from slot ks is the store-table entry's slot, and it counts only
+while that slot holds a store of core ``vc`` whose low serial bits equal
+``vs[6:0]``. This test is exact, because a core cannot issue 128 stores within
+a window of at most 80 events. "Younger than ks" means the slots from ks+1 to
+k-1 going round the ring. When the load read initial memory, or its store is
+checked but has left the window, S takes every store slot with tag t. The
+order table's last store is one of these stores, so it needs no separate edge.
+
+In TSO a load may take its value from its own core's store buffer before the
+store is visible, so no store-to-load program-order edge enters the graph, not
+even on one address. Per-location order is checked locally instead. When the
+from-read set S of a load contains a store of its own core c, the load read an
+older value than its own store, and it is reported as a coherence violation.
+For example, core 0 stores x, stores y and loads x = 0, so S holds the store to
+x and the load is reported. In SC the same load closes a cycle through the
+program-order edge from the last store, so the coherence class appears only in
+TSO.
+
+Loads with a value error or an unchecked value form no reads-from or from-read
+edges and get no local check. A fence orders everything of its core before it
+against everything after it, which in TSO restores store-to-load order.
+
+
+Graph insertion
+---------------
+
+The graph unit keeps the transitive closure R of the window's edges, where
+``R[i][j]`` means slot i reaches slot j. For an event in slot k it computes, in
+one cycle::
+
+   anc   = P | OR over j of (R[*][j] & P[j])
+   desc  = S | OR over i of (S[i] & R[i][*])
+   cycle = |(anc & desc)
+
+Bit k is cleared in anc and desc, and so are the row and column of the event
+that slot k held. Without a cycle, ``R |= anc x desc``, row k becomes desc and
+column k becomes anc. With a cycle, the event is reported as an ordering cycle
+and inserted with column k set to anc and row k cleared, without the
+``anc x desc`` update, so R stays acyclic. A format error enters with row and
+column k cleared. A restart clears R.
+
+The loop is one cycle long because the next event's masks are formed against
+the closure this one writes. The slot records are written at the end of E, so
+an event in E already sees the event just ahead of it (in G), and an edge to
+the event that this one evicts is dropped.
+
+
+Violations
+----------
+
+=====  ===========================  ==================================
+Class  Name                         Raised by
+=====  ===========================  ==================================
+1      ordering cycle               the graph unit
+2      coherence                    the TSO local check
+3      value never written          load value rules 2 and 4
+4      value from another address   the store table's address check
+5      trace error                  any detail bit
+=====  ===========================  ==================================
+
+An event gives at most one record. When several classes apply, the record
+takes the first of: trace error, value never written, value from another
+address, coherence, ordering cycle. A store with a serial gap still enters the
+graph, and if it also closes a cycle only the trace error is reported.
+
+The 64-bit record:
+
+=======  ===========================================================
+Bits     Field
+=======  ===========================================================
+63:60    class (1 to 5)
+59:56    core field of the event
+55:54    kind field of the event
+53:48    trace error detail bits 4:0 (bit 53 zero), 0 for other classes
+47:16    sequence number of the event
+15:0     address bits 18:3 of the event, 0 for a fence
+=======  ===========================================================
+
+
+Restarts and unchecked loads
+----------------------------
+
+A restart clears the window, the closure, the slot records, the per-core state
+and the order table's valid bits, so old state never meets a restarted trace.
+Events inside the pipeline are discarded without a report. Records already in
+the violation log and the counters are kept. A restart comes from:
+
+* a core reset,
+* a flush of the FIFO (a trace reset, or the FIFO's own handshake after a core
+  reset),
+* a configuration transfer carrying the restart flag (an enable written from 0
+  to 1, see Configuration crossing).
+
+After a restart every core is unsynchronized until its first store, and loads
+naming it are unchecked. A core's first store and every serial gap set its
+floor, so loads of stores from before the restart or inside a gap are counted
+as unchecked rather than checked against a stale store-table entry. For
+example, after a trace reset core 3 resumes at serial 306 while the store
+table still holds {3, 303} from before. A load of {3, 303} is then below the
+floor and unchecked.
+
+
+Blind spots
+-----------
+
+The checker is sound and deliberately incomplete. Every reported cycle is a
+real cycle of kept edges, and no truncated identifier can alias into an edge.
+These violations can be missed:
+
+* cycles through an event that has left the window, including program-order
+  edges to a core's last event when that event is older than the window,
+* edges on an address whose order-table entry was evicted (its older stores
+  and loads lose their location tag),
+* from-read edges from loads that have left the window,
+* "value from another address" for addresses that differ only above bit 34,
+  which the store table does not hold,
+* loads of stores older than the last 128 stores of their core, of stores
+  below the core's floor, or of any store of an unsynchronized core (all
+  counted as unchecked),
+* cycles through an event after it was reported as an ordering cycle, because
+  its outgoing edges are dropped, and cycles through a load with a value error,
+  which keeps no location tag. Once an execution has a reported violation,
+  later reports may follow from the same fault.
+
+
+Pipeline and latency
+====================
+
+The core pipeline has no stalls. It takes one record in every core cycle in
+which the FIFO has one and the checker is enabled. Cycles are counted from the
+cycle the record sits at the FIFO head.
+
+=====  =====  ================================================================
+Cycle  Stage  Work
+=====  =====  ================================================================
+0      F0     head valid, read address to the FIFO macros
+1      F1     record out of the macros, registered
+2      D      decode, format and serial checks, sequence and slot, per-core
+              lookup, table addresses
+3      T      order table read (four ways), store table read (load) or write
+              (store)
+4      C      tag compare, forwarding, victim choice, new entry formed
+5      E      P and S masks, ownership checks, value checks, order table write
+6      G      graph insertion and cycle test
+7      V      violation record formed
+8      O      output register (log bypassed), or staging and log
+=====  =====  ================================================================
+
+With the log empty and the host ready, a record is on ``viol_data`` in cycle 8.
+The limit is 11 cycles, which leaves three stages for timing. Before the head,
+the trace side's input register and write pointer add one ``clk_trace`` cycle
+after the edge that accepts a record, and the pointer's synchronizer up to three
+core cycles plus the 1.0 ns crossing bound.
+
+
+Order table and store table
+---------------------------
+
+The order table is four-way with 128 sets, one ``fakeregfile_128x64`` per way,
+both ports on ``clk_core``. The set index is address bits 9:3 and the tag is
+address bits 47:10, so a tag match is exact. The word is
+``{18'b0, has_store, last_slot[6:0], tag[37:0]}``. Valid bits and a 2-bit
+round-robin victim pointer per set live in flops and are read and updated in
+C. Every load and store looks its address up. A miss takes an invalid way
+first, else the victim way, and the pointer moves to the way after the one
+replaced. A load's new entry has ``has_store`` clear, and a store's sets it and
+names its own slot. Replacing a valid entry is a location eviction.
+
+The macro is read in T and written in E, so the compare in C must see every
+update to its set that the read could not, which are the writes of the two
+older events in E and G (including the write made on the same edge as the
+read). Victim choice and the live bits follow this forwarded view. Two events
+on one set back to back therefore behave exactly as if they were processed one
+after the other.
+
+The store table is one ``fakeram7_2048x39`` indexed by ``{core, serial[6:0]}``,
+holding ``{slot[6:0], address[34:3]}``. A store writes its entry in T and a
+load reads in T. Each event makes one access, and a load reads after the write
+edge of any store ahead of it, so the table needs no forwarding.
+
+
+Violation log
+=============
+
+Records leave through a queue made of a two-entry staging queue in flops, a
+256-entry circular log in the single-port ``fakeram_256x64``, a one-entry skid
+register and the output register. Order is kept. A record goes straight to the
+output register when nothing older is waiting and the output register is free
+or being taken. The macro does one thing per cycle, chosen from registered
+state in this order:
+
+1. write, when the staging queue would otherwise overflow,
+2. read, when the log holds records and the word will find room in the output
+   or skid register,
+3. write, when the staging queue holds a record.
+
+A record is dropped, and counted, only when it arrives while the log holds 256
+records and the staging queue is full. Through the macro the queue can take in
+and give out at most one record every two cycles together, while a log with no
+new records drains at one per cycle.
+
+A sustained burst of one violation per cycle (a stream of malformed records,
+say) shows every case:
+
+* While the host stays ready and the log is empty, every record bypasses the
+  log and ``viol_valid`` stays high, one record per cycle.
+* When ``viol_ready`` drops for one or two cycles, the staging queue absorbs
+  the extra records and the output resumes at once.
+* If the host holds ``viol_ready`` low until the log holds 10 records, the
+  staging queue is full and every new record forces a write. The log grows by
+  one record per cycle and ``viol_valid`` stays low even though the host is
+  ready, because the macro has no cycle left for a read. No record is lost.
+* About 246 cycles later the log is full. From then on each pair of cycles
+  drops one record, writes one and reads one, so the host sees a record every
+  second cycle and half of the burst is dropped and counted.
+* When the burst ends, the log drains at one record per cycle.
+
+
+Clocks and crossings
+====================
+
+==============  ===========================  ========================================
+Clock           Period                       Contents
+==============  ===========================  ========================================
+``clk_core``    1.111 ns (900 MHz)           pipeline, tables, graph, log, counters
+``clk_trace``   1.6 ns (625 MHz)             trace port, FIFO write side
+``clk_ring``    10 ns (100 MHz)              ring node, registers, counter shadows
+==============  ===========================  ========================================
+
+The three clocks are mutually asynchronous. Every crossing uses a
+``sync_cell`` (two flops) and is bounded by
+``set_max_delay -ignore_clock_latency`` of 1.0 ns with
+``set_false_path -hold``. A synchronizer passes a change at most three
+destination cycles later (one to the next edge, two flops), and a level must
+last one destination period plus 1.0 ns to be sampled cleanly.
+
+==========================  =============  ========================================
+Crossing                    Direction      Scheme
+==========================  =============  ========================================
+FIFO write pointer          trace to core  Gray code, synchronized
+FIFO read pointer           core to trace  Gray code, synchronized
+FIFO reset handshake        both ways      levels ``trace_alive`` and ``core_alive``
+Configuration               ring to core   toggle request and acknowledge, data held
+Counter snapshot            core to ring   toggle request and acknowledge, data held
+Core presence               both ways      levels ``core_running`` and its echo
+==========================  =============  ========================================
+
+
+Configuration crossing
+----------------------
+
+The ring side sends ``{enable, mode, restart}`` to the core continuously. Each
+transfer holds the data stable from the request toggle until the acknowledge
+returns, so one round trip takes about 46 ns (one ring cycle, three core cycles
+and three ring cycles, plus two crossing bounds). A ring write reaches the core
+within two round trips. Every write that takes ``CONTROL.enable`` from 0 to 1
+sets a restart-pending flag, which goes out with every transfer and clears
+when a transfer that carried it is acknowledged.
+
+The core side applies ``enable`` at once. A transfer with the restart flag
+restarts the checker and samples the mode, and the mode changes only there.
+This means a quick disable and re-enable is never lost. For example, the host
+writes mode TSO, then enable 0, then enable 1 on three consecutive ring
+cycles. The core may never see enable at 0, but it receives the restart flag
+and restarts in TSO. After a core reset the core side stays disabled until the
+first transfer arrives, and treats that transfer as a restart.
+
+While disabled, the core takes nothing from the FIFO and the pipeline drains,
+so the events already inside it are still checked and reported. Enabling does
+not flush the FIFO.
+
+
+Counter snapshot
+----------------
+
+The counters live in the core domain. A second continuous handshake copies all
+of them, with the core side's enable and mode, into shadows on the ring side,
+so a ring read is answered in the cycle it passes the node. A shadow is at most
+two snapshot round trips (about 100 ns) older than its counter.
+
+The ring side learns of a core reset through a presence handshake. The core
+side drops ``core_running`` in reset and raises it again only after the ring
+side has echoed that it saw it low, so even the shortest core reset is seen.
+``STATUS.shadows_valid`` clears on a ring reset or when the ring side sees the
+core side down, and sets when the first snapshot after that completes.
+
+
+Resets
+======
+
+Each domain has its own active-low reset pin, synchronized by two flops in its
+own domain into an active-high synchronous reset. Flops have synchronous resets
+only, because the kit has no scan flop with an asynchronous one. Every clock
+gate's enable is ORed with its domain's reset, so gated registers see the edges
+their reset needs. Valid and ready outputs are gated by the domain's reset, so
+no port accepts or offers a transfer while the logic behind it is in reset.
+
+
+Each reset alone
+----------------
+
+**Core reset** clears the pipeline, the tables' flops, the log pointers and the
+counters, and restarts the checker. ``viol_valid`` is low, and records in the
+log are lost. The FIFO is flushed on both sides through the reset handshake:
+``core_alive`` falls, the trace side clears its pointers and holds
+``trace_ready`` low until ``core_alive`` returns. Records that the trace side
+accepted in the few cycles before it learned of the reset (about two core and
+three trace cycles) are flushed too. After the reset the core side stays
+disabled until the first configuration transfer, which restarts it with the
+ring's current mode if ``CONTROL.enable`` is set.
+
+**Trace reset** clears the trace side and holds ``trace_ready`` low.
+``trace_alive`` falls, the core side flushes its side of the FIFO and restarts
+the checker. The trace side keeps clearing until it has seen ``core_alive``
+fall and rise again, so both sides restart from empty. The log, the counters
+and the configuration are kept.
+
+**Ring reset** returns ``CONTROL`` and ``SCRATCH`` to their defaults, clears
+the restart-pending flag and the shadows' valid bit, and restarts both
+handshakes. The default configuration has the checker disabled, so the core
+stops taking records when it receives it. That happens during the reset or at
+the latest with the first transfer after it, within 6 ring cycles of the reset
+ending. The ring node's forwarding register is never reset, so a node in reset
+passes every frame on one cycle later, unchanged, and answers none.
+
+``trace_ready`` is high again no later than 40 ns after the later of
+``rst_trace_n`` and ``rst_core_n`` rises, given running clocks and room in the
+FIFO.
+
+
+Minimum reset lengths
+---------------------
+
+A pin held low for L gives a synchronized reset of at least ``floor(L/T) - 1``
+cycles of its clock T, because one sample at each end may be lost to
+metastability. Each reset must last until the handshakes it starts can no
+longer be misread when it ends. Handshakes that wait for an answer (the
+presence handshake, and the FIFO's after the trace side has seen
+``core_alive`` fall) need no length of their own.
+
+=================  ============  ================================================  ========  ========  ======
+Reset              Period (ns)   Longest handshake inside the reset (ns)           Needs     Min L     Set
+=================  ============  ================================================  ========  ========  ======
+``rst_core_n``     1.111         ``core_alive`` to the trace side, write pointer   9.5 ns    11.1 ns   16 ns
+                                 cleared and back, 1.11 + 1.0 + 4.8 + 1.6 + 1.0
+``rst_trace_n``    1.6           ``trace_alive`` to the core and ``core_alive``    8.0 ns    9.6 ns    16 ns
+                                 fallen, 1.6 + 1.0 + 3.33 + 1.11 + 1.0
+``rst_ring_n``     10            one reset edge, then the core's acknowledge       6.4 ns    20 ns     60 ns
+                                 settled, 3.33 + 1.0 + 1.11 + 1.0
+=================  ============  ================================================  ========  ========  ======
+
+After a core reset the core side keeps clearing for two more cycles while it
+resynchronizes ``trace_alive``, and stays disabled until its first
+configuration transfer, so the core figure has further margin. The ring reset
+must cover its first edge, at which the request toggles return to 0, and then
+the core's acknowledge arriving back at the ring's synchronizers, which restart
+with the reset. Otherwise a stale acknowledge could pass for the answer to a
+new transfer and lose a restart flag.
+
+The set lengths are the ones to test, alone and overlapping in any order, and
+each has at least 4.5 ns of margin over its minimum. With overlapping resets
+each one still meets its own length, and the FIFO handshake completes after
+the later one ends.
+
+
+Modes, scan and clock gating
+============================
+
+The modes are ``func`` and ``shift``. In ``shift`` all three clocks run at
+10 ns and ``scan_en`` is high. Scan is full, with 8 chains that never mix
+domains, so no lockup latches are needed.
+
+=========  =============  ====================================
+Chain      Clock          Ports
+=========  =============  ====================================
+0 to 5     ``clk_core``   ``scan_in[5:0]``, ``scan_out[5:0]``
+6          ``clk_trace``  ``scan_in[6]``, ``scan_out[6]``
+7          ``clk_ring``   ``scan_in[7]``, ``scan_out[7]``
+=========  =============  ====================================
+
+The six core chains are balanced to within one flop. The scan ports stand in
+the RTL with the outputs tied low until stitching.
+
+Every register group with an enable is clock gated through ``clock_gate``,
+which holds an ``ICGx1`` with its test enable tied to ``scan_en``. Gate enables
+come from registers, never from the graph's same-cycle closure logic. At the
+slow corner an LVT ``ICGx1`` reaches the 60 ps clock-pin slew at about 4.8 fF,
+which is ten flop clock pins before wire, so a larger group gets a buffer under
+its gate or a stronger gate.
+
+
+Floorplan
+=========
+
+The core outline is a rectangle of about 2:3 with the long side vertical, at
+48% starting utilization (synthesized cell area plus macro area over core
+area). The outline is set from the first synthesis, and the figure below is the
+planning estimate that it replaces.
+
+=========================  ==============  =====  ===========
+Item                       Size (um)       Count  Area (um2)
+=========================  ==============  =====  ===========
+``fakeregfile_128x64``     8.36 x 33.6     6      1,685
+``fakeram7_2048x39``       20.33 x 166.6   1      3,387
+``fakeram_256x64``         16.72 x 42      1      702
+Macros                                            5,775
+Scan flops (``SDFHx1``)    1.35 x 0.27     7,260  2,650
+Matrix update cells                               900
+Other logic                                       2,760
+Standard cells                                    6,300
+=========================  ==============  =====  ===========
+
+The cell figures are counted bottom-up at W = 64, where the matrix alone
+holds 4,096 of the flops.
+
+At W = 64 the core is (6,300 + 5,775) / 0.48, about 25,200 um2, or roughly
+130 um wide by 194 um tall. At W = 80 the cells come to about 7,650 um2 and the
+core to about 137 by 205 um. The store table is 166.6 um tall, so the core must
+stay at least about 180 um tall, which suits the vertical long side. The
+padding rule adds two sites (0.029 um2) to every cell with four or more signal
+pins, about 8% of a scan flop. It is not part of the 48%.
+
+::
+
+               N: trace_*, clk_trace, rst_trace_n
+      +-----------------------------------------------+
+      | ST  | FIFO regfiles | trace write side        |
+      | AD  | decode        |                         |
+      | WD  | ORD ORD | ORD ORD  compare, forwarding  |  E: ring node,
+      | ..  |  edge builder, slot records            |     ring_*, clk_ring
+      | RD  |        graph matrix (W x W)       | LOG  |  E: viol_*
+      |     |                                   |      |
+      +-----+-----------------------------------------+
+      SW: clk_core, rst_core_n        S: scan_*
+
+Macro placement:
+
+* The store table sits on the west edge, mirrored so its pins face east, and
+  top-aligned so the south-west corner stays free for the clock root and the
+  core reset synchronizer. Its address pins (140 to 158 um up the macro) then
+  sit near decode in the north, and its read data (0 to 68 um) near the edge
+  builder further south.
+* The two FIFO regfiles sit in the west half of the north side next to the
+  store table, with the trace write side east of them under the trace pins.
+* The four order-table regfiles sit below them as two facing pairs (the west
+  pair mirrored) around a channel that holds the tag compare and forwarding.
+  With both macro groups in the west half, the farthest core clock pin is
+  about 200 to 280 um of wire from the clock entry.
+* The graph matrix sits south-centre, where most clock sinks get a short
+  branch. The log sits at the south-east with its pins facing west, near the
+  violation pins.
+* Every macro keeps a halo and abuts the core edge where it sits on one,
+  because rows under 14 um beside a macro get no taps. Soft blockages keep
+  logic out of channel mouths.
+
+Pins: the trace stream and its clock and reset on the north edge, the
+violation stream, the ring and ``clk_ring`` on the east edge, ``clk_core`` and
+``rst_core_n`` at the south-west corner where the clock spine lands, and scan
+on the south edge. Signals use M1 to M7, so east pins are on M4 and north and
+south pins on M5. ``ring_node_id`` is a strap and sits with the ring pins.
+
+Yield rules, applied by the flow's own scripts to a run-time copy of the
+platform:
+
+* clock trunks (every net above the last buffer level) route on M6 and M7
+  only, and the routed design must show at least 90% of trunk length there,
+* every cell with four or more signal pins (scan flops, clock gates, AO21 and
+  wider) gets one site of padding on each side,
+* every fourth M7 track is reserved for chip nets that cross the block, and no
+  block shape may touch one.
+
+Power grid: M1 and M2 followpins, horizontal straps on M8 and vertical straps
+on M9, with stacked vias from the M2 rails to M9 where they cross. Every M7
+landing of a stack sits between reserved tracks. The macros' M4 power pins
+reach M8 through stacks over the macro. The M9 straps are the block's supply
+pins.
+
+
+Clock tree
+==========
+
+``clk_core`` enters at the south-west corner and runs as a vertical M7 trunk
+with horizontal M6 branches, buffered, to leaf clusters. The targets are an
+insertion delay of at most 350 ps at every corner to every flop and macro clock
+pin, and skew within 80 ps. The macro clock pins are balanced with the flops.
+
+The farthest sink is about 280 um of wire from the root. At the slow corner,
+with 40 ps input slew:
+
+========================================  ==========  ==========
+Stage                                     RVT (ps)    LVT (ps)
+========================================  ==========  ==========
+4 trunk repeaters (``BUFx12f``, 11.5 fF)  4 x 38      4 x 29
+4 trunk segments of 70 um on M7           4 x 5       4 x 5
+branch buffer (``BUFx4f``, about 10 fF)   49          38
+clock gate (``ICGx1``, 3 to 4 fF)         58          45
+leaf buffer                               45          35
+root input and 5% derate                  31          28
+Total                                     about 355   about 280
+========================================  ==========  ==========
+
+So the tree uses LVT buffers and gates, which do not count against the 28%
+SLVT cap. The registers on each port path sit on one branch, because sign-off
+holds them within 5% of the period of their mean arrival (56 ps for
+``clk_core``), which is tighter than the skew target. For the same reason the
+log's read decision is registered, so the log macro is never a register on a
+port path.
+
+
+Timing budgets
+==============
+
+At the slow corner (SS, 0.63 V, 100 C) a ``clk_core`` register-to-register path
+has this much room for logic and wire:
+
+=========================================================  ==========
+Item                                                       ps
+=========================================================  ==========
+Period                                                     1,111
+Setup uncertainty (3%)                                     -33
+``SDFHx1`` RVT clock-to-output (91) and setup (33)          -124
+Skew                                                       -80
+Derate, 5% of the data path                                -45
+Logic and wire                                             about 830
+=========================================================  ==========
+
+The flop figures are for 40 ps clock slew and a 1.44 fF load. With LVT
+flops clock-to-output and setup come to 68 and 25 ps.
+
+The graph loop at W = 64 is a 64-bit broadcast of P and S across the matrix
+(about 95 ps), a 64-input AND-OR reduction with wire (about 180 ps), the
+broadcast of anc and desc across rows and columns (about 95 ps) and the update
+cell (about 60 ps), about 430 ps in all, with one more level at W = 80.
+
+The order-table loop is the macro read, a 38-bit compare and the forwarding
+multiplexer, about 650 ps. The macros have only a typical view (218 ps access,
+50 ps setup). Sign-off takes that view with a 10% derate, while scaling it like
+the flops from typical to slow (about 1.45 times) gives about 320 ps, so we
+plan every macro read path at 320 ps. All macro figures in this document are
+estimates for that reason.
+
+Port budgets, measured from the mean clock arrival at the port registers:
+
+====================  ======  =============  ===================  ==============
+Interface             Mode    Clock          Outside delay        Left inside
+====================  ======  =============  ===================  ==============
+Trace stream          func    ``clk_trace``  700 ps in and out    about 850 ps
+Violation stream      func    ``clk_core``   450 ps in and out    about 630 ps
+Ring                  func    ``clk_ring``   4.5 ns in and out    about 5.2 ns
+Scan                  shift   chain's clock  4.5 ns in and out    about 5.2 ns
+====================  ======  =============  ===================  ==============
+
+Hold is checked at the fast corner with 8 ps uncertainty. SLVT cells are kept
+to at most 28% of cells and used only where a path needs them.
+
+
+Static IR drop
+==============
+
+The static drop on each rail must stay within 3% of the supply, 21 mV at the
+typical 0.7 V, at the workload's power. This is the block's own share, and the
+chip grid's drop adds to it. The macros are taken at fixed powers:
+
+=========================  =====  ==========  ============
+Macro                      Count  Each (mW)   Total (mW)
+=========================  =====  ==========  ============
+``fakeregfile_128x64``     6      3           18
+``fakeram7_2048x39``       1      5           5
+``fakeram_256x64``         1      1           1
+Total                                         24
+=========================  =====  ==========  ============
+
+The FIFO and order-table regfiles share one master, so all six are taken at
+the order table's 3 mW. The 24 mW alone draws about 34 mA at 0.7 V, fed from
+the M9 straps.
+
+
+Verification
+============
+
+A reference model and a self-checking testbench are written from this
+specification, and the testbench's runs are listed in *Marlow-MCC Design
+Review*. Two Murphi models are checked with ``make model`` before the RTL: the
+event and edge rules on two cores and two addresses, in which an event that the
+model's state does not expect is an error, and the order-table pipeline cycle
+by cycle with its forwarding. Each counterexample they find becomes a directed
+test.
