@@ -36,7 +36,7 @@ module ring_node #(
   localparam logic [7:0] REG_STATUS = 8'h02;
   localparam logic [7:0] REG_SCRATCH = 8'h03;
   localparam logic [7:0] REG_FIRST_COUNTER = 8'h10;
-  localparam logic [7:0] REG_LAST_COUNTER = 8'h18;
+  localparam int COUNTERS = 9;
 
   localparam logic [31:0] ID_VALUE = 32'h4D43_0000 | 32'(WINDOW);
 
@@ -74,7 +74,6 @@ module ring_node #(
   logic [289:0]        shadow;
   logic                shadow_clock;
   logic                shadows_valid;
-  logic [3:0]          counter_index;
 
   logic                core_running;
   logic                running_seen;
@@ -95,7 +94,6 @@ module ring_node #(
   assign enable_rising = control_write && frame_data[0] && !control_enable;
 
   // Register read
-  assign counter_index = 4'(frame_register - REG_FIRST_COUNTER);
   assign status = {28'd0, shadow[289] && shadows_valid, shadow[288] && shadows_valid, restart_waiting || restart_sending, shadows_valid};
 
   always_comb begin
@@ -108,8 +106,12 @@ module ring_node #(
       read_value = status;
     end else if (frame_register == REG_SCRATCH) begin
       read_value = scratch;
-    end else if (frame_register >= REG_FIRST_COUNTER && frame_register <= REG_LAST_COUNTER && shadows_valid) begin
-      read_value = shadow[counter_index * 32 +: 32];
+    end else if (shadows_valid) begin
+      for (int index = 0; index < COUNTERS; index++) begin
+        if (frame_register == REG_FIRST_COUNTER + 8'(index)) begin
+          read_value = shadow[index * 32 +: 32];
+        end
+      end
     end
   end
 
