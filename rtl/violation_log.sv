@@ -2,8 +2,9 @@
 // goes straight to the output register when nothing older is waiting, otherwise
 // it waits in a two-entry staging queue and, under backpressure, in a 256-entry
 // circular log in a single-port SRAM. The SRAM's controls come from registers
-// only, so viol_ready never reaches the macro; a word read from the log lands in
-// the output register, or in a one-entry skid register when the output is busy.
+// only, so viol_ready never reaches the macro. A word read from the log lands in
+// the output register, or in a two-entry skid queue when the output is busy,
+// which lets the log drain at one record per cycle.
 module violation_log (
   input  logic        clk,
   input  logic        reset,
@@ -36,10 +37,16 @@ module violation_log (
   logic [63:0] out_next;
   logic        out_clock;
 
-  logic        skid_valid;
-  logic [63:0] skid_data;
-  logic        skid_load;
-  logic        skid_clock;
+  logic [1:0]  skid_count;
+  logic [63:0] skid_first;
+  logic [63:0] skid_second;
+  logic        skid_pop;
+  logic        skid_push;
+  logic        skid_first_load;
+  logic        skid_second_load;
+  logic        skid_first_clock;
+  logic        skid_second_clock;
+  logic [2:0]  held_count;
 
   logic [1:0]  stage_count;
   logic [63:0] stage_first;
@@ -82,10 +89,11 @@ module violation_log (
   assign log_full = log_count[8];
   assign stage_full = stage_count == 2'd2;
 
-  // A read may start only while at most one record sits in the output
-  // register, the skid register or the macro output, so the word it returns
+  // A read may start only while at most two records sit in the output
+  // register, the skid queue and the macro output, so the word it returns
   // always finds a free place whatever viol_ready does meanwhile.
-  assign read_room = !((out_valid && skid_valid) || (out_valid && read_pending) || (skid_valid && read_pending));
+  assign held_count = {1'b0, skid_count} + {2'b0, out_valid} + {2'b0, read_pending};
+  assign read_room = held_count <= 3'd2;
 
   assign write_forced = stage_full && record_valid && !log_full;
   assign drop_now = stage_full && record_valid && log_full;
@@ -134,17 +142,17 @@ module violation_log (
   end
 
   // Output source, oldest first
-  assign take_skid = skid_valid;
-  assign take_read = !skid_valid && read_pending;
-  assign take_stage = !skid_valid && !read_pending && log_empty && !log_write && stage_count != 2'd0;
-  assign take_record = !skid_valid && !read_pending && log_empty && stage_count == 2'd0 && record_valid;
+  assign take_skid = skid_count != 2'd0;
+  assign take_read = skid_count == 2'd0 && read_pending;
+  assign take_stage = skid_count == 2'd0 && !read_pending && log_empty && !log_write && stage_count != 2'd0;
+  assign take_record = skid_count == 2'd0 && !read_pending && log_empty && stage_count == 2'd0 && record_valid;
 
   assign out_room = !out_valid || viol_ready;
   assign out_load = out_room && (take_skid || take_read || take_stage || take_record);
 
   always_comb begin
     if (take_skid) begin
-      out_next = skid_data;
+      out_next = skid_first;
     end else if (take_read) begin
       out_next = log_rdata;
     end else if (take_stage) begin
@@ -181,29 +189,49 @@ module violation_log (
   assign viol_valid = out_valid && !reset;
   assign viol_data = out_data;
 
-  // Skid register
-  assign skid_load = read_pending && (skid_valid == out_room);
+  // Skid queue
+  assign skid_pop = take_skid && out_room;
+  assign skid_push = read_pending && !(take_read && out_room);
+  assign skid_first_load = skid_pop || (skid_push && skid_count == 2'd0);
+  assign skid_second_load = skid_push && (skid_count - {1'b0, skid_pop} == 2'd1);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      skid_valid <= 1'b0;
+      skid_count <= '0;
     end else begin
-      skid_valid <= skid_load || (skid_valid && !out_room);
+      skid_count <= skid_count - {1'b0, skid_pop} + {1'b0, skid_push};
     end
   end
 
-  clock_gate u_skid_gate (
+  clock_gate u_skid_first_gate (
     .clk         (clk),
-    .enable      (skid_load || reset),
+    .enable      (skid_first_load || reset),
     .test_enable (scan_en),
-    .gated_clk   (skid_clock)
+    .gated_clk   (skid_first_clock)
   );
 
-  always_ff @(posedge skid_clock) begin
+  always_ff @(posedge skid_first_clock) begin
     if (reset) begin
-      skid_data <= '0;
+      skid_first <= '0;
+    end else if (skid_pop && skid_count == 2'd2) begin
+      skid_first <= skid_second;
     end else begin
-      skid_data <= log_rdata;
+      skid_first <= log_rdata;
+    end
+  end
+
+  clock_gate u_skid_second_gate (
+    .clk         (clk),
+    .enable      (skid_second_load || reset),
+    .test_enable (scan_en),
+    .gated_clk   (skid_second_clock)
+  );
+
+  always_ff @(posedge skid_second_clock) begin
+    if (reset) begin
+      skid_second <= '0;
+    end else begin
+      skid_second <= log_rdata;
     end
   end
 
@@ -256,7 +284,7 @@ module violation_log (
   // Skid overrun
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(skid_valid && !out_room && read_pending));
+      assert (!(skid_count == 2'd2 && skid_push && !skid_pop));
     end
   end
 
