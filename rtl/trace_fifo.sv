@@ -125,9 +125,11 @@ module trace_fifo (
   end
 
   // Fill level seen from the trace side
+  // The pointer synchronizers take no clear. Each side stops clearing only
+  // after the other side's pointer has sat at zero for longer than two stages.
   sync_cell #(.WIDTH(8)) u_read_sync (
     .clk   (clk_trace),
-    .reset (trace_clear),
+    .reset (1'b0),
     .d     (read_gray),
     .q     (read_gray_seen)
   );
@@ -176,7 +178,7 @@ module trace_fifo (
   // Read pointer, F0
   sync_cell #(.WIDTH(8)) u_write_sync (
     .clk   (clk_core),
-    .reset (core_clear),
+    .reset (1'b0),
     .d     (write_gray),
     .q     (write_gray_seen)
   );
