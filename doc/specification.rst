@@ -87,7 +87,7 @@ Bit  Cause
 Bits 0 to 3 are format errors. A record with any of them is reported, takes a
 sequence number and a window slot, and enters the graph as an empty node
 without edges, table accesses or per-core updates. A fence's address and value
-are ignored, so a fence can only raise bits 0 and 1. A serial gap alone is
+are ignored, so a fence can only raise bit 1. A serial gap alone is
 reported, and the store is otherwise checked normally. It resynchronizes its
 core and raises the core's floor to the new serial.
 
@@ -357,15 +357,16 @@ Violation log
 =============
 
 Records leave through a queue made of a two-entry staging queue in flops, a
-256-entry circular log in the single-port ``fakeram_256x64``, a one-entry skid
-register and the output register. Order is kept. A record goes straight to the
+256-entry circular log in the single-port ``fakeram_256x64``, a two-entry skid
+queue for log words that find the output busy, and the output register. Order
+is kept. A record goes straight to the
 output register when nothing older is waiting and the output register is free
 or being taken. The macro does one thing per cycle, chosen from registered
 state in this order:
 
 1. write, when the staging queue would otherwise overflow,
-2. read, when the log holds records and the word will find room in the output
-   or skid register,
+2. read, when the log holds records and the output register, the skid queue
+   and the word still on the macro output hold at most two records together,
 3. write, when the staging queue holds a record.
 
 A record is dropped, and counted, only when it arrives while the log holds 256
