@@ -100,7 +100,8 @@ Sequence numbers and slots
 
 Every record that the core side takes from the FIFO gets a 32-bit sequence
 number, trace errors included, and the slot ``sequence mod WINDOW``. Both
-counters are cleared by a restart. Entering slot k evicts the event that held
+count from 0 again after a restart, so the first record after a restart has
+sequence number 0 and slot 0. Entering slot k evicts the event that held
 it, so the window always holds the last ``WINDOW`` events.
 
 Each slot keeps a record of its event: occupied, kind, core, the low 7 serial
@@ -335,9 +336,11 @@ both ports on ``clk_core``. The set index is address bits 9:3 and the tag is
 address bits 47:10, so a tag match is exact. The word is
 ``{18'b0, has_store, last_slot[6:0], tag[37:0]}``. Valid bits and a 2-bit
 round-robin victim pointer per set live in flops and are read and updated in
-C. Every load and store looks its address up. A miss takes an invalid way
-first, else the victim way, and the pointer moves to the way after the one
-replaced. A load's new entry has ``has_store`` clear, and a store's sets it and
+C. Every load and store without a format error looks its address up,
+whatever its value. A miss takes the lowest-numbered invalid way, else the
+victim way, and every allocation moves the pointer to the way after the one
+taken. After a restart the pointer is at way 0, so the fifth address on a set
+evicts the first, the sixth the second, and so on. A load's new entry has ``has_store`` clear, and a store's sets it and
 names its own slot. Replacing a valid entry is a location eviction.
 
 The macro is read in T and written in E, so the compare in C must see every
