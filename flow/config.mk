@@ -1,0 +1,32 @@
+# Design and flow settings, by stage
+
+# Design
+export DESIGN_NAME = marlow_mcc
+export WINDOW ?= 64
+export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
+export SDC_FILE = constraints/func.sdc
+export PLATFORM = asap7
+export NUM_CORES ?= 6
+
+# Floorplan
+export CORE_UTILIZATION = 48
+export CORE_ASPECT_RATIO = 1.5
+export CORE_MARGIN = 1.08
+export PLACE_SITE = asap7sc7p5t
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export STORE_CHANNEL = 4
+export REGFILE_CHANNEL = 20
+export REGFILE_STACK_GAP = 1
+export CHANNEL_MOUTH = 5
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY = 0.60
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* DFFL* DHL* DLL*
