@@ -1,0 +1,115 @@
+# Synthesis with gatesyn, the physical flow with laypnr and the equivalence proof with eqcheck.
+# The top Makefile includes this file from the project's root.
+
+include flow/config.mk
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= laypnr
+EQUIV_EXE ?= eqcheck
+FLOW_HOME ?= /opt/orfs/flow
+
+FLOW_BUILD := build/flow
+export FLOW_DIR := $(CURDIR)/flow
+export RESULTS_DIR := $(CURDIR)/$(FLOW_BUILD)
+export PLATFORM_DIR := $(CURDIR)/$(FLOW_BUILD)/platform
+export SDC_FILE := $(CURDIR)/$(SDC_FILE)
+export VERILOG_FILES := $(abspath $(VERILOG_FILES))
+
+.PHONY: synth floorplan place equivalence flow-clean FORCE
+
+synth: $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/floorplan.odb
+place: $(FLOW_BUILD)/place.odb
+equivalence: $(FLOW_BUILD)/equivalence/report.json
+
+# Content stamps
+# A stage runs again only when the content of its inputs or the value of its settings changes, not when
+# a file is merely touched. Each stamp holds the checksums and settings, and is rewritten only if they
+# differ.
+define stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1); printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))'); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Platform
+$(FLOW_BUILD)/platform.stamp: FORCE
+	$(call stamp,flow/platform.tcl $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl $(FLOW_HOME)/platforms/asap7/setRC.tcl,FLOW_HOME)
+
+$(FLOW_BUILD)/platform.done: $(FLOW_BUILD)/platform.stamp
+	tclsh flow/platform.tcl $(FLOW_HOME)/platforms/asap7 $(PLATFORM_DIR)
+	touch $@
+
+# Synthesis
+SYNTH_SETTINGS := DESIGN_NAME WINDOW
+$(FLOW_BUILD)/synth.stamp: $(FLOW_BUILD)/platform.done FORCE
+	$(call stamp,$(VERILOG_FILES) $(SDC_FILE) /opt/signoff/sdc.tcl tools/synth.tcl $(FLOW_BUILD)/platform.stamp,$(SYNTH_SETTINGS))
+
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.stamp
+	rm -rf $(FLOW_BUILD)/stages
+	$(SYNTH_EXE) tools/synth.tcl > $(FLOW_BUILD)/synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-6]' $(FLOW_BUILD)/synth.log || true
+
+# Floorplan
+FLOORPLAN_SCRIPTS := floorplan libraries macros clock_source pins scan_swap pdn
+FLOORPLAN_SETTINGS := DESIGN_NAME CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE MIN_ROUTING_LAYER \
+  MAX_ROUTING_LAYER STORE_CHANNEL REGFILE_CHANNEL REGFILE_STACK_GAP CHANNEL_MOUTH MACRO_ROWS_HALO_X \
+  MACRO_ROWS_HALO_Y TAP_CELL_NAME TAP_DISTANCE IO_PLACER_H IO_PLACER_V
+$(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/synth.v FORCE
+	$(call stamp,$(FLOW_BUILD)/synth.v $(SDC_FILE) $(FLOORPLAN_SCRIPTS:%=flow/%.tcl),$(FLOORPLAN_SETTINGS))
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.stamp
+	$(PNR_EXE) -exit flow/floorplan.tcl > $(FLOW_BUILD)/floorplan.log 2>&1 || { tail -20 $(FLOW_BUILD)/floorplan.log; exit 1; }
+	grep -E '^(Outline|Macro|Power grid|Scan)' $(FLOW_BUILD)/floorplan.log
+
+# Placement
+PLACE_SCRIPTS := place libraries padding clock_source scan_stitch pins
+PLACE_SETTINGS := PLACE_DENSITY CELL_PAD_IN_SITES_GLOBAL_PLACEMENT DONT_USE_CELLS NUM_CORES IO_PLACER_H IO_PLACER_V
+$(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/floorplan.odb FORCE
+	$(call stamp,$(FLOW_BUILD)/floorplan.stamp $(SDC_FILE) $(PLACE_SCRIPTS:%=flow/%.tcl),$(PLACE_SETTINGS))
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.stamp
+	$(PNR_EXE) -exit flow/place.tcl > $(FLOW_BUILD)/place.log 2>&1 || { tail -20 $(FLOW_BUILD)/place.log; exit 1; }
+	grep -E '^(Scan|Padding)' $(FLOW_BUILD)/place.log
+	cat $(FLOW_BUILD)/place_summary.rpt
+
+# Equivalence of the placed netlist with the RTL
+# The checker refuses paths through the build folder's link and inputs beside its job, so it runs in the
+# real folder with its inputs one level down. Scan enable is held low and the scan outputs, which the RTL
+# ties low, are taken off both sides.
+EQUIV_DIR = $(realpath $(FLOW_BUILD))/equivalence
+EQUIV_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2*)) \
+  $(foreach macro,fakeregfile_128x64 fakeram7_2048x39 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+$(FLOW_BUILD)/equivalence/report.json: $(FLOW_BUILD)/place.odb tools/eqcheck/netlist.tcl
+	rm -rf $(FLOW_BUILD)/equivalence
+	mkdir -p $(FLOW_BUILD)/equivalence/inputs
+	$(SYNTH_EXE) ref --top $(DESIGN_NAME) -G WINDOW=$(WINDOW) $(EQUIV_LIBS:%=--lib %) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/inputs/findings.txt -o $(EQUIV_DIR)/inputs/reference.v $(VERILOG_FILES) \
+	  > $(FLOW_BUILD)/equivalence/reference.log 2>&1 || { tail -20 $(FLOW_BUILD)/equivalence/reference.log; exit 1; }
+	EQUIV_NETLIST=$(EQUIV_DIR)/inputs/place.v $(PNR_EXE) -exit tools/eqcheck/netlist.tcl \
+	  > $(FLOW_BUILD)/equivalence/netlist.log 2>&1 || { tail -20 $(FLOW_BUILD)/equivalence/netlist.log; exit 1; }
+	cp -r $(FLOW_BUILD)/stages $(EQUIV_DIR)/inputs/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/place.v', 'inputs/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_NAME)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk_core, clk_trace, clk_ring]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['inputs/stages']"; \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "budget_wall_s: 5400"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml > result.txt 2>&1; status=$$?; tail -5 result.txt; exit $$status
+
+comma := ,
+space := $(subst ,, )
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
