@@ -362,36 +362,45 @@ Violation log
 Records leave through a queue made of a two-entry staging queue in flops, a
 256-entry circular log in the single-port ``fakeram_256x64``, a two-entry skid
 queue for log words that find the output busy, and the output register. Order
-is kept. A record goes straight to the
-output register when nothing older is waiting and the output register is free
-or being taken. The macro does one thing per cycle, chosen from registered
-state in this order:
+is kept. A record goes straight to the output register when nothing older is
+waiting and the output register is free or being taken, and a staged record
+follows it there directly while the log is empty. The macro does one thing per
+cycle, chosen from registered state in this order:
 
-1. write, when the staging queue would otherwise overflow,
+1. write, when a record arrives and the staging queue is full,
 2. read, when the log holds records and the output register, the skid queue
    and the word still on the macro output hold at most two records together,
-3. write, when the staging queue holds a record.
+3. write, when the log holds records and the staging queue holds one.
 
 A record is dropped, and counted, only when it arrives while the log holds 256
 records and the staging queue is full. Through the macro the queue can take in
 and give out at most one record every two cycles together, while a log with no
-new records drains at one per cycle.
+new records drains at one per cycle. When ``viol_ready`` stays low, the block
+holds at most 261 records (output register, two skid entries, 256 log entries
+and two staging entries).
 
-A sustained burst of one violation per cycle (a stream of malformed records,
-say) shows every case:
+A burst of one violation per cycle (a stream of malformed records, say) shows
+every case. Counting the burst's records from 1, with everything empty at the
+start:
 
-* While the host stays ready and the log is empty, every record bypasses the
-  log and ``viol_valid`` stays high, one record per cycle.
-* When ``viol_ready`` drops for one or two cycles, the staging queue absorbs
-  the extra records and the output resumes at once.
-* If the host holds ``viol_ready`` low until the log holds 10 records, the
-  staging queue is full and every new record forces a write. The log grows by
-  one record per cycle and ``viol_valid`` stays low even though the host is
-  ready, because the macro has no cycle left for a read. No record is lost.
-* About 246 cycles later the log is full. From then on each pair of cycles
-  drops one record, writes one and reads one, so the host sees a record every
-  second cycle and half of the burst is dropped and counted.
-* When the burst ends, the log drains at one record per cycle.
+* While the host stays ready, every record bypasses the log and ``viol_valid``
+  stays high, one record per cycle.
+* A single cycle of ``viol_ready`` low leaves one record in staging, and the
+  output resumes at once. A second low cycle in the same burst fills staging,
+  and from then on the burst behaves as in the next case.
+* If the host never becomes ready, record 1 waits in the output register,
+  records 2 and 3 in staging, and from record 4 on one record per cycle is
+  written to the log. Record 260 finds the log full and is dropped, which lets
+  one word move to the skid queue, so record 261 is written. The same happens
+  once more with records 262 and 263, and every record from 264 on is dropped.
+* If the host holds ``viol_ready`` low for the first 13 cycles and is ready
+  from then on, the log holds 10 records when the host takes record 1. Staging
+  is full, so every new record forces a write, and ``viol_valid`` stays low
+  although the host is ready. No record is lost.
+* In cycle 260 the log is full. From then on, in every two cycles one record
+  is dropped, one is written and one is delivered, so the host sees a record
+  every second cycle. A burst of 600 records delivers 171 and drops 171 by its
+  end, and the remaining 258 then drain at one per cycle, 429 delivered in all.
 
 
 Clocks and crossings
@@ -556,8 +565,14 @@ Chain      Clock          Ports
 7          ``clk_ring``   ``scan_in[7]``, ``scan_out[7]``
 =========  =============  ====================================
 
-The six core chains are balanced to within one flop. The scan ports stand in
-the RTL with the outputs tied low until stitching.
+The chains are stitched by location after the first placement, each core
+chain from one of six strips running west to east. At W = 64 the core chains
+hold 1,694 to 1,701 flops each, the trace chain 167 and the ring chain 390. The
+scan flop has only an inverted output, so every link inverts the shifted data.
+A synchronizer's first stage is always followed in the chain by its own second
+stage, and no chain begins or ends on one. The scan ports stand in the RTL with
+the outputs tied low, and stitching moves each output onto its chain's last
+flop.
 
 Every register group with an enable is clock gated through ``clock_gate``,
 which holds an ``ICGx1`` with its test enable tied to ``scan_en``. Gate enables
@@ -572,8 +587,8 @@ Floorplan
 
 The core outline is a rectangle of about 2:3 with the long side vertical, at
 48% starting utilization (synthesized cell area plus macro area over core
-area). The outline is set from the first synthesis, and the figure below is the
-planning estimate that it replaces.
+area). The outline is set from the first synthesis. We planned it from the
+estimate below, which the first synthesis then replaced.
 
 =========================  ==============  =====  ===========
 Item                       Size (um)       Count  Area (um2)
@@ -591,12 +606,18 @@ Standard cells                                    6,300
 The cell figures are counted bottom-up at W = 64, where the matrix alone
 holds 4,096 of the flops.
 
-At W = 64 the core is (6,300 + 5,775) / 0.48, about 25,200 um2, or roughly
-130 um wide by 194 um tall. At W = 80 the cells come to about 7,650 um2 and the
-core to about 137 by 205 um. The store table is 166.6 um tall, so the core must
-stay at least about 180 um tall, which suits the vertical long side. The
-padding rule adds two sites (0.029 um2) to every cell with four or more signal
-pins, about 8% of a scan flop. It is not part of the 48%.
+With the estimate, the core at W = 64 is (6,300 + 5,775) / 0.48, about
+25,200 um2, or roughly 130 um wide by 194 um tall. The store table is 166.6 um
+tall, so the core must stay at least about 180 um tall, which suits the
+vertical long side. The padding rule adds two sites (0.029 um2) to every cell
+with four or more signal pins, about 8% of a scan flop. It is not part of the
+48%.
+
+The first synthesis at W = 64 gave 5,994 um2 of cells, so the core is
+(5,994 + 5,775) / 0.48 = 24,685 um2, or 128.3 um wide by 192.5 um tall. A core
+margin of 1.08 um (four rows) on every side makes the die 130.5 by 194.7 um.
+At W = 48 and 80 the same rule gives cores of 120.6 by 181 um and 137.3 by
+206 um.
 
 ::
 
@@ -627,15 +648,19 @@ Macro placement:
 * The graph matrix sits south-centre, where most clock sinks get a short
   branch. The log sits at the south-east with its pins facing west, near the
   violation pins.
-* Every macro keeps a halo and abuts the core edge where it sits on one,
-  because rows under 14 um beside a macro get no taps. Soft blockages keep
-  logic out of channel mouths.
+* The regfile columns are 4 um east of the store table, with 1 um between
+  regfiles in a column and a 20 um channel between the two columns.
+* Every macro keeps a 2 um halo and abuts the core edge where it sits on one,
+  because rows under 14 um beside a macro get no taps. Soft blockages 5 um
+  deep keep logic out of the two channel mouths.
 
-Pins: the trace stream and its clock and reset on the north edge, the
-violation stream, the ring and ``clk_ring`` on the east edge, ``clk_core`` and
-``rst_core_n`` at the south-west corner where the clock spine lands, and scan
-on the south edge. Signals use M1 to M7, so east pins are on M4 and north and
-south pins on M5. ``ring_node_id`` is a strap and sits with the ring pins.
+Pins: the trace stream and its clock and reset on the north edge east of the
+store table, the violation stream on the lower 40% of the east edge with the
+ring and its clock and reset above it, ``clk_core`` and ``rst_core_n`` 2 to
+6 um from the south-west corner where the clock spine lands, and scan along
+the rest of the south edge. Signals use M1 to M7, so east pins are on M4 and
+north and south pins on M5. ``ring_node_id`` is a strap and sits with the ring
+pins.
 
 Yield rules, applied by the flow's own scripts to a run-time copy of the
 platform:
@@ -645,12 +670,18 @@ platform:
 * every cell with four or more signal pins (scan flops, clock gates, AO21 and
   wider) gets one site of padding on each side,
 * every fourth M7 track is reserved for chip nets that cross the block, and no
-  block shape may touch one.
+  block shape may touch one. With the 64 nm M7 pitch these are the tracks at
+  x = 0.208 + 0.256 k um from the die origin, which the run-time platform
+  removes from the M7 track grid.
 
-Power grid: M1 and M2 followpins, horizontal straps on M8 and vertical straps
-on M9, with stacked vias from the M2 rails to M9 where they cross. Every M7
-landing of a stack sits between reserved tracks. The macros' M4 power pins
-reach M8 through stacks over the macro. The M9 straps are the block's supply
+Power grid: M1 and M2 followpins and vertical M9 straps 1.2 um wide, VDD and
+VSS 2.56 um apart at a 5.12 um pitch (20 reserved-track periods), centred
+between reserved tracks. Stacked vias run from the M2 rails to M9 where they
+cross, and each M7 landing (0.146 um wide) fits between reserved tracks.
+Horizontal M8 straps (0.8 um, 10.8 um pitch) run only over the macros, whose
+M4 power pins reach them through stacks. Over the rows an M8 strap of one net
+would block the stacks of the other net's rails nearby and cut whole rails off,
+so the rows are fed from M9 directly. The M9 straps are the block's supply
 pins.
 
 
