@@ -8,6 +8,11 @@ export SDC_FILE = constraints/func.sdc
 export PLATFORM = asap7
 export NUM_CORES ?= 6
 
+# Synthesis
+# DFFHQx4 has no scan twin, so every flop must be a DFFHQN that the scan step can swap for an SDFH.
+# Scan flops and clock gates come only from the RTL's wrappers and the scan step.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* DFFL* DHL* DLL*
+
 # Floorplan
 export CORE_UTILIZATION = 48
 export CORE_ASPECT_RATIO = 1.5
@@ -29,4 +34,3 @@ export IO_PLACER_V = M5
 # Placement
 export PLACE_DENSITY = 0.60
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
-export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* DFFL* DHL* DLL*
