@@ -41,7 +41,7 @@ $(FLOW_BUILD)/platform.done: $(FLOW_BUILD)/platform.stamp
 	touch $@
 
 # Synthesis
-SYNTH_SETTINGS := DESIGN_NAME WINDOW
+SYNTH_SETTINGS := DESIGN_NAME WINDOW DONT_USE_CELLS
 $(FLOW_BUILD)/synth.stamp: $(FLOW_BUILD)/platform.done FORCE
 	$(call stamp,$(VERILOG_FILES) $(SDC_FILE) /opt/signoff/sdc.tcl tools/synth.tcl $(FLOW_BUILD)/platform.stamp,$(SYNTH_SETTINGS))
 

@@ -22,10 +22,8 @@ foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 
-# Cells kept out
-# DFFHQx4 has no scan twin, so every flop must be a DFFHQN that the scan step can swap for an SDFH.
-# Scan flops and clock gates come only from the RTL's wrappers and the scan step.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* DFFL* DHL* DLL*}
+# Cells kept out, as flow/config.mk lists them
+set_dont_use $::env(DONT_USE_CELLS)
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
 
 # Registers keep their names and polarity so that sign-off and the equivalence proof can pair them
