@@ -45,6 +45,8 @@ report_worst_slack -min >> $::env(RESULTS_DIR)/place_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(RESULTS_DIR)/place_summary.rpt
 report_design_area >> $::env(RESULTS_DIR)/place_summary.rpt
 
+source $::env(FLOW_DIR)/place_checks.tcl
+
 write_db $::env(RESULTS_DIR)/place.odb
 write_def $::env(RESULTS_DIR)/place.def
 write_verilog $::env(RESULTS_DIR)/place.v
