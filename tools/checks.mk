@@ -1,0 +1,91 @@
+# The project's own checks beside sign-off: floorplan and scan targets, scan shift and four-state runs.
+# Included from the project's root Makefile. Everything is written under build/checks.
+
+CHECKS_DIR := build/checks
+CHECKS_THREADS ?= 2
+CHECKS_SEED ?= 1
+FLOW_HOME ?= /opt/orfs/flow
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+
+# Layouts and netlists under test
+CHECK_DEF ?= build/flow/place.def
+CHECK_SYNTH ?= build/flow/synth.v
+SCAN_NETLIST ?= build/flow/place.v
+XPROP_NETLIST ?= build/flow/synth.v
+
+.PHONY: check-floorplan check-floorplan-faults check-scan check-xprop check-xprop-rtl check-xprop-gates
+
+# Floorplan and scan targets
+check-floorplan: $(CHECK_DEF) $(CHECK_SYNTH)
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SYNTH=$(CHECK_SYNTH) FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(KIT_DIR) \
+	  openroad -threads $(CHECKS_THREADS) -no_init -exit scripts/check_floorplan.tcl > $(CHECKS_DIR)/floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|Error)|check of' $(CHECKS_DIR)/floorplan.log; \
+	  if [ $$status -ne 0 ]; then echo "check-floorplan: FAIL, see $(CHECKS_DIR)/floorplan.log"; exit 1; fi
+
+# Each bad copy must be caught by the check named beside it.
+FLOORPLAN_FAULTS := pin_side:pin-sides macro_rotated:log chain_broken:scan-chains
+
+check-floorplan-faults: $(CHECK_DEF) $(CHECK_SYNTH)
+	@mkdir -p $(CHECKS_DIR)/faults
+	@for entry in $(FLOORPLAN_FAULTS); do \
+	  fault=$${entry%%:*}; check=$${entry#*:}; copy=$(CHECKS_DIR)/faults/$$fault.def; \
+	  FAULT=$$fault FAULT_DEF=$(CHECK_DEF) FAULT_OUT=$$copy PLATFORM_DIR=$(KIT_DIR) \
+	    openroad -threads $(CHECKS_THREADS) -no_init -exit tests/faults/make_fault.tcl \
+	    > $(CHECKS_DIR)/faults/$$fault.make.log 2>&1 || { echo "$$fault: the bad copy was not made"; exit 1; }; \
+	  CHECK_DEF=$$copy CHECK_SYNTH=$(CHECK_SYNTH) FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(KIT_DIR) \
+	    openroad -threads $(CHECKS_THREADS) -no_init -exit scripts/check_floorplan.tcl \
+	    > $(CHECKS_DIR)/faults/$$fault.log 2>&1; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL  $$check " $(CHECKS_DIR)/faults/$$fault.log; then \
+	    echo "$$fault: caught, $$(grep -c '^FAIL' $(CHECKS_DIR)/faults/$$fault.log) checks failed"; \
+	    grep "^FAIL  $$check " $(CHECKS_DIR)/faults/$$fault.log; \
+	  else \
+	    echo "$$fault: NOT caught by $$check (exit $$status), see $(CHECKS_DIR)/faults/$$fault.log"; exit 1; \
+	  fi; \
+	done
+
+# Kit cell models
+# The kit's models cover RVT only, so the LVT and SLVT names are made from them at run time. Tap and
+# filler cells come from the kit's empty modules.
+$(CHECKS_DIR)/cells.v: $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(KIT_DIR)/verilog/stdcell/empty.v
+	@mkdir -p $(@D)
+	@cat $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*.v $(KIT_DIR)/verilog/stdcell/empty.v > $@
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*.v >> $@
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*.v >> $@
+
+CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_MACRO_MODELS = $(filter rtl/models/%,$(CHECK_RTL))
+
+# Scan shift through every chain, in Poppy
+check-scan: $(SCAN_NETLIST) $(CHECKS_DIR)/cells.v scripts/scan_chains.py scripts/scan_shift_tb.sv
+	@mkdir -p $(CHECKS_DIR)/scan
+	@python3 scripts/scan_chains.py $(SCAN_NETLIST) $(CHECKS_DIR)/scan/scan_chains.svh
+	@printf '%s\n' +incdir+$(CHECKS_DIR)/scan --timescale 1ns/1ps -nospecify -v $(CHECKS_DIR)/cells.v \
+	  $(CHECK_MACRO_MODELS) $(SCAN_NETLIST) scripts/scan_shift_tb.sv > $(CHECKS_DIR)/scan/files.f
+	@poppy sim -f $(CHECKS_DIR)/scan/files.f --top scan_shift_tb --seed $(CHECKS_SEED) --threads 1 \
+	  --build-threads $(CHECKS_THREADS) --cache $(CHECKS_DIR)/scan/cache > $(CHECKS_DIR)/scan/run.log 2>&1; \
+	  status=$$?; grep -E '^(chain|ERROR|SCAN)' $(CHECKS_DIR)/scan/run.log | head -n 30; \
+	  if [ $$status -ne 0 ] || ! grep -q '^SCAN PASS' $(CHECKS_DIR)/scan/run.log; then \
+	    echo "check-scan: FAIL, see $(CHECKS_DIR)/scan/run.log"; exit 1; fi
+
+# Four-state runs from unknown registers, in Poppy, on the RTL and on the synthesized netlist
+check-xprop: check-xprop-rtl check-xprop-gates
+
+check-xprop-rtl: scripts/xprop_tb.sv design.json
+	@mkdir -p $(CHECKS_DIR)/xprop
+	@printf '%s\n' --timescale 1ns/1ps tb/cells/icg_model.sv $(CHECK_RTL) scripts/xprop_tb.sv > $(CHECKS_DIR)/xprop/rtl.f
+	@poppy sim -f $(CHECKS_DIR)/xprop/rtl.f --top xprop_tb --seed $(CHECKS_SEED) --threads 1 \
+	  --build-threads $(CHECKS_THREADS) --cache $(CHECKS_DIR)/xprop/cache_rtl > $(CHECKS_DIR)/xprop/rtl.log 2>&1; \
+	  status=$$?; grep -E '^(ERROR|NOTE|XPROP)' $(CHECKS_DIR)/xprop/rtl.log | head -n 30; \
+	  if [ $$status -ne 0 ] || ! grep -q '^XPROP PASS' $(CHECKS_DIR)/xprop/rtl.log; then \
+	    echo "check-xprop-rtl: FAIL, see $(CHECKS_DIR)/xprop/rtl.log"; exit 1; fi
+
+check-xprop-gates: $(XPROP_NETLIST) $(CHECKS_DIR)/cells.v scripts/xprop_tb.sv design.json
+	@mkdir -p $(CHECKS_DIR)/xprop
+	@printf '%s\n' --timescale 1ns/1ps -nospecify -v $(CHECKS_DIR)/cells.v $(CHECK_MACRO_MODELS) $(XPROP_NETLIST) \
+	  scripts/xprop_tb.sv > $(CHECKS_DIR)/xprop/gates.f
+	@poppy sim -f $(CHECKS_DIR)/xprop/gates.f --top xprop_tb --seed $(CHECKS_SEED) --threads 1 \
+	  --build-threads $(CHECKS_THREADS) --cache $(CHECKS_DIR)/xprop/cache_gates > $(CHECKS_DIR)/xprop/gates.log 2>&1; \
+	  status=$$?; grep -E '^(ERROR|NOTE|XPROP)' $(CHECKS_DIR)/xprop/gates.log | head -n 30; \
+	  if [ $$status -ne 0 ] || ! grep -q '^XPROP PASS' $(CHECKS_DIR)/xprop/gates.log; then \
+	    echo "check-xprop-gates: FAIL, see $(CHECKS_DIR)/xprop/gates.log"; exit 1; fi
