@@ -34,3 +34,22 @@ export IO_PLACER_V = M5
 # Placement
 export PLACE_DENSITY = 0.60
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+
+# Clock tree
+# The trees use LVT buffers, which reach the far corner within the insertion limit and do not count
+# against the SLVT share.
+export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW = 40
+export CTS_SINK_SLEW = 60
+export MIN_CLK_ROUTING_LAYER = M6
+export MAX_CLK_ROUTING_LAYER = M7
+export SETUP_SLACK_MARGIN = 40
+export HOLD_SLACK_MARGIN = 5
+
+# Routing
+# Chip nets that cross the block own every fourth M7 track, at these positions from the die's origin in um.
+export RESERVED_M7_OFFSET = 0.208
+export RESERVED_M7_PERIOD = 0.256
+export DETAILED_ROUTE_END_ITERATION = 64
+export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -1,0 +1,104 @@
+# Routing: global route, repair on the global routes, detailed route clear of the reserved M7 tracks,
+# and filler
+
+set corners {slow fast}
+source $::env(FLOW_DIR)/corners.tcl
+read_db $::env(RESULTS_DIR)/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+set_thread_count $::env(NUM_CORES)
+source $::env(FLOW_DIR)/padding.tcl
+source $::env(FLOW_DIR)/reports.tcl
+
+# Signals on M2 to M7 and clock trunks on M6 and M7, as in the clock tree stage. M8 and M9 carry only
+# the supply straps.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_CLK_ROUTING_LAYER)
+
+# Global route
+# Routing stops here on any overflow. The congestion map and the paths on the global routes are the
+# place to judge a change before detailed routing.
+global_route -congestion_report_file $::env(RESULTS_DIR)/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+stage_reports global_route
+
+# Repair on the global routes
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+stage_reports global_route_repaired
+write_db $::env(RESULTS_DIR)/global_route.odb
+
+# Reserved M7 tracks
+# The track grid leaves them out, but the router may still jog across one on M7 against the preferred
+# direction. Thin obstructions the width of a chip wire stand on every reserved track while the block is
+# routed, and go again before the database is written, since the chip's own wires will use them.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set m7 [$tech findLayer M7]
+set die [$block getDieArea]
+set half_width [expr {[$m7 getWidth] / 2}]
+set offset [expr {round($::env(RESERVED_M7_OFFSET) * $dbu)}]
+set period [expr {round($::env(RESERVED_M7_PERIOD) * $dbu)}]
+set obstructions {}
+for {set x $offset} {$x < [$die xMax]} {incr x $period} {
+  lappend obstructions [odb::dbObstruction_create $block $m7 [expr {$x - $half_width}] [$die yMin] \
+    [expr {$x + $half_width}] [$die yMax]]
+}
+puts "Reserved tracks: [llength $obstructions] M7 obstructions while routing"
+
+# Macro pin access
+# Left to itself the router drops a via into a macro's small M4 pin and meets the M4 minimum area with a
+# patch toward the macro's inside, where it runs into the macro's own supply stripes (the east register
+# files, whose pins face west, failed so at every pin). M3 and M5 obstructions over each macro's column
+# of pins, also only while routing, make every net leave its pin on M4 and change layer outside.
+set reach [expr {round(0.010 * $dbu)}]
+set margin [expr {round(0.100 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  foreach layer {M3 M5} {
+    lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr {[lindex $xs 0] - $reach}] [expr {[lindex $ys 0] - $margin}] \
+      [expr {[lindex $xs end] + $reach}] [expr {[lindex $ys end] + $margin}]]
+  }
+}
+
+# Detailed route
+detailed_route -output_drc $::env(RESULTS_DIR)/route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+detailed_route -check_only -output_drc $::env(RESULTS_DIR)/route_drc.rpt
+check_antennas -report_file $::env(RESULTS_DIR)/route_antenna.rpt
+
+# Filler
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/route.odb
