@@ -1,0 +1,85 @@
+# Testbench runs: Verilator in two states, Poppy in four states, and Poppy on a gate netlist.
+# Included from the project's root Makefile. Everything is written under build/bench.
+
+BENCH_DIR := build/bench
+BENCH_JOBS ?= 2
+BENCH_SEED ?= 1
+BENCH_PERIOD := +period_ns=1.111
+
+# Files, runs and include folders come from design.json, as the sign-off bench reads them
+design_list = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+BENCH_RTL := $(call design_list,d["files"])
+BENCH_TB := $(call design_list,d["bench"]["files"])
+BENCH_INC := $(call design_list,d["bench"]["inc"])
+BENCH_TESTS := $(call design_list,a.split("=")[1] for a in d["bench"]["plusargs"])
+
+# The kit's clock gate cell is modelled by our own cell model outside sign-off
+BENCH_CELLS := tb/cells/icg_model.sv
+
+.PHONY: bench bench-verilator bench-poppy bench-gates
+
+bench: bench-verilator
+
+# Verilator, as the sign-off bench runs it
+VERILATOR_BENCH := $(BENCH_DIR)/verilator/obj/bench
+
+$(VERILATOR_BENCH): $(BENCH_RTL) $(BENCH_TB) $(BENCH_CELLS) $(wildcard tests/cases/*) design.json
+	@mkdir -p $(BENCH_DIR)/verilator
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique -j $(BENCH_JOBS) \
+	  --Mdir $(BENCH_DIR)/verilator/obj --top-module marlow_mcc_tb -o bench \
+	  $(addprefix -I,$(BENCH_INC)) $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB) \
+	  > $(BENCH_DIR)/verilator/build.log 2>&1 || { tail -n 30 $(BENCH_DIR)/verilator/build.log; exit 1; }
+
+bench-verilator: $(addprefix bench-verilator-,$(BENCH_TESTS))
+
+bench-verilator-%: $(VERILATOR_BENCH)
+	@mkdir -p $(BENCH_DIR)/verilator/logs
+	@$(VERILATOR_BENCH) +verilator+seed+$(BENCH_SEED) +test=$* $(BENCH_PERIOD) > $(BENCH_DIR)/verilator/logs/$*.log 2>&1; \
+	  grep -h "^FIGURE\|^ERROR" $(BENCH_DIR)/verilator/logs/$*.log | head -n 12; \
+	  grep -q "^BENCH PASS" $(BENCH_DIR)/verilator/logs/$*.log && echo "verilator $*: BENCH PASS" || \
+	  { echo "verilator $*: BENCH FAIL, see $(BENCH_DIR)/verilator/logs/$*.log"; exit 1; }
+
+# Poppy in four states, from unknown register contents
+$(BENCH_DIR)/poppy/files.f: design.json
+	@mkdir -p $(@D)
+	@printf '%s\n' $(addprefix +incdir+,$(BENCH_INC)) --timescale 1ns/1ps $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB) > $@
+
+bench-poppy: $(addprefix bench-poppy-,$(BENCH_TESTS))
+
+bench-poppy-%: $(BENCH_DIR)/poppy/files.f
+	@mkdir -p $(BENCH_DIR)/poppy/logs
+	@poppy sim -f $(BENCH_DIR)/poppy/files.f --top marlow_mcc_tb --seed $(BENCH_SEED) --threads 1 \
+	  --build-threads $(BENCH_JOBS) --cache $(BENCH_DIR)/poppy/cache +test=$* $(BENCH_PERIOD) \
+	  > $(BENCH_DIR)/poppy/logs/$*.log 2>&1; \
+	  grep -h "^FIGURE\|^ERROR" $(BENCH_DIR)/poppy/logs/$*.log | head -n 12; \
+	  grep -q "^BENCH PASS" $(BENCH_DIR)/poppy/logs/$*.log && echo "poppy $*: BENCH PASS" || \
+	  { echo "poppy $*: BENCH FAIL, see $(BENCH_DIR)/poppy/logs/$*.log"; exit 1; }
+
+# Poppy on a gate netlist, with the design's registers and memories from a random start.
+# The kit's cell models cover RVT only, so the LVT and SLVT names are made from them at run time.
+BENCH_NETLIST ?= build/flow/synth.v
+KIT_CELLS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+MACRO_MODELS := $(filter rtl/models/%,$(BENCH_RTL))
+
+$(BENCH_DIR)/gates/cells.v: $(KIT_CELLS)
+	@mkdir -p $(@D)
+	@cat $(KIT_CELLS) > $@
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(KIT_CELLS) >> $@
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(KIT_CELLS) >> $@
+
+$(BENCH_DIR)/gates/files.f: $(BENCH_DIR)/gates/cells.v design.json
+	@printf '%s\n' $(addprefix +incdir+,$(BENCH_INC)) --timescale 1ns/1ps -nospecify -v $(BENCH_DIR)/gates/cells.v \
+	  $(MACRO_MODELS) $(BENCH_NETLIST) $(BENCH_TB) > $@
+
+bench-gates: $(addprefix bench-gates-,$(BENCH_TESTS))
+
+bench-gates-%: $(BENCH_DIR)/gates/files.f $(BENCH_NETLIST)
+	@mkdir -p $(BENCH_DIR)/gates/logs
+	@poppy sim -f $(BENCH_DIR)/gates/files.f --top marlow_mcc_tb --seed $(BENCH_SEED) --threads 1 \
+	  --build-threads $(BENCH_JOBS) --cache $(BENCH_DIR)/gates/cache \
+	  --two-state=random:$(BENCH_SEED) --two-state-module marlow_mcc +test=$* $(BENCH_PERIOD) \
+	  > $(BENCH_DIR)/gates/logs/$*.log 2>&1; \
+	  grep -h "^FIGURE\|^ERROR" $(BENCH_DIR)/gates/logs/$*.log | head -n 12; \
+	  grep -q "^BENCH PASS" $(BENCH_DIR)/gates/logs/$*.log && echo "gates $*: BENCH PASS" || \
+	  { echo "gates $*: BENCH FAIL, see $(BENCH_DIR)/gates/logs/$*.log"; exit 1; }
