@@ -45,7 +45,8 @@ export CTS_SINK_SLEW = 60
 export MIN_CLK_ROUTING_LAYER = M6
 export MAX_CLK_ROUTING_LAYER = M7
 export SETUP_SLACK_MARGIN = 40
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+export MACRO_HOLD_MARGIN = 35
 
 # Routing
 # Chip nets that cross the block own every fourth M7 track, at these positions from the die's origin in um.

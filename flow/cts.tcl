@@ -29,6 +29,21 @@ report_cts -out_file $::env(RESULTS_DIR)/cts_tree.rpt
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Hold into the macros
+# The macros' hold checks read about 30 ps worse on the extracted routes than on the estimates, so their
+# clock pins get more hold uncertainty in these repair sessions alone. The constraints keep 8 ps.
+set macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk wclk rclk}} {
+        lappend macro_clock_pins [get_pins [$iterm getName]]
+      }
+    }
+  }
+}
+set_clock_uncertainty -hold [expr {8 + $::env(MACRO_HOLD_MARGIN)}] $macro_clock_pins
 estimate_parasitics -placement
 stage_reports cts_unrepaired
 
