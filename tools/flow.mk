@@ -120,7 +120,7 @@ cts: $(FLOW_BUILD)/cts.odb
 
 CTS_SCRIPTS := cts corners padding reports
 CTS_SETTINGS := DONT_USE_CELLS NUM_CORES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
-  MAX_CLK_ROUTING_LAYER CTS_ROOT_BUF CTS_BUF_LIST CTS_MAX_SKEW CTS_SINK_SLEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+  MAX_CLK_ROUTING_LAYER CTS_ROOT_BUF CTS_BUF_LIST CTS_MAX_SKEW CTS_SINK_SLEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MACRO_HOLD_MARGIN
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.odb FORCE
 	$(call stamp,$(FLOW_BUILD)/place.stamp $(SDC_FILE) $(CTS_SCRIPTS:%=flow/%.tcl),$(CTS_SETTINGS))
 
@@ -135,7 +135,7 @@ route: $(FLOW_BUILD)/route.odb
 
 ROUTE_SCRIPTS := route corners padding reports
 ROUTE_SETTINGS := DONT_USE_CELLS NUM_CORES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
-  MAX_CLK_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN RESERVED_M7_OFFSET RESERVED_M7_PERIOD \
+  MAX_CLK_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MACRO_HOLD_MARGIN RESERVED_M7_OFFSET RESERVED_M7_PERIOD \
   DETAILED_ROUTE_END_ITERATION FILL_CELLS
 $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.odb FORCE
 	$(call stamp,$(FLOW_BUILD)/cts.stamp $(SDC_FILE) $(ROUTE_SCRIPTS:%=flow/%.tcl),$(ROUTE_SETTINGS))
@@ -144,3 +144,14 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.stamp
 	$(PNR_EXE) -exit flow/route.tcl > $(FLOW_BUILD)/route.log 2>&1 || { tail -20 $(FLOW_BUILD)/route.log; exit 1; }
 	grep -E '^Total |GRT-9011|Reserved tracks|DRT-0199|ANT-0002' $(FLOW_BUILD)/route.log || true
 	cat $(FLOW_BUILD)/global_route_summary.rpt $(FLOW_BUILD)/global_route_repaired_summary.rpt
+
+# Final views
+.PHONY: finish
+finish: $(FLOW_BUILD)/final.def
+
+$(FLOW_BUILD)/finish.stamp: $(FLOW_BUILD)/route.odb FORCE
+	$(call stamp,$(FLOW_BUILD)/route.stamp $(SDC_FILE) flow/finish.tcl flow/corners.tcl flow/reports.tcl,NUM_CORES)
+
+$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/finish.stamp
+	$(PNR_EXE) -exit flow/finish.tcl > $(FLOW_BUILD)/finish.log 2>&1 || { tail -20 $(FLOW_BUILD)/finish.log; exit 1; }
+	cat $(FLOW_BUILD)/final_summary.rpt
