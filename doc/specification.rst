@@ -178,7 +178,9 @@ while that slot holds a store of core ``vc`` whose low serial bits equal
 ``vs[6:0]``. This test is exact, because a core cannot issue 128 stores within
 a window of at most 80 events. "Younger than ks" means the slots from ks+1 to
 k-1 going round the ring. When the load read initial memory, or its store is
-checked but has left the window, S takes every store slot with tag t. The
+checked but has left the window, S takes every store slot with tag t. A store
+still in slot k itself, exactly ``WINDOW`` events back, counts as having left,
+because the load evicts it. The
 order table's last store is one of these stores, so it needs no separate edge.
 
 In TSO a load may take its value from its own core's store buffer before the
@@ -291,7 +293,9 @@ These violations can be missed:
   which the store table does not hold,
 * loads of stores older than the last 128 stores of their core, of stores
   below the core's floor, or of any store of an unsynchronized core (all
-  counted as unchecked),
+  counted as unchecked). For example, when a core stores x 129 times and then
+  loads x reading its first store, the stale read is missed although the
+  later stores are in the window,
 * cycles through an event after it was reported as an ordering cycle, because
   its outgoing edges are dropped, and cycles through a load with a value error,
   which keeps no location tag. Once an execution has a reported violation,
@@ -491,8 +495,9 @@ counters, and restarts the checker. ``viol_valid`` is low, and records in the
 log are lost. The FIFO is flushed on both sides through the reset handshake:
 ``core_alive`` falls, the trace side clears its pointers and holds
 ``trace_ready`` low until ``core_alive`` returns. Records that the trace side
-accepted in the few cycles before it learned of the reset (about two core and
-three trace cycles) are flushed too. After the reset the core side stays
+accepted before it learned of the reset are flushed too. ``trace_ready`` can
+stay high for at most four core cycles and three trace cycles, plus the 1.0 ns
+crossing bound, after ``rst_core_n`` falls. After the reset the core side stays
 disabled until the first configuration transfer, which restarts it with the
 ring's current mode if ``CONTROL.enable`` is set.
 
@@ -789,8 +794,24 @@ Verification
 
 A reference model and a self-checking testbench are written from this
 specification, and the testbench's runs are listed in *Marlow-MCC Design
-Review*. Two Murphi models are checked with ``make model`` before the RTL: the
-event and edge rules on two cores and two addresses, in which an event that the
-model's state does not expect is an error, and the order-table pipeline cycle
-by cycle with its forwarding. Each counterexample they find becomes a directed
-test.
+Review*. Two Murphi models, run by ``make model``, check the rules before the
+RTL, and each counterexample they find becomes a directed test.
+
+The event model checks the masks, slot records, closure and value classes in
+SC and TSO against the execution's own order graph. It shows that no false
+edge or report arises, that every forbidden execution inside the window is
+caught apart from the blind spots above, and that unsent and misaddressed
+values get their class. To finish within five minutes it is cut down to two
+cores, two addresses, two order-table locations, a window of 4 and six records,
+with a serial modulus of 4 standing for the store table's 128. Each execution
+has at most one disturbance (a lost store record, a restart, an eviction by an
+untraced address or a format error), and ends at five records once it has had
+one. It leaves out values ``{vc, 0}`` with ``vc`` not 0, serials that go
+backwards, the store whose value names another core (a format error is modelled
+only generically), executions that no trace order can represent, and addresses
+that differ above bit 34. After a value error it checks only the class and ends
+the execution, so it does not depend on the location tag of such a load.
+
+The pipeline model runs the order table's stages T, C, E and G cycle by cycle
+at a reduced size (two sets and two ways), and compares every event's view in
+C with the table applied one event at a time.
