@@ -160,7 +160,7 @@ model run or flow check that has not yet been seen to pass.
      - Two cores store x and y in opposite orders and memory orders them into
        a cycle. No trace order meets the contract, and the order the emulator
        happens to send passes unreported.
-     - contract
+     - minor (trace contract)
      - Not a design fault. Only the emulator knows the real coherence order,
        so the trace contract now says how to list such an execution (a load
        ahead of its store, or stores out of program order), and the value and
