@@ -1,0 +1,45 @@
+# Marlow-MCC build: RTL to GDS, hand-off views, testbench and sign-off
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+SIGNOFF_CONFIG := signoff/marlow_mcc.toml
+SIGNOFF_JOBS ?= 8
+
+include tools/flow.mk
+include tools/sim.mk
+
+.PHONY: all ci ci-function ci-early signoff signoff-run clean
+
+all: place
+
+# Landing check
+# Each step runs even when an earlier one fails, and the last line counts them.
+CI_STEPS := ci-function place equivalence ci-early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
+
+# Full sign-off from a clean checkout
+signoff: finish
+	$(MAKE) --no-print-directory signoff-run
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+clean:
+	rm -rf build/*
