@@ -54,3 +54,13 @@ export RESERVED_M7_OFFSET = 0.208
 export RESERVED_M7_PERIOD = 0.256
 export DETAILED_ROUTE_END_ITERATION = 64
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# Final views and reports
+# The kit's fake memories have no layout, so their cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY = fake.*
+export CLOCK_PORTS = clk_core clk_trace clk_ring
+export TRUNK_SHARE_MIN = 90
+export CLOCK_INSERTION_MAX = 350
+export CLOCK_SKEW_MAX = 80
+export CLOCK_SLEW_MAX = 60
+export PORT_REGISTER_WINDOW = 30
