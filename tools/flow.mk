@@ -155,3 +155,70 @@ $(FLOW_BUILD)/finish.stamp: $(FLOW_BUILD)/route.odb FORCE
 $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/finish.stamp
 	$(PNR_EXE) -exit flow/finish.tcl > $(FLOW_BUILD)/finish.log 2>&1 || { tail -20 $(FLOW_BUILD)/finish.log; exit 1; }
 	cat $(FLOW_BUILD)/final_summary.rpt
+
+# GDS
+# KLayout streams the DEF and merges the cells' layouts. The kit ships no layout for its fake memories,
+# which stay empty cells.
+KLAYOUT_EXE ?= klayout
+.PHONY: gds
+gds: $(FLOW_BUILD)/final.gds
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/merge_gds.py
+	$(KLAYOUT_EXE) -zz -r flow/merge_gds.py -rd def_file=$(FLOW_BUILD)/final.def -rd gds_file=$@ \
+	  -rd platform=$(PLATFORM_DIR) -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(FLOW_BUILD)/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/gds.log; rm -f $@; exit 1; }
+	grep '^GDS' $(FLOW_BUILD)/gds.log
+
+# Yield rules and clock targets
+# The rules report reads a DEF without remaking it, so that a damaged copy can be judged as it stands.
+OPENROAD_EXE ?= openroad
+RULES_DEF ?= $(FLOW_BUILD)/final.def
+export RULES_DEF
+export RULES_REPORT ?= $(FLOW_BUILD)/rules.rpt
+.PHONY: rules-report rules-report-fault clock-report
+rules-report:
+	test -f $(RULES_DEF)
+	$(OPENROAD_EXE) -exit -no_init -threads 1 flow/rules_report.tcl > $(RULES_REPORT:.rpt=.log) 2>&1; \
+	  status=$$?; sed -n '/^Clock trunks/,$$p' $(RULES_REPORT:.rpt=.log); exit $$status
+
+# The same report on a copy of the final DEF with one M7 wire moved onto a reserved track must fail.
+rules-report-fault: $(FLOW_BUILD)/final.def
+	mkdir -p $(FLOW_BUILD)/fault
+	tclsh tests/faults/reserved_track_wire.tcl $< $(FLOW_BUILD)/fault/final.def
+	if $(MAKE) -f tools/flow.mk rules-report RULES_DEF=$(FLOW_BUILD)/fault/final.def \
+	  RULES_REPORT=$(FLOW_BUILD)/fault/rules.rpt; then \
+	  echo "The rules report passed a wire on a reserved track"; exit 1; fi
+	grep -q '^Reserved M7 tracks: .* FAIL$$' $(FLOW_BUILD)/fault/rules.rpt
+	echo "The rules report failed on the wire moved onto a reserved track, as it must"
+
+clock-report: $(FLOW_BUILD)/final.def
+	$(PNR_EXE) -exit flow/clock_report.tcl > $(FLOW_BUILD)/clock.log 2>&1; \
+	  status=$$?; cat $(FLOW_BUILD)/clock.rpt 2>/dev/null || tail -20 $(FLOW_BUILD)/clock.log; exit $$status
+
+# Hand-off views
+# Each timing view is written in a session of its own corner, from the functional constraints without
+# their driving cells. The abstract's M7 obstructions are cut back from the reserved tracks.
+HANDOFF_DIR := build/handoff
+export HANDOFF_DIR := $(CURDIR)/$(HANDOFF_DIR)
+export HANDOFF_SDC := $(HANDOFF_DIR)/$(DESIGN_NAME).views.sdc
+.PHONY: handoff
+handoff: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' $(SDC_FILE) > $(HANDOFF_SDC)
+	for corner in slow typical fast; do \
+	  HANDOFF_CORNER=$$corner $(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	done
+	tclsh flow/abstract_tracks.tcl $(HANDOFF_DIR)/$(DESIGN_NAME).grown.lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef
+	rm $(HANDOFF_DIR)/$(DESIGN_NAME).grown.lef $(HANDOFF_SDC)
+	cp $(FLOW_BUILD)/final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
+	cp $(FLOW_BUILD)/final.v $(HANDOFF_DIR)/$(DESIGN_NAME).v
+	cp $(FLOW_BUILD)/final.spef $(HANDOFF_DIR)/$(DESIGN_NAME).spef
+	cp $(FLOW_BUILD)/final.sdc $(HANDOFF_DIR)/$(DESIGN_NAME).sdc
+	ls -l $(HANDOFF_DIR)
+
+# Layout picture
+.PHONY: picture
+picture: $(FLOW_BUILD)/final.gds
+	$(KLAYOUT_EXE) -zz -r flow/picture.py -rd gds_file=$< -rd png_file=doc/layout.png
