@@ -103,6 +103,11 @@ module scan_shift_tb;
   end
 
   initial begin
+    #((CYCLES + 100) * 10);
+    $fatal(1, "the chains did not finish shifting");
+  end
+
+  initial begin
     wait (finished == CHAINS);
     if (errors == 0) begin
       $display("SCAN PASS: %0d chains shifted %0d cycles", CHAINS, CYCLES);

@@ -120,9 +120,16 @@ module xprop_tb;
     @(negedge clk_trace);
     trace_valid = 1;
     trace_data = record;
-    do begin
+    for (int wait_cycles = 0; wait_cycles < 2000; wait_cycles++) begin
       @(posedge clk_trace);
-    end while (trace_ready !== 1'b1);
+      if (trace_ready === 1'b1) begin
+        break;
+      end
+    end
+    if (trace_ready !== 1'b1) begin
+      $display("ERROR %0t: trace_ready stayed %b for 2000 cycles", $realtime, trace_ready);
+      unknown++;
+    end
     #0.1;
     trace_valid = 0;
   endtask
@@ -161,6 +168,12 @@ module xprop_tb;
       endcase
     end
   endtask
+
+  // A run that stalls fails rather than hanging.
+  initial begin
+    #100000;
+    $fatal(1, "no end after 100 us");
+  end
 
   // Back pressure on the violation stream
   always @(negedge clk_core) begin
