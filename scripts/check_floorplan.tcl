@@ -544,6 +544,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   set loads [scan_loads [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]]
   set length 0
+  set first ""
   set last ""
   set clocks {}
   while {1} {
@@ -565,6 +566,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
     dict set chained $target $chain
     lappend clocks [dict get $clock $target]
     incr length
+    if {$length == 1} {
+      set first $target
+    }
     set last $target
     set loads [scan_loads [[$target findITerm QN] getNet]]
   }
@@ -575,6 +579,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   if {$last ne "" && [dict exists $first_stages $last]} {
     lappend synchronizer_ends "chain $chain ends on [$last getName]"
+  }
+  if {$first ne "" && [dict exists $first_stages $first]} {
+    lappend synchronizer_ends "chain $chain begins on [$first getName]"
   }
 }
 report [expr {[llength $broken] == 0}] scan-chains "8 chains of {$lengths} flops, [llength $broken] broken [lrange $broken 0 1]"
@@ -590,7 +597,7 @@ foreach inst $flops {
 report [expr {$unchained == 0 && [dict size $chained] == [llength $flops]}] scan-coverage \
   "[dict size $chained] of [llength $flops] flops on a chain, $unchained on none"
 report [expr {[llength $synchronizer_ends] == 0}] scan-ends \
-  "[dict size $first_stages] synchronizer first stages, [llength $synchronizer_ends] end a chain [lrange $synchronizer_ends 0 1]"
+  "[dict size $first_stages] synchronizer first stages, [llength $synchronizer_ends] begin or end a chain [lrange $synchronizer_ends 0 1]"
 
 # Threshold mix
 # Cells with no signal pins (taps, fillers, decaps) are not counted.
