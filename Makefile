@@ -9,14 +9,15 @@ SIGNOFF_JOBS ?= 8
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/checks.mk
 
-.PHONY: all ci ci-function ci-early signoff signoff-run clean
+.PHONY: all ci ci-function ci-early signoff signoff-run model clean
 
-all: place
+all: gds handoff
 
 # Landing check
 # Each step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := ci-function place equivalence ci-early
+CI_STEPS := ci-function place equivalence ci-early check-floorplan check-floorplan-faults
 
 ci:
 	@passed=0; failed=0; \
@@ -35,8 +36,16 @@ ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
 
 # Full sign-off from a clean checkout
-signoff: finish
-	$(MAKE) --no-print-directory signoff-run
+# The sign-off command judges the routed block, and our own scripts cover what it does not measure:
+# floorplan and scan targets, scan shift, four-state reset, yield rules and the clock tree's figures.
+SIGNOFF_CHECKS := check-floorplan check-scan check-xprop rules-report rules-report-fault clock-report
+
+signoff: gds handoff
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) -k --no-print-directory CHECK_DEF=build/flow/final.def SCAN_NETLIST=build/flow/final.v \
+	  $(SIGNOFF_CHECKS) || status=1; \
+	exit $$status
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
