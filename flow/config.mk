@@ -5,6 +5,7 @@ export DESIGN_NAME = marlow_mcc
 export WINDOW ?= 64
 export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
 export SDC_FILE = constraints/func.sdc
+export SHIFT_SDC_FILE = constraints/shift.sdc
 export PLATFORM = asap7
 export NUM_CORES ?= 6
 
@@ -46,7 +47,7 @@ export MIN_CLK_ROUTING_LAYER = M6
 export MAX_CLK_ROUTING_LAYER = M7
 export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 10
-export MACRO_HOLD_MARGIN = 35
+export SCAN_HOLD_MARGIN = 20
 
 # Routing
 # Chip nets that cross the block own every fourth M7 track, at these positions from the die's origin in um.

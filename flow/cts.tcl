@@ -29,28 +29,15 @@ report_cts -out_file $::env(RESULTS_DIR)/cts_tree.rpt
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-
-# Hold into the macros
-# The macros' hold checks read about 30 ps worse on the extracted routes than on the estimates, so their
-# clock pins get more hold uncertainty in these repair sessions alone. The constraints keep 8 ps.
-set macro_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk wclk rclk}} {
-        lappend macro_clock_pins [get_pins [$iterm getName]]
-      }
-    }
-  }
-}
-set_clock_uncertainty -hold [expr {8 + $::env(MACRO_HOLD_MARGIN)}] $macro_clock_pins
 estimate_parasitics -placement
 stage_reports cts_unrepaired
 
 # Repair
-# Scan enable is left free, as in placement, so that the shift paths into the scan inputs get their hold
-# repair together with the functional ones.
+# Every port that switches gets a buffer of its own. Scan enable is left free, as in placement, so that it
+# keeps its buffer tree and the chain links from flop to flop get their hold repair with the functional
+# paths.
 unset_case_analysis [get_ports scan_en]
+buffer_ports
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -62,5 +49,39 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 check_setup
 stage_reports cts
+
+# Shift mode
+# The functional constraints take no hold check from the scan inputs, which meet each chain's first flop
+# straight from the port while shifting. The session takes the shift constraints in place of the
+# functional ones for one more hold repair.
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# A scan input's hold is measured from the mean clock arrival of its chain to one flop, so it takes the
+# whole spread of that clock's tree, which routing still moves. The first flop of each chain gets more
+# hold uncertainty here.
+set first_flops {}
+foreach port [get_ports {scan_in[*]}] {
+  foreach pin [get_fanout -from $port -endpoints_only] {
+    lappend first_flops {*}[get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
+  }
+}
+set_clock_uncertainty -hold [expr {8 + $::env(SCAN_HOLD_MARGIN)}] $first_flops
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+stage_reports cts_shift
+
+# The functional repairs that follow see no hold check on these paths and would take their buffers out
+# again, so the cells between each scan input and its first flop are kept as they are.
+foreach port [get_ports {scan_in[*]}] {
+  foreach cell [get_fanout -from $port -only_cells] {
+    if {[get_full_name $cell] ne "" && ![get_property $cell is_sequential]} {
+      set_dont_touch $cell
+    }
+  }
+}
 
 write_db $::env(RESULTS_DIR)/cts.odb

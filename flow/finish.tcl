@@ -29,7 +29,15 @@ write_verilog -remove_cells $physical $::env(RESULTS_DIR)/final.v
 write_sdc $::env(RESULTS_DIR)/final.sdc
 
 # Parasitics and timing
+# Extraction alone does not reach the timer, which reads the parasitics back from the SPEF.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/final.spef
+read_spef $::env(RESULTS_DIR)/final.spef
 check_setup
 stage_reports final
+
+# Shift mode timing on the same parasitics
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/final.spef
+stage_reports final_shift

@@ -7,21 +7,6 @@ read_db $::env(RESULTS_DIR)/cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-
-# Hold into the macros
-# The macros' hold checks read about 30 ps worse on the extracted routes than on the estimates, so their
-# clock pins get more hold uncertainty in these repair sessions alone. The constraints keep 8 ps.
-set macro_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk wclk rclk}} {
-        lappend macro_clock_pins [get_pins [$iterm getName]]
-      }
-    }
-  }
-}
-set_clock_uncertainty -hold [expr {8 + $::env(MACRO_HOLD_MARGIN)}] $macro_clock_pins
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
@@ -42,10 +27,12 @@ estimate_parasitics -global_routing
 stage_reports global_route
 
 # Repair on the global routes
+# Setup repair takes no buffer out here. Those left from the tree stage are mostly hold buffers, some on
+# the scan inputs' paths, which only the shift constraints check.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
