@@ -13,6 +13,7 @@ export FLOW_DIR := $(CURDIR)/flow
 export RESULTS_DIR := $(CURDIR)/$(FLOW_BUILD)
 export PLATFORM_DIR := $(CURDIR)/$(FLOW_BUILD)/platform
 export SDC_FILE := $(CURDIR)/$(SDC_FILE)
+export SHIFT_SDC_FILE := $(CURDIR)/$(SHIFT_SDC_FILE)
 export VERILOG_FILES := $(abspath $(VERILOG_FILES))
 
 .PHONY: synth floorplan place equivalence flow-clean FORCE
@@ -120,9 +121,9 @@ cts: $(FLOW_BUILD)/cts.odb
 
 CTS_SCRIPTS := cts corners padding reports
 CTS_SETTINGS := DONT_USE_CELLS NUM_CORES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
-  MAX_CLK_ROUTING_LAYER CTS_ROOT_BUF CTS_BUF_LIST CTS_MAX_SKEW CTS_SINK_SLEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MACRO_HOLD_MARGIN
+  MAX_CLK_ROUTING_LAYER CTS_ROOT_BUF CTS_BUF_LIST CTS_MAX_SKEW CTS_SINK_SLEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SCAN_HOLD_MARGIN
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.odb FORCE
-	$(call stamp,$(FLOW_BUILD)/place.stamp $(SDC_FILE) $(CTS_SCRIPTS:%=flow/%.tcl),$(CTS_SETTINGS))
+	$(call stamp,$(FLOW_BUILD)/place.stamp $(SDC_FILE) $(SHIFT_SDC_FILE) $(CTS_SCRIPTS:%=flow/%.tcl),$(CTS_SETTINGS))
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.stamp
 	$(PNR_EXE) -exit flow/cts.tcl > $(FLOW_BUILD)/cts.log 2>&1 || { tail -20 $(FLOW_BUILD)/cts.log; exit 1; }
@@ -135,7 +136,7 @@ route: $(FLOW_BUILD)/route.odb
 
 ROUTE_SCRIPTS := route corners padding reports
 ROUTE_SETTINGS := DONT_USE_CELLS NUM_CORES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
-  MAX_CLK_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MACRO_HOLD_MARGIN RESERVED_M7_OFFSET RESERVED_M7_PERIOD \
+  MAX_CLK_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN RESERVED_M7_OFFSET RESERVED_M7_PERIOD \
   DETAILED_ROUTE_END_ITERATION FILL_CELLS
 $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.odb FORCE
 	$(call stamp,$(FLOW_BUILD)/cts.stamp $(SDC_FILE) $(ROUTE_SCRIPTS:%=flow/%.tcl),$(ROUTE_SETTINGS))
@@ -150,11 +151,11 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.stamp
 finish: $(FLOW_BUILD)/final.def
 
 $(FLOW_BUILD)/finish.stamp: $(FLOW_BUILD)/route.odb FORCE
-	$(call stamp,$(FLOW_BUILD)/route.stamp $(SDC_FILE) flow/finish.tcl flow/corners.tcl flow/reports.tcl,NUM_CORES)
+	$(call stamp,$(FLOW_BUILD)/route.stamp $(SDC_FILE) $(SHIFT_SDC_FILE) flow/finish.tcl flow/corners.tcl flow/reports.tcl,NUM_CORES)
 
 $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/finish.stamp
 	$(PNR_EXE) -exit flow/finish.tcl > $(FLOW_BUILD)/finish.log 2>&1 || { tail -20 $(FLOW_BUILD)/finish.log; exit 1; }
-	cat $(FLOW_BUILD)/final_summary.rpt
+	cat $(FLOW_BUILD)/final_summary.rpt $(FLOW_BUILD)/final_shift_summary.rpt
 
 # GDS
 # KLayout streams the DEF and merges the cells' layouts. The kit ships no layout for its fake memories,
