@@ -5,3 +5,10 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 002-window48,d156893,place,65.2,0,-4.1,0.099,,5562.6,33015
 003-window80,d156893,synth,0,,,,,7707.2,48911
 003-window80,d156893,place,103.7,0,-4.0,0.099,,9287.2,54895
+004-window64-route,be83265,cts,70.3,0,9.9,,,,
+004-window64-route,be83265,global_route,69.1,0,10.2,0,,,
+004-window64-route,be83265,signoff,98.7,0,-69.1,0,0,7642,47356
+005-window64-route,77669fe,cts,60.3,0,10.0,,,,
+005-window64-route,77669fe,global_route,53.2,0,10.3,0,,,
+005-window64-route,77669fe,route,64.8,0,6.5,0,0,7594,46765
+005-window64-route,77669fe,signoff,71.6,0,6.4,0,0,7594,46765
