@@ -843,11 +843,15 @@ begin
   predecessors[slot] := false;
   successors[slot] := false;
 
+  -- A load with a value error keeps no tag, because the store it names may
+  -- still arrive and would take a false from-read edge from it.
   clear_slot(slot);
   slots[slot].kind := LOAD;
   slots[slot].core := core;
-  slots[slot].tagged := true;
-  slots[slot].tag := location;
+  if class = NONE then
+    slots[slot].tagged := true;
+    slots[slot].tag := location;
+  endif;
   slots[slot].event := event;
   per_core[core].load_valid := true;
   per_core[core].last_load := slot;
