@@ -19,6 +19,12 @@ source $::env(FLOW_DIR)/reports.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_CLK_ROUTING_LAYER)
 
+# Settings of the router's own, where the make include names a file of them. The clock nets into the clock
+# gates are trunk nets as well, and get their layers there one net at a time.
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
+
 # Global route
 # Routing stops here on any overflow. The congestion map and the paths on the global routes are the
 # place to judge a change before detailed routing.
