@@ -135,15 +135,16 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.stamp
 route: $(FLOW_BUILD)/route.odb
 
 ROUTE_SCRIPTS := route corners padding reports
+export PRE_GLOBAL_ROUTE_TCL := $(CURDIR)/tools/clock_trunk_layers.tcl
 ROUTE_SETTINGS := DONT_USE_CELLS NUM_CORES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
   MAX_CLK_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN RESERVED_M7_OFFSET RESERVED_M7_PERIOD \
   DETAILED_ROUTE_END_ITERATION FILL_CELLS
 $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.odb FORCE
-	$(call stamp,$(FLOW_BUILD)/cts.stamp $(SDC_FILE) $(ROUTE_SCRIPTS:%=flow/%.tcl),$(ROUTE_SETTINGS))
+	$(call stamp,$(FLOW_BUILD)/cts.stamp $(SDC_FILE) $(ROUTE_SCRIPTS:%=flow/%.tcl) $(PRE_GLOBAL_ROUTE_TCL),$(ROUTE_SETTINGS))
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.stamp
 	$(PNR_EXE) -exit flow/route.tcl > $(FLOW_BUILD)/route.log 2>&1 || { tail -20 $(FLOW_BUILD)/route.log; exit 1; }
-	grep -E '^Total |GRT-9011|Reserved tracks|DRT-0199|ANT-0002' $(FLOW_BUILD)/route.log || true
+	grep -E '^Total |GRT-9011|Clock trunks|Reserved tracks|DRT-0199|ANT-0002' $(FLOW_BUILD)/route.log || true
 	cat $(FLOW_BUILD)/global_route_summary.rpt $(FLOW_BUILD)/global_route_repaired_summary.rpt
 
 # Final views
