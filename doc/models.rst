@@ -161,7 +161,8 @@ Slots count from 0 after a restart, with a window of 4.
    * - rf slot accepted without the serial bits
      - A St x (serial 1, slot 0), B St x, A St x (2), B St x, A St x (3,
        slot 0 again), B Ld x reading {A, 1}
-     - no rf edge, no report
+     - no rf edge from slot 0, and an ordering cycle on the load, because B's
+       own store to x is newer than the value it read
    * - serial gap that does not move the floor
      - A St x (serial 1), A's serial 2 lost, A St x (serial 3), then a load of
        {A, 2}
