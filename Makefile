@@ -10,6 +10,7 @@ SIGNOFF_JOBS ?= 8
 include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
+include model/model.mk
 
 .PHONY: all ci ci-function ci-early signoff signoff-run model clean
 
