@@ -140,4 +140,5 @@ reason = "ring address strap, tied on the chip and never changed while the ring 
 name = "wire_on_reserved_track"
 build = "tclsh tests/faults/reserved_track_wire.tcl build/flow/final.def build/flow/final.def"
 command = "make -f tools/flow.mk rules-report"
-says = "Reserved M7 tracks"
+says = "of a reserved track, FAIL"
+needs = ["build/flow/final.def"]
