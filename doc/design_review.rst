@@ -7,8 +7,9 @@ concrete cases through it and recomputing its budgets. Findings R1 to R14 come
 from the first review and cases C1 to C6 from the second. Every one was
 settled in the plan or the specification before the RTL, and each is covered
 by a testbench run, a model run (``make model``) or a flow check. Every
-testbench run named below passes in the two-state simulator. "Planned" marks a
-model run or flow check that has not yet been seen to pass.
+testbench run named below passes in the two-state simulator, and every model
+run and flow check named passed in the whole sign-off run of record 007 or in
+its own make target on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +27,7 @@ model run or flow check that has not yet been seen to pass.
      - serious
      - No store-to-load program-order edge in TSO. Per-location order is
        checked locally against the core's own window stores.
-     - ``litmus_tso`` (store_forwarding, n6), ``make model`` (planned)
+     - ``litmus_tso`` (store_forwarding, n6), ``make model``
    * - R2
      - SB with fences in TSO passes, because no from-read edge runs from an
        older load to a newer store. Plain SB in SC and IRIW fail alike in some
@@ -35,7 +36,7 @@ model run or flow check that has not yet been seen to pass.
      - Slots carry a load flag and a location tag, and a store takes a
        from-read edge from every window load of its location.
      - ``litmus_sc``, ``litmus_tso`` (sb, sb_fenced, iriw in every legal
-       trace order), ``make model`` (planned)
+       trace order), ``make model``
    * - R3
      - An address stored once and then only read keeps its truncated slot
        identity. After about 2^18 events a new event in that slot matches it
@@ -50,7 +51,7 @@ model run or flow check that has not yet been seen to pass.
      - serious
      - Every gate enable is ORed with its domain's synchronized reset.
      - ``resets_alone``, four-state reset simulation and gate-level runs from
-       random state (planned)
+       random state
    * - R5
      - One cycle of ``viol_ready`` low in a burst of one violation per cycle
        puts a record in the log, which is then written every cycle and never
@@ -73,7 +74,7 @@ model run or flow check that has not yet been seen to pass.
      - serious
      - Any flush restarts the checker. Cores start unsynchronized, and a
        first store or a serial gap sets the core's floor.
-     - ``resets_alone``, ``trace_errors``, ``make model`` (planned)
+     - ``resets_alone``, ``trace_errors``, ``make model``
    * - R8
      - Message passing arriving back to back loses the edge from an event to
        the one just ahead, because validation in E missed the slot write in
@@ -82,7 +83,7 @@ model run or flow check that has not yet been seen to pass.
      - Slot records are written at the end of E, so the next event sees them,
        and edges to the evicted slot are dropped.
      - ``litmus_sc``, ``litmus_tso`` (mp), ``window``, ``make model``
-       (planned)
+      
    * - R9
      - Bottom-up the cells come to about 6,300 um2, not 5,000, so the planned
        122 by 184 um core would start at 54% (60% at W = 80).
@@ -90,7 +91,7 @@ model run or flow check that has not yet been seen to pass.
      - Core sized at about 130 by 194 um at W = 64 and set from the first
        synthesis.
      - first synthesis (run record "First synthesis and placement"), the
-       floorplan check (planned)
+       floorplan check
    * - R10
      - The farthest core clock pin is 220 to 280 um from the root, which gives
        about 356 ps insertion with RVT repeaters. ``ICGx1`` reaches the 60 ps
@@ -98,21 +99,21 @@ model run or flow check that has not yet been seen to pass.
      - serious
      - LVT clock cells (about 283 ps), buffers under large gated groups, and
        both macro groups in the west half.
-     - clock tree report and sign-off clocks check at every corner (planned)
+     - clock tree report and sign-off clocks check at every corner
    * - R11
      - The setup budget allowed 35 ps for flop overhead where ``SDFHx1`` takes
        about 125 ps at the slow corner, and left out the 80 ps skew.
      - minor
      - Budget recomputed to about 830 ps of logic. Both loops still fit, with
        macro figures marked as estimates.
-     - sign-off slack check (planned)
+     - sign-off slack check
    * - R12
      - Port registers must sit within 56 ps of their mean clock arrival, and
        ``viol_ready`` could make the log macro one of them.
      - minor
      - The log's read decision is registered and each port's registers sit on
        one clock branch.
-     - sign-off clocks check (planned)
+     - sign-off clocks check
    * - R13
      - ``trace_ready`` stays high for a few cycles after a core reset starts,
        and the records taken then are flushed.
@@ -133,7 +134,7 @@ model run or flow check that has not yet been seen to pass.
      - A load takes from-read edges to every window store of its location
        younger than the store it read (all of them after initial memory).
      - ``litmus_sc`` (older_own_store), ``model_counterexamples``,
-       ``make model`` (planned)
+       ``make model``
    * - C2
      - TSO, x = 0. Core 0 stores x, stores y, loads x = 0. The local check
        looked only at the core's last store, which is to y.
@@ -141,7 +142,7 @@ model run or flow check that has not yet been seen to pass.
      - The local check takes every younger window store of the location, and
        reports a coherence violation when one is the core's own.
      - ``litmus_tso`` (own_stale_other), ``model_counterexamples``,
-       ``make model`` (planned)
+       ``make model``
    * - C3
      - The host holds ``viol_ready`` low until the log has 10 records, then a
        burst of one violation per cycle arrives. With reads first, the log
@@ -155,7 +156,7 @@ model run or flow check that has not yet been seen to pass.
        since is reported as value never written.
      - serious
      - A load naming a store of an unsynchronized core is unchecked.
-     - ``resets_alone``, ``ring``, ``make model`` (planned)
+     - ``resets_alone``, ``ring``, ``make model``
    * - C5
      - Two cores store x and y in opposite orders and memory orders them into
        a cycle. No trace order meets the contract, and the order the emulator

@@ -813,5 +813,18 @@ that differ above bit 34. After a value error it checks only the class and ends
 the execution, so it does not depend on the location tag of such a load.
 
 The pipeline model runs the order table's stages T, C, E and G cycle by cycle
-at a reduced size (two sets and two ways), and compares every event's view in
-C with the table applied one event at a time.
+at a reduced size (one set of two ways with three addresses, and a second set
+that events only pass through), and compares every event's view in C with the
+table applied one event at a time. Two full sets ran past the five-minute
+limit, so same-set traffic interleaved with other-set traffic that allocates
+is left out.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit cd277ec, with WINDOW = 64. The first whole
+sign-off run (record 007) found nothing that called for an RTL change, and
+the testbench reached 100% of lines and branches on it. From here on an RTL
+change needs a reason from a report, a review or a failing test, and coverage
+is part of the landing check.
