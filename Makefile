@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 SIGNOFF_CONFIG := signoff/marlow_mcc.toml
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 include tools/flow.mk
 include tools/sim.mk
@@ -49,7 +50,7 @@ signoff: gds handoff
 	exit $$status
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/*
