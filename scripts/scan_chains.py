@@ -42,6 +42,8 @@ def read_netlist(path):
 
 def scan_loads(net, loads, outputs, copies, inversions=0):
     """Scan inputs and scan output ports reached from a net through buffers, inverters and assigns."""
+    if net.startswith("scan_out["):
+        return [("port", net, inversions)]
     found = []
     for port in copies.get(net, []):
         if port.startswith("scan_out["):
