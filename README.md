@@ -15,8 +15,9 @@ the south centre.
 
 ## Targets and results
 
-Results are from the whole sign-off run of record 007 (`runs/007-first-whole-signoff.rst`) on the
-layout of commit 00406d6, and from the project's own scripts on the same layout.
+The block is signed off: `make signoff` from a clean checkout of commit 386e4f1 ended SIGNOFF PASS
+(record 008, `runs/008-signoff-pass.rst`). Its layout is byte for byte that of run 006 (commit 00406d6),
+and the figures below are from that run and from the project's own scripts on the same layout.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -26,7 +27,7 @@ layout of commit 00406d6, and from the project's own scripts on the same layout.
 | Scan shift mode | 100 MHz on every clock | setup +364 ps, hold +4.6 ps | sign-off slack |
 | Throughput | 1 event per core cycle | 1.000 | testbench `workload` |
 | FIFO head to violation record | at most 11 core cycles | 8 | testbench `workload` |
-| Core clock insertion delay | at most 350 ps | 276.5 ps (SS) | clock report |
+| Core clock insertion delay | at most 350 ps | 276.5 ps (SS), 167.1 ps (FF) | clock report |
 | Core clock skew | within 80 ps | 21.5 ps | sign-off clocks |
 | SLVT share | at most 28% of cells | 2.2% | final netlist |
 | Outline | about 2:3, long side vertical, 48% start | 128.3 x 192.5 um core, 1.50, 48.0% | floorplan check |
@@ -41,22 +42,25 @@ layout of commit 00406d6, and from the project's own scripts on the same layout.
 
 ## What is closed and what is open
 
-Closed in run 007: bench, gate-level simulation, coverage, mutants, equivalence and RTL match, structure,
-crossings, every timing check in `func` and `shift` at SS, TT and FF, clocks, electrical, placement,
-macros, grid, routing, power, IR drop, DRC and LVS as the kit allows, goals, and the project's own
-floorplan, scan shift, four-state, rules and clock scripts.
+Closed: every check of the sign-off command (29 passed; frozen, antenna, rebuilt and levels do not apply
+to this block, and the record was written by that run), and the project's own floorplan, scan shift,
+four-state reset, rules and clock scripts on the routed block.
 
-Open:
-- The whole run of record 007 ended SIGNOFF FAIL on two project checks, both mended since: the fault
-  entry for the rules report matched a line that every report prints, and `runs/signoff.csv` needs a
-  run with `--record`. The block is not signed off until a whole run gives SIGNOFF PASS.
-- Three surviving mutants need a better test or a shown reason why no output differs (record 007).
-- In the four-state run, ring answers read just after the power-up reset carry unknown bits in the
-  counter shadows until the first core reset that follows, because the snapshot handshake toggles from
-  an unknown state. `ring_out_valid` and every other control output are known.
+Open (`signoff/pending` and the run records):
+- The testbench's `resets_together` run fails in the four-state simulator. From an all-unknown start the
+  core side leaves its reset before the ring's reset synchronizer has settled, so the counter-snapshot
+  handshake starts from unknown values and STATUS reads back unknown bits. The two-state and gate-level
+  runs from random starts pass, and no control output is ever unknown.
+- Five mutants survive, within the bars (record 007). Bit 30 of the sequence counter needs 2^30 events,
+  and the log macro model's enable changes only idle pins. The other three (the slot-record gate of E
+  opened while E is empty, the ring side's request toggle held in its reset branch, and the
+  configuration word captured on every cycle) still need a better test or a shown reason why no output
+  can differ.
 - The kit has no DRC deck beyond the flow's: the sign-off DRC ran on 56 of 280 windows, and markers in 14
   rules that stock blocks break too are not judged. The fake SRAMs have no layout, so LVS takes them as
   their LEF pins, and their timing and power are typical-only estimates.
+- The power grid puts M8 straps over the macros only, and feeds the rows from M9 through stacked vias,
+  because M8 straps over the rows cut the other net's rails from their stacks.
 
 The RTL is frozen at commit cd277ec. A later RTL change needs a reason from a report, a review or a
 failing test.
