@@ -820,6 +820,27 @@ limit, so same-set traffic interleaved with other-set traffic that allocates
 is left out.
 
 
+Five mutants survive the sign-off draw, inside its bars. No test was found that
+catches them, and for each we give the reason we believe no output can differ.
+None of these is proved, because the sign-off command's own analysis does not
+finish on a design of this size.
+
+==============================================  =====================================================
+Mutant                                          Why no output is expected to differ
+==============================================  =====================================================
+``sequence_count[30]`` stuck at 0               needs 2^30 events, far beyond any run
+``ce_in`` of the log macro model stuck at 1     changes the macro's read port only in cycles whose
+                                                data the log never loads
+slot-record gate of E stuck open                writes a bubble into the slot that the next event
+                                                takes, and every mask drops that slot until the
+                                                next event overwrites it
+ring reset in the request register's logic      the request toggle still works in every run, which
+stuck at 1                                      fits a change in the register's load enable alone
+configuration word captured every core cycle    the word is held still from its request until the
+                                                acknowledge returns, so every cycle's capture loads
+                                                the value that the transfer would load
+==============================================  =====================================================
+
 RTL freeze
 ==========
 

@@ -51,11 +51,9 @@ Open (`signoff/pending` and the run records):
   core side leaves its reset before the ring's reset synchronizer has settled, so the counter-snapshot
   handshake starts from unknown values and STATUS reads back unknown bits. The two-state and gate-level
   runs from random starts pass, and no control output is ever unknown.
-- Five mutants survive, within the bars (record 007). Bit 30 of the sequence counter needs 2^30 events,
-  and the log macro model's enable changes only idle pins. The other three (the slot-record gate of E
-  opened while E is empty, the ring side's request toggle held in its reset branch, and the
-  configuration word captured on every cycle) still need a better test or a shown reason why no output
-  can differ.
+- Five mutants survive, within the bars. No test catches them, and the specification (Verification)
+  gives for each the reason we expect no output to differ: one needs 2^30 events, and the others only
+  open an enable whose extra loads take a value already held or a slot that nothing reads. None is proved.
 - The kit has no DRC deck beyond the flow's: the sign-off DRC ran on 56 of 280 windows, and markers in 14
   rules that stock blocks break too are not judged. The fake SRAMs have no layout, so LVS takes them as
   their LEF pins, and their timing and power are typical-only estimates.
