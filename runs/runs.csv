@@ -16,3 +16,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 006-window64-route,00406d6,signoff,71.6,0,4.6,0,0,7586,46634
 007-whole-signoff,0ccf702,signoff,71.6,0,4.6,0,0,7586,46634
 008-clean-checkout,386e4f1,signoff,71.6,0,4.6,0,0,7586,46634
+009-clean-checkout,ebc4bda,signoff,71.6,0,4.6,0,0,7586,46634

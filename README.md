@@ -15,8 +15,9 @@ the south centre.
 
 ## Targets and results
 
-The block is signed off: `make signoff` from a clean checkout of commit 386e4f1 ended SIGNOFF PASS
-(record 008, `runs/008-signoff-pass.rst`). Its layout is byte for byte that of run 006 (commit 00406d6),
+The block is signed off: `make signoff` from a clean checkout of commit ebc4bda ended SIGNOFF PASS with
+every check that applies passing, the record compared, and the project's own scripts passing
+(record 009, `runs/009-release-check.rst`). Its layout is byte for byte that of run 006 (commit 00406d6),
 and the figures below are from that run and from the project's own scripts on the same layout.
 
 | Target | Required | Measured | Source |
@@ -42,8 +43,8 @@ and the figures below are from that run and from the project's own scripts on th
 
 ## What is closed and what is open
 
-Closed: every check of the sign-off command (29 passed; frozen, antenna, rebuilt and levels do not apply
-to this block, and the record was written by that run), and the project's own floorplan, scan shift,
+Closed: every check of the sign-off command (30 passed; frozen, antenna, rebuilt and levels do not apply
+to this block), and the project's own floorplan, scan shift,
 four-state reset, rules and clock scripts on the routed block.
 
 Open (`signoff/pending` and the run records):
