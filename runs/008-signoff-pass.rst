@@ -45,5 +45,5 @@ Scan shift, routed         FAIL         PASS
 Scan shift, placed         PASS         PASS
 =========================  ===========  ===========
 
-Not run in this record: the testbench in the four-state simulator (``make -f tools/sim.mk
-bench-poppy``), where ``resets_together`` fails as listed in ``signoff/pending``.
+Not run in this record: the testbench in the four-state simulator (its make target in
+``tools/sim.mk``), where ``resets_together`` fails as listed in ``signoff/pending``.
