@@ -2,7 +2,7 @@
 
 # Design
 export DESIGN_NAME = marlow_mcc
-export WINDOW ?= 68
+export WINDOW ?= 69
 export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
 export SDC_FILE = constraints/func.sdc
 export SHIFT_SDC_FILE = constraints/shift.sdc

@@ -1,6 +1,6 @@
 // Checking pipeline: decode, table lookups, edge forming and graph insertion (stages D, T, C, E, G)
 module checker_pipeline #(
-  parameter  int WINDOW    = 68,
+  parameter  int WINDOW    = 69,
   localparam int SLOT_BITS = $clog2(WINDOW)
 ) (
   input  logic         clk,
