@@ -5,6 +5,10 @@ MODEL_TIME_LIMIT ?= 300
 MODEL_DIR := build/model
 MODELS := event_rules order_pipeline
 
+# The RTL's window of 69 is not a power of two, so each model also runs with a
+# window of 3, where slot numbers wrap short of a power of two as they do there.
+ODD_WINDOW := 3
+
 # Executions in the event model end when their records run out, so those
 # end states are not deadlocks.
 MODEL_FLAGS_event_rules := --deadlock-detection off
@@ -12,10 +16,18 @@ MODEL_FLAGS_order_pipeline := --deadlock-detection stuttering
 
 .PHONY: model
 .PRECIOUS: $(MODEL_DIR)/%.c $(MODEL_DIR)/%.verifier
-model: $(MODELS:%=$(MODEL_DIR)/%.log)
+model: $(MODELS:%=$(MODEL_DIR)/%.log) $(MODELS:%=$(MODEL_DIR)/%_odd_window.log)
 
 $(MODEL_DIR)/%.c: model/%.m
 	@mkdir -p $(MODEL_DIR)
+	rumur --threads $(MODEL_THREADS) --colour off $(MODEL_FLAGS_$*) --output $@ $<
+
+$(MODEL_DIR)/%_odd_window.m: model/%.m
+	@mkdir -p $(MODEL_DIR)
+	sed 's/^  WINDOW: 4;$$/  WINDOW: $(ODD_WINDOW);/' $< > $@
+	grep -q '^  WINDOW: $(ODD_WINDOW);$$' $@
+
+$(MODEL_DIR)/%_odd_window.c: $(MODEL_DIR)/%_odd_window.m
 	rumur --threads $(MODEL_THREADS) --colour off $(MODEL_FLAGS_$*) --output $@ $<
 
 $(MODEL_DIR)/%.verifier: $(MODEL_DIR)/%.c
