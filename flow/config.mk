@@ -56,6 +56,12 @@ export RESERVED_M7_PERIOD = 0.256
 export DETAILED_ROUTE_END_ITERATION = 64
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
+# Post-route ECO
+# Repair on the extracted parasitics aims a few ps past zero, to cover the gap between the flow's
+# extraction and sign-off's. Ends that already meet these margins are left as they are.
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 2
+
 # Final views and reports
 # The kit's fake memories have no layout, so their cells stay empty in the GDS.
 export GDS_ALLOW_EMPTY = fake.*
