@@ -147,12 +147,60 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.stamp
 	grep -E '^Total |GRT-9011|Clock trunks|Reserved tracks|DRT-0199|ANT-0002' $(FLOW_BUILD)/route.log || true
 	cat $(FLOW_BUILD)/global_route_summary.rpt $(FLOW_BUILD)/global_route_repaired_summary.rpt
 
+# Post-route ECO
+# The stage fails when a violation remains, after writing its report. Only the summary above the result
+# line is shown here; the report goes on with every cell that changed.
+.PHONY: eco
+eco: $(FLOW_BUILD)/eco.odb
+
+ECO_SCRIPTS := eco corners padding
+ECO_SETTINGS := DONT_USE_CELLS NUM_CORES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
+  MAX_CLK_ROUTING_LAYER CLOCK_PORTS RESERVED_M7_OFFSET RESERVED_M7_PERIOD DETAILED_ROUTE_END_ITERATION FILL_CELLS \
+  ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.odb FORCE
+	$(call stamp,$(FLOW_BUILD)/route.stamp $(SDC_FILE) $(SHIFT_SDC_FILE) $(ECO_SCRIPTS:%=flow/%.tcl) $(PRE_GLOBAL_ROUTE_TCL),$(ECO_SETTINGS))
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp
+	rm -f $(FLOW_BUILD)/eco.rpt
+	$(PNR_EXE) -exit flow/eco.tcl > $(FLOW_BUILD)/eco.log 2>&1; status=$$?; \
+	  if [ -f $(FLOW_BUILD)/eco.rpt ]; then sed '/^Run time/q' $(FLOW_BUILD)/eco.rpt; else tail -20 $(FLOW_BUILD)/eco.log; fi; \
+	  exit $$status
+
+# The stage on two copies of the routed block, each with its six most loaded wide buffers cut to BUFx2.
+# On the first it must mend the buffers and lift every hold slack to a margin of 12 ps, which makes it
+# add hold buffers across the block. On the second, where those cells and their nets are held with
+# dont-touch, it must fail.
+ECO_FAULT_DIR := $(FLOW_BUILD)/eco_fault
+ECO_FAULT_HOLD_MARGIN := 12
+.PHONY: eco-fault
+eco-fault: $(FLOW_BUILD)/route.odb
+	rm -rf $(ECO_FAULT_DIR)
+	for fault in downsize downsize_held; do \
+	  mkdir -p $(ECO_FAULT_DIR)/$$fault; \
+	  FAULT=$$fault FAULT_DB=$(FLOW_BUILD)/route.odb FAULT_OUT=$(ECO_FAULT_DIR)/$$fault/route.odb \
+	    $(PNR_EXE) -exit tests/faults/eco_downsize.tcl > $(ECO_FAULT_DIR)/$$fault/fault.log 2>&1 \
+	    || { tail -20 $(ECO_FAULT_DIR)/$$fault/fault.log; exit 1; }; \
+	  grep '^Downsized' $(ECO_FAULT_DIR)/$$fault/fault.log; \
+	done
+	RESULTS_DIR=$(CURDIR)/$(ECO_FAULT_DIR)/downsize ECO_HOLD_MARGIN=$(ECO_FAULT_HOLD_MARGIN) \
+	  $(PNR_EXE) -exit flow/eco.tcl > $(ECO_FAULT_DIR)/downsize/eco.log 2>&1 \
+	  || { tail -20 $(ECO_FAULT_DIR)/downsize/eco.log; echo "The ECO left the downsized copy failing"; exit 1; }
+	sed '/^Run time/q' $(ECO_FAULT_DIR)/downsize/eco.rpt
+	grep -q '^Result: [1-9][0-9]* cells changed, no violation remains$$' $(ECO_FAULT_DIR)/downsize/eco.rpt
+	awk '/ hold / && $$(NF-1) < $(ECO_FAULT_HOLD_MARGIN) { print "Hold left under the margin:", $$0; short = 1 } \
+	  END { exit short }' $(ECO_FAULT_DIR)/downsize/eco.rpt
+	if RESULTS_DIR=$(CURDIR)/$(ECO_FAULT_DIR)/downsize_held $(PNR_EXE) -exit flow/eco.tcl \
+	  > $(ECO_FAULT_DIR)/downsize_held/eco.log 2>&1; then \
+	  echo "The ECO passed with the held buffers still failing"; exit 1; fi
+	grep '^Result: .* violations remain' $(ECO_FAULT_DIR)/downsize_held/eco.rpt
+	echo "The ECO mended the downsized copy and failed on the held one, as it must"
+
 # Final views
 .PHONY: finish
 finish: $(FLOW_BUILD)/final.def
 
-$(FLOW_BUILD)/finish.stamp: $(FLOW_BUILD)/route.odb FORCE
-	$(call stamp,$(FLOW_BUILD)/route.stamp $(SDC_FILE) $(SHIFT_SDC_FILE) flow/finish.tcl flow/corners.tcl flow/reports.tcl,NUM_CORES)
+$(FLOW_BUILD)/finish.stamp: $(FLOW_BUILD)/eco.odb FORCE
+	$(call stamp,$(FLOW_BUILD)/eco.stamp $(SDC_FILE) $(SHIFT_SDC_FILE) flow/finish.tcl flow/corners.tcl flow/reports.tcl,NUM_CORES)
 
 $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/finish.stamp
 	$(PNR_EXE) -exit flow/finish.tcl > $(FLOW_BUILD)/finish.log 2>&1 || { tail -20 $(FLOW_BUILD)/finish.log; exit 1; }
