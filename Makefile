@@ -41,6 +41,7 @@ ci-early: place
 # The sign-off command judges the routed block, and our own scripts cover what it does not measure:
 # floorplan and scan targets, scan shift, four-state reset, yield rules and the clock tree's figures.
 SIGNOFF_CHECKS := check-floorplan check-scan check-xprop rules-report rules-report-fault clock-report
+SIGNOFF_CHECKS += eco-fault
 
 signoff: gds handoff
 	@status=0; \

@@ -3,7 +3,7 @@
 
 set corners {slow fast}
 source $::env(FLOW_DIR)/corners.tcl
-read_db $::env(RESULTS_DIR)/route.odb
+read_db $::env(RESULTS_DIR)/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
