@@ -188,42 +188,8 @@ if {[llength $touched] > 0} {
   }
   global_route -end_incremental
 
-  # Reserved M7 tracks and macro pin access, kept clear while routing as in the routing stage
-  set tech [ord::get_db_tech]
-  set dbu [$block getDbUnitsPerMicron]
-  set m7 [$tech findLayer M7]
-  set die [$block getDieArea]
-  set half_width [expr {[$m7 getWidth] / 2}]
-  set offset [expr {round($::env(RESERVED_M7_OFFSET) * $dbu)}]
-  set period [expr {round($::env(RESERVED_M7_PERIOD) * $dbu)}]
-  set obstructions {}
-  for {set x $offset} {$x < [$die xMax]} {incr x $period} {
-    lappend obstructions [odb::dbObstruction_create $block $m7 [expr {$x - $half_width}] [$die yMin] \
-      [expr {$x + $half_width}] [$die yMax]]
-  }
-  set reach [expr {round(0.010 * $dbu)}]
-  set margin [expr {round(0.100 * $dbu)}]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ni {POWER GROUND}} {
-        set box [$iterm getBBox]
-        lappend xs [$box xMin] [$box xMax]
-        lappend ys [$box yMin] [$box yMax]
-      }
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    foreach layer {M3 M5} {
-      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
-        [expr {[lindex $xs 0] - $reach}] [expr {[lindex $ys 0] - $margin}] \
-        [expr {[lindex $xs end] + $reach}] [expr {[lindex $ys end] + $margin}]]
-    }
-  }
+  # Reserved M7 tracks and macro pin access, kept clear as in the routing stage
+  source $::env(FLOW_DIR)/route_keepouts.tcl
 
   detailed_route -output_drc $::env(RESULTS_DIR)/eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
