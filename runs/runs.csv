@@ -17,3 +17,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 007-whole-signoff,0ccf702,signoff,71.6,0,4.6,0,0,7586,46634
 008-clean-checkout,386e4f1,signoff,71.6,0,4.6,0,0,7586,46634
 009-clean-checkout,ebc4bda,signoff,71.6,0,4.6,0,0,7586,46634
+011-window68,0c5e8ca,route,67.0,0,9.8,0,0,,49285
+011-window69,d70d160,route,75.6,0,9.1,0,0,,50117
+011-window69,d70d160,signoff,80.5,0,9.1,0,0,8202,50117
