@@ -434,6 +434,7 @@ FIFO reset handshake        both ways      levels ``trace_alive`` and ``core_ali
 Configuration               ring to core   toggle request and acknowledge, data held
 Counter snapshot            core to ring   toggle request and acknowledge, data held
 Core presence               both ways      levels ``core_running`` and its echo
+Ring reset                  ring to core   level, the ring's synchronized reset
 ==========================  =============  ========================================
 
 
@@ -470,8 +471,9 @@ so a ring read is answered in the cycle it passes the node. A shadow is at most
 two snapshot round trips (about 100 ns) older than its counter.
 
 The ring side learns of a core reset through a presence handshake. The core
-side drops ``core_running`` in reset and raises it again only after the ring
-side has echoed that it saw it low, so even the shortest core reset is seen.
+side drops ``core_running`` while either side is in reset and raises it again
+only after the ring side has echoed that it saw it low, so even the shortest
+core reset is seen.
 ``STATUS.shadows_valid`` clears on a ring reset or when the ring side sees the
 core side down, and sets when the first snapshot after that completes.
 
@@ -485,6 +487,42 @@ only, because the kit has no scan flop with an asynchronous one. Every clock
 gate's enable is ORed with its domain's reset, so gated registers see the edges
 their reset needs. Valid and ready outputs are gated by the domain's reset, so
 no port accepts or offers a transfer while the logic behind it is in reset.
+
+A synchronizer's flops start from power-up values like every other flop, so a
+domain is defined only from the third edge of its clock after its pin falls:
+two edges set the synchronizer and the third resets the registers. At power-up
+that takes up to 30 ns in the ring domain and about 3.3 ns in the core domain,
+so the core can leave its reset while the ring side's handshake registers still
+hold power-up values. The rule that covers this is that the core side takes
+nothing from the ring side while it sees the ring side in reset.
+
+The ring's synchronized reset crosses to the core domain as a level, through a
+``sync_cell`` that a core reset sets. While it reads high, or the core is in
+reset, the core side holds its half of the configuration, snapshot and presence
+handshakes at their reset values: ``cfg_acknowledge``, ``cfg_apply``,
+``snapshot_request`` and ``core_running`` are low, and the synchronizers of
+``cfg_request``, ``snapshot_acknowledge`` and ``running_echo`` are cleared. The
+configuration that the core side has already applied, the restart state and the
+counters are kept. The ring's synchronized reset is itself defined only from the
+second ring edge after power-up, so the core reset must outlast it at power-up
+(see Minimum reset lengths).
+
+Three cases show what the rule does:
+
+* At power-up the ring side holds ``cfg_request`` at 1 and TSO in ``cfg_word``.
+  Without the rule the core side sees a transfer as soon as its reset ends and
+  restarts in TSO, although CONTROL reads 0. With it the core side waits, the
+  ring's reset clears the request, and the first transfer it takes carries
+  CONTROL's reset value, so STATUS reads 0x1 once the shadows are valid.
+* At power-up the ring side holds ``snapshot_acknowledge`` at a value the core
+  side would take as an answer. The core side does not launch a snapshot while
+  it sees the ring in reset, so both halves start from 0 when the ring's reset
+  ends, and the first snapshot completes normally.
+* A ring reset alone arrives while the checker runs. The core side sees it
+  within 1.0 ns and three core cycles, keeps its configuration, and clears its
+  half of the handshakes, which reaches the ring's synchronizers before the
+  ring's reset ends. After the reset the first transfer carries the default
+  configuration and disables the checker.
 
 
 Each reset alone
@@ -510,9 +548,10 @@ and the configuration are kept.
 **Ring reset** returns ``CONTROL`` and ``SCRATCH`` to their defaults, clears
 the restart-pending flag and the shadows' valid bit, and restarts both
 handshakes. The default configuration has the checker disabled, so the core
-stops taking records when it receives it. That happens during the reset or at
-the latest with the first transfer after it, within 6 ring cycles of the reset
-ending. The ring node's forwarding register is never reset, so a node in reset
+stops taking records when it receives it. The core side takes no transfer
+while it sees the ring in reset, so it may still apply the transfer in flight
+when the reset starts, and it receives the defaults with the first transfer
+after the reset, within 6 ring cycles of the reset ending. The ring node's forwarding register is never reset, so a node in reset
 passes every frame on one cycle later, unchanged, and answers none.
 
 ``trace_ready`` is high again no later than 40 ns after the later of
@@ -533,21 +572,33 @@ presence handshake, and the FIFO's after the trace side has seen
 =================  ============  ================================================  ========  ========  ======
 Reset              Period (ns)   Longest handshake inside the reset (ns)           Needs     Min L     Set
 =================  ============  ================================================  ========  ========  ======
-``rst_core_n``     1.111         ``core_alive`` to the trace side, write pointer   9.5 ns    11.1 ns   16 ns
-                                 cleared and back, 1.11 + 1.0 + 4.8 + 1.6 + 1.0
+``rst_core_n``     1.111         at power-up, the ring's synchronized reset        21 ns     21 ns     26 ns
+                                 defined and seen by the core side, 10 + 10 + 1.0
 ``rst_trace_n``    1.6           ``trace_alive`` to the core and ``core_alive``    8.0 ns    9.6 ns    16 ns
                                  fallen, 1.6 + 1.0 + 3.33 + 1.11 + 1.0
-``rst_ring_n``     10            one reset edge, then the core's acknowledge       6.4 ns    20 ns     60 ns
-                                 settled, 3.33 + 1.0 + 1.11 + 1.0
+``rst_ring_n``     10            the reset seen by the core side, and the core's   5.3 ns    20 ns     60 ns
+                                 half of the handshakes cleared and back,
+                                 1.0 + 3.33 + 1.0
 =================  ============  ================================================  ========  ========  ======
 
-After a core reset the core side keeps clearing for two more cycles while it
-resynchronizes ``trace_alive``, and stays disabled until its first
-configuration transfer, so the core figure has further margin. The ring reset
-must cover its first edge, at which the request toggles return to 0, and then
-the core's acknowledge arriving back at the ring's synchronizers, which restart
-with the reset. Otherwise a stale acknowledge could pass for the answer to a
-new transfer and lose a restart flag.
+The core figure counts from power-up, with the pins low and the clocks
+running, rather than in cycles of the synchronized reset. The ring's reset
+synchronizer holds power-up values until its second edge, at most 20 ns, and
+its output then needs the 1.0 ns crossing bound to reach the core side's
+synchronizer. The core's own reset synchronizer adds at least one core cycle
+before the core side reads that level, which we keep as margin. Only a
+power-up needs this figure, because a later core reset finds the ring side
+defined, but it is the one minimum for every core reset. The FIFO handshake
+inside a core reset (``core_alive`` to the trace side, write pointer cleared
+and back, 1.11 + 1.0 + 4.8 + 1.6 + 1.0 = 9.5 ns, or L of 11.1 ns) is
+shorter. After a core reset the core side also keeps clearing for two more
+cycles while it resynchronizes ``trace_alive``, and stays disabled until its
+first configuration transfer.
+
+The ring reset must last until the core side has seen it and its cleared
+acknowledge and snapshot request have arrived back at the ring's
+synchronizers, which restart with the reset. Otherwise a stale acknowledge
+could pass for the answer to a new transfer and lose a restart flag.
 
 The set lengths are the ones to test, alone and overlapping in any order, and
 each has at least 4.5 ns of margin over its minimum. With overlapping resets

@@ -3,11 +3,13 @@
 // ring side a fresh counter snapshot whenever the previous one was taken. After
 // a core reset it stays disabled until the first configuration transfer, which
 // restarts the checker, and it announces itself to the ring side again only
-// after the ring side has seen it go down.
+// after the ring side has seen it go down. While either side is in reset, our
+// half of all three handshakes stays at its reset values.
 module ring_core_side (
   input  logic           clk_core,
   input  logic           core_reset,
   input  logic           scan_en,
+  input  logic           ring_reset,
   input  logic           cfg_request,
   input  logic [2:0]     cfg_word,
   output logic           cfg_acknowledge,
@@ -27,6 +29,9 @@ module ring_core_side (
 
   localparam int COUNTERS = 9;
 
+  logic                       ring_reset_seen;
+  logic                       handshake_reset;
+
   logic                       cfg_request_seen;
   logic                       cfg_transfer;
   logic [2:0]                 cfg_capture;
@@ -43,10 +48,25 @@ module ring_core_side (
   logic [COUNTERS-1:0]        bump;
   logic [COUNTERS-1:0][31:0]  counter;
 
+  // Ring side in reset
+  // The ring side's handshake registers hold power-up values until its reset
+  // has acted, which can be after our own reset ends, so nothing is taken from
+  // them until its synchronized reset is seen low.
+  sync_cell #(
+    .RESET_VALUE (1'b1)
+  ) u_ring_reset_sync (
+    .clk   (clk_core),
+    .reset (core_reset),
+    .d     (ring_reset),
+    .q     (ring_reset_seen)
+  );
+
+  assign handshake_reset = core_reset || ring_reset_seen;
+
   // Configuration transfer
   sync_cell u_cfg_request_sync (
     .clk   (clk_core),
-    .reset (core_reset),
+    .reset (handshake_reset),
     .d     (cfg_request),
     .q     (cfg_request_seen)
   );
@@ -54,7 +74,7 @@ module ring_core_side (
   assign cfg_transfer = cfg_request_seen != cfg_acknowledge;
 
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (handshake_reset) begin
       cfg_acknowledge <= 1'b0;
       cfg_apply <= 1'b0;
     end else begin
@@ -94,13 +114,13 @@ module ring_core_side (
   // Presence towards the ring side
   sync_cell u_echo_sync (
     .clk   (clk_core),
-    .reset (core_reset),
+    .reset (handshake_reset),
     .d     (running_echo),
     .q     (echo_seen)
   );
 
   always_ff @(posedge clk_core) begin
-    core_running <= !core_reset && (core_running || echo_seen);
+    core_running <= !handshake_reset && (core_running || echo_seen);
   end
 
   // Counters
@@ -147,7 +167,7 @@ module ring_core_side (
   // Counter snapshot
   sync_cell u_snapshot_acknowledge_sync (
     .clk   (clk_core),
-    .reset (core_reset),
+    .reset (handshake_reset),
     .d     (snapshot_acknowledge),
     .q     (snapshot_acknowledge_seen)
   );
@@ -155,7 +175,7 @@ module ring_core_side (
   assign snapshot_launch = core_running && (snapshot_acknowledge_seen == snapshot_request);
 
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (handshake_reset) begin
       snapshot_request <= 1'b0;
     end else begin
       snapshot_request <= snapshot_request ^ snapshot_launch;

@@ -245,6 +245,7 @@ module ring_node #(
     .clk_core             (clk_core),
     .core_reset           (core_reset),
     .scan_en              (scan_en),
+    .ring_reset           (ring_reset),
     .cfg_request          (cfg_request),
     .cfg_word             (cfg_word),
     .cfg_acknowledge      (cfg_acknowledge),

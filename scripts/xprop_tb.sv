@@ -191,7 +191,7 @@ module xprop_tb;
     // Resets at their specified lengths
     fork
       begin
-        #16;
+        #26;
         rst_core_n = 1;
         checking_core = 1;
       end
@@ -221,7 +221,7 @@ module xprop_tb;
       begin
         #50;
         rst_core_n = 0;
-        #16;
+        #26;
         rst_core_n = 1;
       end
     join

@@ -96,6 +96,12 @@ from = ["u_ring_node.u_core_side.core_running", "u_ring_node.running_echo"]
 reason = "levels that tell the ring side the core side is out of reset, and its echo back"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset_sync.q"]
+to = ["u_ring_node.u_core_side.u_ring_reset_sync.capture"]
+reason = "the ring's synchronized reset as a level on the core side, which holds its half of the ring handshakes reset while it is high"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_core_reset_sync.capture"]
