@@ -47,6 +47,11 @@ $(BENCH_DIR)/poppy/files.f: design.json
 
 bench-poppy: $(addprefix bench-poppy-,$(BENCH_TESTS))
 
+# Every run in four states, under the name that make signoff uses
+.PHONY: bench-four-state
+
+bench-four-state: bench-poppy
+
 bench-poppy-%: $(BENCH_DIR)/poppy/files.f
 	@mkdir -p $(BENCH_DIR)/poppy/logs
 	@poppy sim -f $(BENCH_DIR)/poppy/files.f --top marlow_mcc_tb --seed $(BENCH_SEED) --threads 1 \
