@@ -39,8 +39,10 @@ ci-early: place
 
 # Full sign-off from a clean checkout
 # The sign-off command judges the routed block, and our own scripts cover what it does not measure:
-# floorplan and scan targets, scan shift, four-state reset, yield rules and the clock tree's figures.
-SIGNOFF_CHECKS := check-floorplan check-scan check-xprop rules-report rules-report-fault clock-report
+# floorplan and scan targets, scan shift, four-state reset, yield rules and the clock tree's figures,
+# and every testbench run in four states and from chosen two-state starts.
+SIGNOFF_CHECKS := check-floorplan check-scan check-xprop rules-report rules-report-fault clock-report \
+  bench-four-state bench-starts
 
 signoff: gds handoff
 	@status=0; \
