@@ -61,20 +61,23 @@ bench-poppy-%: $(BENCH_DIR)/poppy/files.f
 	  grep -q "^BENCH PASS" $(BENCH_DIR)/poppy/logs/$*.log && echo "poppy $*: BENCH PASS" || \
 	  { echo "poppy $*: BENCH FAIL, see $(BENCH_DIR)/poppy/logs/$*.log"; exit 1; }
 
-# Poppy in two states from chosen starts of the design's registers, for the power-up round of
-# resets_together. Each seed is one start, and the run fails on the first one that fails.
-BENCH_START_SEEDS ?= 26 29 32 40
+# Poppy from chosen starts, for the power-up round of resets_together with the ring clock's first edge as
+# late as a running clock allows: all unknown (x), or two states from a seed of the design's registers.
+# The run fails on the first start that fails.
+BENCH_STARTS ?= x 26 29 32 40
+BENCH_START_PHASE := +ring_phase_ns=4.9
+start_options = $(if $(filter x,$(1)),--cache $(BENCH_DIR)/starts/cache_x,\
+  --cache $(BENCH_DIR)/starts/cache --two-state=random:$(1) --two-state-module marlow_mcc)
 
 .PHONY: bench-starts
 
-bench-starts: $(addprefix bench-start-,$(BENCH_START_SEEDS))
+bench-starts: $(addprefix bench-start-,$(BENCH_STARTS))
 
 bench-start-%: $(BENCH_DIR)/poppy/files.f
 	@mkdir -p $(BENCH_DIR)/starts/logs
 	@poppy sim -f $(BENCH_DIR)/poppy/files.f --top marlow_mcc_tb --seed $(BENCH_SEED) --threads 1 \
-	  --build-threads $(BENCH_JOBS) --cache $(BENCH_DIR)/starts/cache \
-	  --two-state=random:$* --two-state-module marlow_mcc +test=resets_together $(BENCH_PERIOD) \
-	  > $(BENCH_DIR)/starts/logs/$*.log 2>&1; \
+	  --build-threads $(BENCH_JOBS) $(call start_options,$*) \
+	  +test=resets_together $(BENCH_PERIOD) $(BENCH_START_PHASE) > $(BENCH_DIR)/starts/logs/$*.log 2>&1; \
 	  grep -h "^ERROR" $(BENCH_DIR)/starts/logs/$*.log | head -n 12; \
 	  grep -q "^BENCH PASS" $(BENCH_DIR)/starts/logs/$*.log && echo "start $*: BENCH PASS" || \
 	  { echo "start $*: BENCH FAIL, see $(BENCH_DIR)/starts/logs/$*.log"; exit 1; }
