@@ -490,11 +490,11 @@ no port accepts or offers a transfer while the logic behind it is in reset.
 
 A synchronizer's flops start from power-up values like every other flop, so a
 domain is defined only from the third edge of its clock after its pin falls:
-two edges set the synchronizer and the third resets the registers. At power-up
-that takes up to 30 ns in the ring domain and about 3.3 ns in the core domain,
-so the core can leave its reset while the ring side's handshake registers still
-hold power-up values. The rule that covers this is that the core side takes
-nothing from the ring side while it sees the ring side in reset.
+two edges set the synchronizer and the third resets the registers. At power-up,
+with the clocks running, that takes up to 30 ns in the ring domain and about
+3.3 ns in the core domain, so the core can leave its reset while the ring
+side's handshake registers still hold power-up values. The core side therefore
+takes nothing from the ring side while it sees the ring side in reset.
 
 The ring's synchronized reset crosses to the core domain as a level, through a
 ``sync_cell`` that a core reset sets. While it reads high, or the core is in
@@ -551,8 +551,9 @@ handshakes. The default configuration has the checker disabled, so the core
 stops taking records when it receives it. The core side takes no transfer
 while it sees the ring in reset, so it may still apply the transfer in flight
 when the reset starts, and it receives the defaults with the first transfer
-after the reset, within 6 ring cycles of the reset ending. The ring node's forwarding register is never reset, so a node in reset
-passes every frame on one cycle later, unchanged, and answers none.
+after the reset, within 6 ring cycles of the reset ending. The ring node's
+forwarding register is never reset, so a node in reset passes every frame on
+one cycle later, unchanged, and answers none.
 
 ``trace_ready`` is high again no later than 40 ns after the later of
 ``rst_trace_n`` and ``rst_core_n`` rises, given running clocks and room in the
