@@ -47,11 +47,13 @@ Closed: every check of the sign-off command (30 passed; frozen, antenna, rebuilt
 to this block), and the project's own floorplan, scan shift,
 four-state reset, rules and clock scripts on the routed block.
 
+Every testbench run now passes in the four-state simulator too. The core side used to leave its reset
+before the ring's reset had cleared the ring side's handshake registers, and could take a configuration
+or snapshot acknowledge from their power-up values. It now takes nothing from the ring side while it sees
+the ring in reset, and the core reset is set to 26 ns (specification, Resets). `make signoff` runs the
+four-state testbench and the two-state runs from chosen starts (record 010, `runs/010-power-up-handshake.rst`).
+
 Open (`signoff/pending` and the run records):
-- The testbench's `resets_together` run fails in the four-state simulator. From an all-unknown start the
-  core side leaves its reset before the ring's reset synchronizer has settled, so the counter-snapshot
-  handshake starts from unknown values and STATUS reads back unknown bits. The two-state and gate-level
-  runs from random starts pass, and no control output is ever unknown.
 - Five mutants survive, within the bars. No test catches them, and the specification (Verification)
   gives for each the reason we expect no output to differ: one needs 2^30 events, and the others only
   open an enable whose extra loads take a value already held or a slot that nothing reads. None is proved.
