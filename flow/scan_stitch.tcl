@@ -99,6 +99,20 @@ dict for {inst clock} $domain {
   dict set follower $inst [lindex $readers 0]
   lappend second_stages [lindex $readers 0]
 }
+
+# A bit of a held word can also reach a single flop within two cells, and several such bits can reach the
+# same one, which would then be stitched twice and cut its chain. A second stage has one first stage, so a
+# flop that more than one candidate reaches is left as a plain unit, and so are its candidates.
+set claims [dict create]
+foreach reader $second_stages {
+  dict incr claims $reader
+}
+dict for {inst reader} $follower {
+  if {[dict get $claims $reader] > 1} {
+    dict unset follower $inst
+  }
+}
+set second_stages [dict values $follower]
 puts "Scan: [dict size $follower] synchronizer first stages, each followed by its second stage"
 
 # Units in place order
