@@ -374,7 +374,7 @@ report [expr {[llength $high_shapes] == 0 && "M8" in $supply_layers && "M9" in $
 # Scan chains
 # Buffers and inverters are followed through, so that a repaired or buffered link still counts.
 proc passes_through {inst} {
-  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+  regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
 }
 
 proc output_of {inst} {

@@ -53,8 +53,8 @@ def scan_loads(net, loads, outputs, copies, inversions=0):
     for name, master, pin in loads.get(net, []):
         if pin == "SI":
             found.append(("flop", name, inversions))
-        elif re.match(r"(BUF|HB|INV)", master) and (name, "Y") in outputs:
-            inverter = 1 if master.startswith("INV") else 0
+        elif re.match(r"(BUF|HB|INV|CKINV)", master) and (name, "Y") in outputs:
+            inverter = 1 if master.startswith(("INV", "CKINV")) else 0
             found += scan_loads(outputs[(name, "Y")], loads, outputs, copies, inversions + inverter)
     return found
 
