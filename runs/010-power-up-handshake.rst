@@ -64,7 +64,33 @@ latest phase.
 ``make signoff`` now also runs ``bench-four-state`` and ``bench-starts``, and the row for this miss is
 gone from ``signoff/pending``.
 
-Not run here: the layout flow and the sign-off checks that need it (crossings, equivalence, gate-level
-runs of the final netlist), and the scan stitching of the new synchronizer. In the synthesized netlist
-the new first stage takes its D straight from the ring synchronizer's output flop, which is the structure
-the scan stitching recognizes.
+Layout and sign-off
+-------------------
+
+The sign-off function checks pass on the fixed RTL: design 14 of 14, bench 17 of 17, coverage 100% of
+435 lines and 152 branches. Mutants pass with the five survivors that the specification lists.
+
+The flow ran to the final views in this branch's build. The equivalence proof of the placed netlist
+ended EQUIVALENT, and the sign-off crossing check found the new crossing with its entry::
+
+   pass synchroniser/u_ring_reset_sync.q | 1 crossings
+   PASS  crossings    13 of 13 items passed
+
+The first layout broke two scan chains, neither at the new synchronizer. Synthesis mapped the ring read
+multiplexer so that two counter shadow bits reached one output flop within two cells. Both were taken
+for synchronizer first stages with that flop as their second stage, so it was stitched twice and chain
+7 stopped after ``shadow[140]``. The stitch now leaves a flop that more than one candidate reaches as a
+plain unit. On the routed netlist the floorplan check and the scan table then stopped chain 4 at a
+``CKINVDCx20`` that repair had put on a scan link, and both now follow clock inverters::
+
+   FAIL  scan-chains   8 chains of {1838 1830 1829 1829 1829 1830 167 89} flops, 1 broken
+   FAIL  scan-chains   8 chains of {1838 1830 1829 1829 345 1830 167 390} flops, 1 broken
+   PASS  scan-chains   8 chains of {1838 1830 1829 1829 1829 1830 167 390} flops, 0 broken
+   SCAN PASS: 8 chains shifted 2350 cycles
+
+The stitch finds 28 synchronizer first stages, the 27 of the old RTL and the new one, whose second stage
+follows it in the chain. The flow's own timing summary after routing gives +62.2 ps setup at the slow
+corner and +9.5 ps hold at the fast corner in the functional mode, and +9.1 ps hold in shift mode.
+
+Not run here: the whole sign-off run on this layout (slack, gate-level runs of the netlists, DRC, LVS and
+the rest), ``make model``, and the testbench on the routed netlist.
