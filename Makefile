@@ -39,9 +39,10 @@ ci-early: place
 
 # Full sign-off from a clean checkout
 # The sign-off command judges the routed block, and our own scripts cover what it does not measure:
-# floorplan and scan targets, scan shift, four-state reset, yield rules and the clock tree's figures.
-SIGNOFF_CHECKS := check-floorplan check-scan check-xprop rules-report rules-report-fault clock-report
-SIGNOFF_CHECKS += eco-fault
+# floorplan and scan targets, scan shift, four-state reset, yield rules and the clock tree's figures,
+# every testbench run in four states and from chosen two-state starts, and the ECO stage's fault check.
+SIGNOFF_CHECKS := check-floorplan check-scan check-xprop rules-report rules-report-fault clock-report \
+  bench-four-state bench-starts eco-fault
 
 signoff: gds handoff
 	@status=0; \
