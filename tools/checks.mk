@@ -89,3 +89,20 @@ check-xprop-gates: $(XPROP_NETLIST) $(CHECKS_DIR)/cells.v scripts/xprop_tb.sv de
 	  status=$$?; grep -E '^(ERROR|NOTE|XPROP)' $(CHECKS_DIR)/xprop/gates.log | head -n 30; \
 	  if [ $$status -ne 0 ] || ! grep -q '^XPROP PASS' $(CHECKS_DIR)/xprop/gates.log; then \
 	    echo "check-xprop-gates: FAIL, see $(CHECKS_DIR)/xprop/gates.log"; exit 1; fi
+
+# Surviving mutants against the RTL in eqcheck, each from its own reset: two proved equal, the ring
+# side's request reset shown to differ, and a wrong mutation of the capture register that must be refused
+MUTANT_PROOFS := \
+  106_cfg_capture:ring_core_side:clk_core:core_reset:equivalent:rtl/sync_cell.sv,rtl/clock_gate.sv,rtl/ring_core_side.sv \
+  fault_cfg_capture:ring_core_side:clk_core:core_reset:different:rtl/sync_cell.sv,rtl/clock_gate.sv,rtl/ring_core_side.sv \
+  10_log_write_enable:violation_log:clk:reset:equivalent:rtl/models/fakeram_256x64.sv,rtl/clock_gate.sv,rtl/sram_256x64.sv,rtl/violation_log.sv \
+  9_request_reset:ring_node:clk_ring,clk_core:ring_reset,core_reset:different:rtl/sync_cell.sv,rtl/clock_gate.sv,rtl/ring_core_side.sv,rtl/ring_node.sv
+
+.PHONY: check-mutants
+check-mutants:
+	@status=0; \
+	for entry in $(MUTANT_PROOFS); do \
+	  IFS=: read -r name top clock reset expect files <<< "$$entry"; \
+	  tools/eqcheck/mutant.sh tests/cases/mutants/$$name.patch $$top $$clock $$reset $$expect $${files//,/ } || status=1; \
+	done; \
+	exit $$status
