@@ -820,26 +820,55 @@ limit, so same-set traffic interleaved with other-set traffic that allocates
 is left out.
 
 
-Five mutants survive the sign-off draw, inside its bars. No test was found that
-catches them, and for each we give the reason we believe no output can differ.
-None of these is proved, because the sign-off command's own analysis does not
-finish on a design of this size.
+Five mutants of the sign-off draw at WINDOW = 69 survive, inside its bars
+(27 of 30 and 18 of 20 caught). Two of them are proved to change no output, and
+no test can catch those. ``make check-mutants`` runs each proof as a sequential
+equivalence check of the mutated module against the original, from the module's
+own reset and under any inputs, and it also runs a wrong mutation of the
+capture register, which the check must refuse. The other three are not proved.
 
-==============================================  =====================================================
-Mutant                                          Why no output is expected to differ
-==============================================  =====================================================
-``sequence_count[30]`` stuck at 0               needs 2^30 events, far beyond any run
-``ce_in`` of the log macro model stuck at 1     changes the macro's read port only in cycles whose
-                                                data the log never loads
-slot-record gate of E stuck open                writes a bubble into the slot that the next event
-                                                takes, and every mask drops that slot until the
-                                                next event overwrites it
-ring reset in the request register's logic      the request toggle still works in every run, which
-stuck at 1                                      fits a change in the register's load enable alone
-configuration word captured every core cycle    the word is held still from its request until the
-                                                acknowledge returns, so every cycle's capture loads
-                                                the value that the transfer would load
-==============================================  =====================================================
+==============================================  =====  ====================================================
+Mutant                                          Proof  Why no test catches it
+==============================================  =====  ====================================================
+configuration word captured on every core       equal  ``cfg_capture`` is read only in the cycle after a
+cycle (106)                                            transfer, and both versions load it on that edge
+log macro model writes whenever ``we_in`` is    equal  the log raises the macro's write enable only
+high, whatever ``ce_in`` (10)                          together with its chip enable
+ring reset lost from the request toggle (9)     none   changes only when the first transfer after a ring
+                                                       reset reaches the core, inside the stated outcome
+slot 44's record written while E is empty (23)  none   rewrites what the slot holds, except after a
+                                                       restart, when no checked load can name the slot
+``sequence_count[30]`` stuck at 0 (90)          none   needs 2^30 events after a restart
+==============================================  =====  ====================================================
+
+With the request toggle held through a ring reset (9), the transfer in flight
+stays the last one the core has seen, so the core keeps its word until the
+ring side has seen the acknowledge again and sends the defaults, about two
+ring cycles after the reset ends. Without the mutant the toggle returns to 0 at
+the reset's first edge and the core gets the defaults during the reset. Both
+meet the rule for a ring reset during a transfer (defaults within 6 ring
+cycles of the reset ending), which the ``reset_crossing`` run checks with a
+ring reset in each ring cycle of a transfer. The equivalence check finds the
+difference on ``cfg_enable`` and ``cfg_restart`` in the first core cycles after
+the resets end.
+
+Slot 44's gate (23) opens in every cycle in which E holds no event and the
+last event took slot 44. E's fields and the order table's location change only
+with an event, so the slot is written again with what it holds. After a
+restart, E holds the discarded event of C, and slot 44 takes its kind, core and
+serial, but the restart has cleared its last, tagged and live bits, so it can
+only be found through the store table by a checked load. Such a load names a
+store of a synchronized core at or above its floor, which was taken since the
+restart and holds a slot below 44 until slot 44 is taken again. The proof needs
+the store table and the per-core state together, and at ``checker_pipeline``
+(327,000 cells with the macro models) it ended without an answer after
+20 minutes. On ``edge_builder`` alone it fails, since free inputs can name
+slot 44.
+
+Bit 30 of the sequence number (90) reaches ``viol_data`` bit 46 only after 2^30
+events without a restart. The testbench can't preset the counter, because it
+must not reach inside the design, and at the simulator's 60,000 to 70,000 core
+cycles per second the events would take about four and a half hours.
 
 RTL freeze
 ==========

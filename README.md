@@ -52,9 +52,11 @@ Open (`signoff/pending` and the run records):
   core side leaves its reset before the ring's reset synchronizer has settled, so the counter-snapshot
   handshake starts from unknown values and STATUS reads back unknown bits. The two-state and gate-level
   runs from random starts pass, and no control output is ever unknown.
-- Five mutants survive, within the bars. No test catches them, and the specification (Verification)
-  gives for each the reason we expect no output to differ: one needs 2^30 events, and the others only
-  open an enable whose extra loads take a value already held or a slot that nothing reads. None is proved.
+- Five mutants survive, within the bars. Two of them (the configuration capture and the log macro's
+  write enable) are proved to change no output, by `make check-mutants`. The specification
+  (Verification) argues the other three: one needs 2^30 events, one only changes when the first
+  configuration transfer after a ring reset reaches the core, inside the stated rule, and one writes a
+  slot record that no checked load can name, whose proof ended without an answer.
 - The kit has no DRC deck beyond the flow's: the sign-off DRC ran on 56 of 280 windows, and markers in 14
   rules that stock blocks break too are not judged. The fake SRAMs have no layout, so LVS takes them as
   their LEF pins, and their timing and power are typical-only estimates.
