@@ -54,9 +54,11 @@ the ring in reset, and the core reset is set to 26 ns (specification, Resets). `
 four-state testbench and the two-state runs from chosen starts (record 010, `runs/010-power-up-handshake.rst`).
 
 Open (`signoff/pending` and the run records):
-- Five mutants survive, within the bars. No test catches them, and the specification (Verification)
-  gives for each the reason we expect no output to differ: one needs 2^30 events, and the others only
-  open an enable whose extra loads take a value already held or a slot that nothing reads. None is proved.
+- Five mutants survive, within the bars. Two of them (the configuration capture and the log macro's
+  write enable) are proved to change no output, by `make check-mutants`. The specification
+  (Verification) argues the other three: one needs 2^30 events, one only changes when the first
+  configuration transfer after a ring reset reaches the core, inside the stated rule, and one writes a
+  slot record that no checked load can name, whose proof ended without an answer.
 - The kit has no DRC deck beyond the flow's: the sign-off DRC ran on 56 of 280 windows, and markers in 14
   rules that stock blocks break too are not judged. The fake SRAMs have no layout, so LVS takes them as
   their LEF pins, and their timing and power are typical-only estimates.
