@@ -20,3 +20,8 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 011-window68,0c5e8ca,route,67.0,0,9.8,0,0,,49285
 011-window69,d70d160,route,75.6,0,9.1,0,0,,50117
 011-window69,d70d160,signoff,80.5,0,9.1,0,0,8202,50117
+012-window69-barred,d70d160,synth,-26,,,,,6579.8,41825
+012-window69-unbarred,d70d160,synth,1,,,,,5831.0,38618
+012-window69-unbarred,d70d160,route,128.6,0,6.4,0,0,7505,47272
+012-window69-unbarred,d70d160,signoff,139.8,0,6.7,0,0,7505,47272
+012-window68-unbarred,0c5e8ca,route,158.6,0,7.6,0,0,7369,47581
