@@ -28,8 +28,8 @@ A window of 69 comes within 117 cells of the plan, and its die stays under the o
 change that adds cells moves it; the reset change of this round was checked against the goal again in
 the closing run. The macro, pin, grid and channel scripts found every macro and port by query and
 placed them as at 64, with the store table on the west edge, the register files beside it and the log
-in the south-east corner. Global routing ended with no overflow, the fullest area at 113% of what
-detailed routing can fill and 0.1% of the die above 100%, and detailed routing with no violation.
+in the south-east corner. Global routing ended with no overflow at both sizes (the fullest area at 113% of what detailed routing
+can fill at 68, and at 92% at 69), and detailed routing with no violation.
 
 The routed DEF at 69 was the same, byte for byte, built with 4 and with 6 threads (MD5 a39a6cda).
 
