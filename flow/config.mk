@@ -2,7 +2,7 @@
 
 # Design
 export DESIGN_NAME = marlow_mcc
-export WINDOW ?= 69
+export WINDOW ?= 73
 export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
 export SDC_FILE = constraints/func.sdc
 export SHIFT_SDC_FILE = constraints/shift.sdc
@@ -12,7 +12,10 @@ export NUM_CORES ?= 6
 # Synthesis
 # DFFHQx4 has no scan twin, so every flop must be a DFFHQN that the scan step can swap for an SDFH.
 # Scan flops and clock gates come only from the RTL's wrappers and the scan step.
-export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* DFFL* DHL* DLL*
+# The stock platform also bars the fractional-drive cells (*xp*, *x1p*). We measured the block both ways
+# (record 012): without the bar every pin still had an access point and routing closed clean, while the
+# bar cost 8.5% of the cell area and 59 ps of setup slack, so they are allowed here.
+export DONT_USE_CELLS = DFFHQx4_* SDF* ICG* DFFL* DHL* DLL*
 
 # Floorplan
 export CORE_UTILIZATION = 48

@@ -5,7 +5,7 @@ MODEL_TIME_LIMIT ?= 300
 MODEL_DIR := build/model
 MODELS := event_rules order_pipeline
 
-# The RTL's window of 69 is not a power of two, so each model also runs with a
+# The RTL's window of 73 is not a power of two, so each model also runs with a
 # window of 3, where slot numbers wrap short of a power of two as they do there.
 ODD_WINDOW := 3
 

@@ -1,6 +1,6 @@
 // Checking pipeline: decode, table lookups, edge forming and graph insertion (stages D, T, C, E, G)
 module checker_pipeline #(
-  parameter  int WINDOW    = 69,
+  parameter  int WINDOW    = 73,
   localparam int SLOT_BITS = $clog2(WINDOW)
 ) (
   input  logic         clk,

@@ -4,7 +4,7 @@
 // kind, serial or location. Records are written at the end of E, so the next event already sees this
 // one, and the slot that this event takes is dropped from its own masks.
 module edge_builder #(
-  parameter  int WINDOW    = 69,
+  parameter  int WINDOW    = 73,
   localparam int SLOT_BITS = $clog2(WINDOW)
 ) (
   input  logic                 clk,

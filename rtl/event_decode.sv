@@ -3,7 +3,7 @@
 // read, so that only a load whose store must still be in the store table is looked up there. The
 // per-core state is read and written in this one cycle, so the next record sees every update.
 module event_decode #(
-  parameter  int WINDOW    = 69,
+  parameter  int WINDOW    = 73,
   localparam int SLOT_BITS = $clog2(WINDOW)
 ) (
   input  logic                 clk,

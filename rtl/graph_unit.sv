@@ -4,7 +4,7 @@
 // the closure updated. The event that it evicts from its slot loses its row and column in the same
 // cycle, and the record of the event leaves on the ev_* outputs.
 module graph_unit #(
-  parameter  int WINDOW    = 69,
+  parameter  int WINDOW    = 73,
   localparam int SLOT_BITS = $clog2(WINDOW)
 ) (
   input  logic                 clk,

@@ -1,6 +1,6 @@
 // Memory-consistency checker, top level
 module marlow_mcc #(
-  parameter int WINDOW = 69
+  parameter int WINDOW = 73
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,

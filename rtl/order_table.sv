@@ -4,7 +4,7 @@
 // E and G, so back-to-back events on one set behave as if the table were updated at once. Valid bits
 // and victim pointers sit in flops and are written in E, with a bypass to the event in C.
 module order_table #(
-  parameter  int WINDOW    = 69,
+  parameter  int WINDOW    = 73,
   localparam int SLOT_BITS = $clog2(WINDOW)
 ) (
   input  logic                 clk,

@@ -5,7 +5,7 @@
 // side refreshes continuously. The forwarding register has no reset, so a node
 // in reset still passes every frame on and answers none.
 module ring_node #(
-  parameter int WINDOW = 69
+  parameter int WINDOW = 73
 ) (
   input  logic        clk_ring,
   input  logic        ring_reset,

@@ -1,6 +1,6 @@
 // Store table: the window slot and address of each core's last 128 stores, indexed by {core, serial[6:0]}
 module store_table #(
-  parameter  int WINDOW    = 69,
+  parameter  int WINDOW    = 73,
   localparam int SLOT_BITS = $clog2(WINDOW)
 ) (
   input  logic                 clk,
