@@ -25,3 +25,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 012-window69-unbarred,d70d160,route,128.6,0,6.4,0,0,7505,47272
 012-window69-unbarred,d70d160,signoff,139.8,0,6.7,0,0,7505,47272
 012-window68-unbarred,0c5e8ca,route,158.6,0,7.6,0,0,7369,47581
+013-window72-unbarred,b4608fc,route,131.5,0,7.8,0,0,,50385
+013-window73-unbarred,b4608fc,route,115.5,0,8.5,0,0,,49999
