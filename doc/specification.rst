@@ -19,7 +19,7 @@ Configuration and counters are reached over the chip's register ring. The
 ports, the ring registers and the handshakes are given in *Marlow-MCC
 Interface*.
 
-The graph window holds the last ``WINDOW`` events (64 planned, 48 to 80 legal,
+The graph window holds the last ``WINDOW`` events (73 in this block, 48 to 80 legal,
 and not only powers of two). It bounds the span of a cycle that can be found,
 not the throughput. Every unit works at any legal value.
 
@@ -623,8 +623,8 @@ Chain      Clock          Ports
 =========  =============  ====================================
 
 The chains are stitched by location after the first placement, each core
-chain from one of six strips running west to east. At W = 64 the core chains
-hold 1,694 to 1,701 flops each, the trace chain 167 and the ring chain 390. The
+chain from one of six strips running west to east. At W = 73 the core chains
+hold 1,932 to 1,939 flops each, the trace chain 167 and the ring chain 390. The
 scan flop has only an inverted output, so every link inverts the shifted data.
 A synchronizer's first stage is always followed in the chain by its own second
 stage, and no chain begins or ends on one. The scan ports stand in the RTL with
@@ -660,8 +660,8 @@ Other logic                                       2,760
 Standard cells                                    6,300
 =========================  ==============  =====  ===========
 
-The cell figures are counted bottom-up at W = 64, where the matrix alone
-holds 4,096 of the flops.
+The cell figures are counted bottom-up at W = 64, the plan's first window,
+where the matrix alone holds 4,096 of the flops (5,329 at W = 73).
 
 With the estimate, the core at W = 64 is (6,300 + 5,775) / 0.48, about
 25,200 um2, or roughly 130 um wide by 194 um tall. The store table is 166.6 um
@@ -670,11 +670,16 @@ vertical long side. The padding rule adds two sites (0.029 um2) to every cell
 with four or more signal pins, about 8% of a scan flop. It is not part of the
 48%.
 
-The first synthesis at W = 64 gave 5,994 um2 of cells, so the core is
-(5,994 + 5,775) / 0.48 = 24,685 um2, or 128.3 um wide by 192.5 um tall. A core
-margin of 1.08 um (four rows) on every side makes the die 130.5 by 194.7 um.
-At W = 48 and 80 the same rule gives cores of 120.6 by 181 um and 137.3 by
-206 um.
+The window is the one whose routed block comes nearest the planned 50,000
+placed cells. With the fractional-drive cells allowed that is W = 73, whose
+routed trial had 49,999 (records 011 to 013). Its synthesis gives 6,234 um2
+of cells, so the core is (6,234 + 5,775) / 0.48 = 25,018 um2, or 129.2 um
+wide by 193.9 um tall. A core margin of 1.08 um (four rows) on every side
+makes the die 131.3 by 196.0 um, 25,743 um2 against the outline goal of
+26,500 um2. The first synthesis at W = 64, with those cells barred, gave
+5,994 um2 and a core of 128.3 by 192.5 um. Synthesis can move the count by
+a few hundred cells between neighbouring windows (W = 72 gave more than 73),
+so the outline is set again from each new synthesis.
 
 ::
 
@@ -796,7 +801,8 @@ flops clock-to-output and setup come to 68 and 25 ps.
 The graph loop at W = 64 is a 64-bit broadcast of P and S across the matrix
 (about 95 ps), a 64-input AND-OR reduction with wire (about 180 ps), the
 broadcast of anc and desc across rows and columns (about 95 ps) and the update
-cell (about 60 ps), about 430 ps in all, with one more level at W = 80.
+cell (about 60 ps), about 430 ps in all. Any window above 64, such as this
+block's 73, adds one level to the reduction.
 
 The order-table loop is the macro read, a 38-bit compare and the forwarding
 multiplexer, about 650 ps. The macros have only a typical view (218 ps access,
@@ -925,8 +931,12 @@ cycles per second the events would take about four and a half hours.
 RTL freeze
 ==========
 
-The RTL is frozen at commit cd277ec, with WINDOW = 64. The first whole
-sign-off run (record 007) found nothing that called for an RTL change, and
-the testbench reached 100% of lines and branches on it. From here on an RTL
-change needs a reason from a report, a review or a failing test, and coverage
-is part of the landing check.
+The RTL was first frozen at commit cd277ec, with WINDOW = 64, after the
+first whole sign-off run (record 007). A review of the signed-off block then
+asked for two RTL changes, and they are the reason for the present freeze:
+the window moved to the size nearest the planned cell count (73, records 011
+to 013), and the core side of the ring handshakes now waits while the ring is
+in reset, which the failing four-state ``resets_together`` run called for
+(record 010). The RTL is frozen again at commit 74d67d0, with WINDOW = 73.
+From here on an RTL change needs a reason from a report, a review or a
+failing test, and coverage is part of the landing check.
