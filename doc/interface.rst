@@ -118,51 +118,69 @@ back round the ring.
 Registers
 =========
 
-Unlisted addresses read 0, and writes to them or to read-only registers are
-ignored and acknowledged with the register's current value.
+Every register is 32 bits wide. The access of a field is ``RW`` when the ring
+writes it, ``RO`` when the block updates it, and ``fixed`` when it never
+changes. A write to a ``RO`` or ``fixed`` field is ignored, and the
+acknowledge carries the register's current value. Unlisted addresses read 0
+and ignore writes in the same way. The reset value is what a read returns
+right after the register's own reset, which is the ring reset for ``CONTROL``,
+``STATUS`` and ``SCRATCH`` and the core reset for the counters. ``ID`` holds
+``0x4D43_0000`` plus ``WINDOW``, which is 69.
 
-=========  ==============  ======  ================================================
-Address    Name            Access  Content
-=========  ==============  ======  ================================================
-0x00       ID              RO      ``0x4D43_0000`` plus ``WINDOW`` (0x4D43_0040)
-0x01       CONTROL         RW      checker enable and mode, reset 0
-0x02       STATUS          RO      handshake and core state
-0x03       SCRATCH         RW      32 bits, reset 0
-0x10       EVENTS          RO      events that completed checking
-0x11       VIOLATIONS      RO      violation records formed, dropped ones included
-0x12       DROPPED         RO      records dropped at the log
-0x13       UNCHECKED       RO      loads counted as unchecked
-0x14       CLASS1          RO      ordering cycle records
-0x15       CLASS2          RO      coherence records
-0x16       CLASS3          RO      value never written records
-0x17       CLASS4          RO      value from another address records
-0x18       CLASS5          RO      trace error records
-=========  ==============  ======  ================================================
+=========  ==============  ======  ============  ================================================
+Address    Name            Access  Reset         Content
+=========  ==============  ======  ============  ================================================
+0x00       ID              fixed   0x4D43_0045   block type and window size
+0x01       CONTROL         RW      0x0000_0000   checker enable and mode
+0x02       STATUS          RO      0x0000_0000   handshake and core state
+0x03       SCRATCH         RW      0x0000_0000   32 bits for ring tests, no effect on the block
+0x10       EVENTS          RO      0x0000_0000   events that completed checking
+0x11       VIOLATIONS      RO      0x0000_0000   violation records formed, dropped ones included
+0x12       DROPPED         RO      0x0000_0000   records dropped at the log
+0x13       UNCHECKED       RO      0x0000_0000   loads counted as unchecked
+0x14       CLASS1          RO      0x0000_0000   ordering cycle records
+0x15       CLASS2          RO      0x0000_0000   coherence records
+0x16       CLASS3          RO      0x0000_0000   value never written records
+0x17       CLASS4          RO      0x0000_0000   value from another address records
+0x18       CLASS5          RO      0x0000_0000   trace error records
+=========  ==============  ======  ============  ================================================
+
+``CONTROL`` and ``STATUS`` have fields of their own. Every other register is
+one field of 32 bits.
 
 CONTROL:
 
-=====  ==========  ====================================================
-Bit    Name        Meaning
-=====  ==========  ====================================================
-0      enable      1 lets the core side take records
-1      mode        0 SC, 1 TSO, taken by the core only at a restart
-31:2               read 0, writes ignored
-=====  ==========  ====================================================
+=====  ================  ======  =====  ===============================================================
+Bits   Name              Access  Reset  Meaning
+=====  ================  ======  =====  ===============================================================
+0      enable            RW      0      1 lets the core side take records
+1      mode              RW      0      0 SC, 1 TSO, taken by the core only at a restart
+31:2                     fixed   0      read 0, writes ignored
+=====  ================  ======  =====  ===============================================================
 
 STATUS:
 
-=====  ================  ===============================================================
-Bit    Name              Meaning
-=====  ================  ===============================================================
-0      shadows_valid     the counter shadows hold a snapshot taken since the last reset
-                         of either domain
-1      restart_pending   an enable written from 0 to 1 has not yet reached the core
-2      core_enabled      the core side's enable, from the last snapshot
-3      core_mode         the mode the core side checks in, from the last snapshot
-31:4                     read 0
-=====  ================  ===============================================================
+=====  ================  ======  =====  ===============================================================
+Bits   Name              Access  Reset  Meaning
+=====  ================  ======  =====  ===============================================================
+0      shadows_valid     RO      0      the counter shadows hold a snapshot taken since the last reset
+                                        of either domain
+1      restart_pending   RO      0      an enable written from 0 to 1 has not yet reached the core
+2      core_enabled      RO      0      the core side's enable, from the last snapshot
+3      core_mode         RO      0      the mode the core side checks in, from the last snapshot
+31:4                     fixed   0      read 0, writes ignored
+=====  ================  ======  =====  ===============================================================
 
 Bits 2 and 3 read 0 while bit 0 is 0.
+
+The testbench's ``ring`` run reaches every register, field, reset value and
+access in these tables, and ``make register-map-check`` holds the run's answers
+to them. A field counts as reached when the run has read it at its reset value
+after a reset, and, for ``RW``, written each of its bits as 0 and as 1 and read
+it back. For ``RO`` a write must have been ignored and the field seen at more
+than one value, and for ``fixed`` a write must have been ignored and every
+answer must show the value. ``make handoff`` writes the same tables as a plain
+list of fields, ``build/handoff/marlow_mcc_registers.csv``.
 
 
 Counters
