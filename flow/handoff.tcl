@@ -8,7 +8,7 @@ read_db $::env(RESULTS_DIR)/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/final.spef
+read_spef $::env(HANDOFF_DIR)/$::env(DESIGN_NAME).spef
 set_thread_count $::env(NUM_CORES)
 
 set name $::env(DESIGN_NAME)
