@@ -197,29 +197,6 @@ clock-report: $(FLOW_BUILD)/final.def
 	$(PNR_EXE) -exit flow/clock_report.tcl > $(FLOW_BUILD)/clock.log 2>&1; \
 	  status=$$?; cat $(FLOW_BUILD)/clock.rpt 2>/dev/null || tail -20 $(FLOW_BUILD)/clock.log; exit $$status
 
-# Hand-off views
-# Each timing view is written in a session of its own corner, from the functional constraints without
-# their driving cells. The abstract's M7 obstructions are cut back from the reserved tracks.
-HANDOFF_DIR := build/handoff
-export HANDOFF_DIR := $(CURDIR)/$(HANDOFF_DIR)
-export HANDOFF_SDC := $(HANDOFF_DIR)/$(DESIGN_NAME).views.sdc
-.PHONY: handoff
-handoff: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	grep -v '^set_driving_cell' $(SDC_FILE) > $(HANDOFF_SDC)
-	for corner in slow typical fast; do \
-	  HANDOFF_CORNER=$$corner $(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
-	done
-	tclsh flow/abstract_tracks.tcl $(HANDOFF_DIR)/$(DESIGN_NAME).grown.lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef
-	rm $(HANDOFF_DIR)/$(DESIGN_NAME).grown.lef $(HANDOFF_SDC)
-	cp $(FLOW_BUILD)/final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
-	cp $(FLOW_BUILD)/final.v $(HANDOFF_DIR)/$(DESIGN_NAME).v
-	cp $(FLOW_BUILD)/final.spef $(HANDOFF_DIR)/$(DESIGN_NAME).spef
-	cp $(FLOW_BUILD)/final.sdc $(HANDOFF_DIR)/$(DESIGN_NAME).sdc
-	ls -l $(HANDOFF_DIR)
-
 # Layout picture
 .PHONY: picture
 picture: $(FLOW_BUILD)/final.gds
