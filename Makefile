@@ -12,6 +12,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
 include model/model.mk
+include tools/handoff.mk
 
 .PHONY: all ci ci-function ci-early signoff signoff-run model clean
 
@@ -40,7 +41,8 @@ ci-early: place
 # Full sign-off from a clean checkout
 # The sign-off command judges the routed block, and our own scripts cover what it does not measure:
 # floorplan and scan targets, scan shift, four-state reset, yield rules and the clock tree's figures.
-SIGNOFF_CHECKS := check-floorplan check-scan check-xprop rules-report rules-report-fault clock-report
+SIGNOFF_CHECKS := check-floorplan check-scan check-xprop rules-report rules-report-fault clock-report \
+  handoff-check handoff-check-faults
 
 signoff: gds handoff
 	@status=0; \

@@ -8,110 +8,230 @@ depends on where it is placed or which copy it is. Each copy takes its ring
 address from the ``ring_node_id`` straps, so the two copies differ only in how
 those six pins are tied.
 
-
-Hand-off views
-==============
-
-``make handoff`` builds every view from the routed database into
-``build/handoff/``. None of them is committed, because each is rebuilt from the
-repository.
-
-===========================  ===============================================================
-File                         Content
-===========================  ===============================================================
-``marlow_mcc.gds``           layout, macros merged (the register files have no layout in the kit)
-``marlow_mcc.lef``           abstract with pins, obstructions and the reserved M7 tracks left open
-``marlow_mcc_slow.lib``      timing view at the slow corner (SS, 0.63 V, 100 C)
-``marlow_mcc_typical.lib``   timing view at the typical corner
-``marlow_mcc_fast.lib``      timing view at the fast corner
-``marlow_mcc.v``             final netlist, scan stitched
-``marlow_mcc.spef``          extracted parasitics
-``marlow_mcc.sdc``           functional constraints as timed after the clock tree
-===========================  ===============================================================
-
-Each timing view is written in a session with only its own corner loaded,
-from constraints without the driving-cell lines, because a view written with
-several corners loaded takes the slow clock-to-output at every corner and
-hides hold misses at the chip level.
-
-The ring register map, the port timing and every behaviour seen at the ports
-are in *Marlow-MCC Interface*. The checking rules and the reset lengths are in
-*Marlow-MCC Specification*.
+The measured figures below are generated from one build's layout and reports
+by ``make integration-figures`` into ``integration_figures.rst``, which names
+the layout by its checksum and the sign-off run that timed it. Each table says
+which report a figure comes from. The ports, the ring registers and every
+behaviour seen at the ports are specified in *Marlow-MCC Interface*, and the
+checking rules, clocking and resets in *Marlow-MCC Specification*.
 
 
 Outline and pins
 ================
 
-The die is 130.464 um wide and 194.670 um tall, with the core 1.08 um inside
-it on every side. Signal pins sit on M4 on the east edge and on M5 on the
-north and south edges.
+The block is a rectangle with its origin at the lower left corner. Signal pins
+sit on the die edge, on M4 on the east edge and on M5 on the north and south
+edges, and nothing is pinned on the west edge. The trace stream faces north to
+the trace hub, the violation stream and the ring face the east neighbour, and
+the core clock enters near the south-west corner, where the chip's clock spine
+lands. The LEF abstract gives every pin's exact shape.
 
-=====================================================  ==========================
-Pins                                                   Place
-=====================================================  ==========================
-``trace_*``, ``clk_trace``, ``rst_trace_n``            north edge
-``viol_*``                                             east edge, lower part
-``ring_*``, ``ring_node_id``, ``clk_ring``,            east edge, above the
-``rst_ring_n``                                         violation stream
-``clk_core``, ``rst_core_n``                           south edge, 2 to 6 um from
-                                                       the south-west corner
-``scan_en``, ``scan_in``, ``scan_out``                 south edge
-``VDD``, ``VSS``                                       M9 straps
-=====================================================  ==========================
+.. include:: integration_figures.rst
+   :start-after: .. outline
+   :end-before: .. end of outline
 
-The core clock enters at the south-west corner, where the chip's clock spine
-lands. The violation and ring pins face the east neighbour, and the trace
-pins face north towards the trace hub.
+.. include:: integration_figures.rst
+   :start-after: .. pins
+   :end-before: .. end of pins
 
 
 Routing over the block
 ======================
 
 Signals inside the block use M2 to M7, and M8 and M9 carry power. Every fourth
-M7 track (x = 0.208 + 0.256 k um from the die origin, for whole k) is
-reserved for chip nets that cross the block. No wire, via, pin or obstruction
-of the block touches one, and the abstract leaves them open. The block's
-power straps on M9 are its supply pins, and the chip's grid connects to them
-from above.
+M7 track is reserved for chip nets that cross the block. No wire, via, pin or
+obstruction of the block touches one, and the abstract leaves them open, with a
+strip of half a wire width plus one spacing kept clear on each side.
 
-
-Clocks, resets and timing budgets
-=================================
-
-The three clocks are asynchronous to one another, and the chip needs no
-relation between them. Each reset pin is asynchronous and synchronized inside
-the block, so it needs no timing at the chip level beyond its minimum length.
-
-=================  ==========  ===============================================
-Clock              Period      Port budget (outside the block)
-=================  ==========  ===============================================
-``clk_core``       1.111 ns    violation stream 450 ps in and out
-``clk_trace``      1.6 ns      trace stream 700 ps in and out
-``clk_ring``       10 ns       ring 4.5 ns in and out
-=================  ==========  ===============================================
-
-Port budgets count from the mean clock arrival at the block's registers. The
-core tree's insertion delay is held to 350 ps so that the chip can balance the
-block with the others on the spine. The figures measured on the routed block
-are in the README's results table.
+.. include:: integration_figures.rst
+   :start-after: .. tracks
+   :end-before: .. end of tracks
 
 
 Power
 =====
 
-The block's static drop is held to 3% of the supply on each rail, fed from its
-own M9 straps, with the macro powers of the specification. The drop of the
-chip's grid down to those straps adds to it, so the chip's budget for the
-block's supply must leave the block its 3%.
+The block's supply pins are its M9 straps, which run the height of the core.
+M8 carries short straps over the macros only, and the rows are fed from M9
+through via stacks. The chip grid must connect to every M9 strap of both nets.
+Sign-off measured the static drop with each strap fed over its whole length,
+so a chip grid that reaches the straps at only a few points adds its own
+lateral drop on M9 on top of the figures below.
+
+.. include:: integration_figures.rst
+   :start-after: .. power
+   :end-before: .. end of power
+
+The specification gives the block 3% of the supply on each rail as its own
+share of the static drop, and the chip grid's drop down to the M9 straps adds
+to it. The macros are taken at the fixed powers of the specification, because
+their models have no power of their own, so the drop is an estimate.
+
+.. include:: integration_figures.rst
+   :start-after: .. drop
+   :end-before: .. end of drop
+
+
+Clocks and timing
+=================
+
+The three clocks are asynchronous to one another, and the chip needs no
+relation between them. For balancing at the spine, the chip should take the
+core clock's mean arrival at each corner as the block's insertion delay, since
+the port budgets count from it. The specification caps the core insertion
+delay so that the block can be balanced with the others on the spine.
+
+.. include:: integration_figures.rst
+   :start-after: .. clocks
+   :end-before: .. end of clocks
+
+Port budgets count from the mean clock arrival at the block's registers. In the
+hand-off constraints each budget is written as a number against a reference
+pin, the register whose arrival is nearest the mean at every corner, so the
+constraints need no helper script. The chip must deliver inputs and take
+outputs within these outside delays.
+
+.. include:: integration_figures.rst
+   :start-after: .. budgets
+   :end-before: .. end of budgets
+
+In shift mode ``scan_en`` is held high, and the timer then passes no clock
+edge through the kit's clock gate (``ICGx1``), whose arcs carry a ``when``
+condition on its test enable. Every register behind a gate would go untimed.
+The chip must time shift mode with copies of the kit's sequential Liberty
+files that drop that condition, as sign-off and the hand-off read-back do, or
+those registers drop out of shift-mode timing.
+
+The block's own slack from the sign-off run:
+
+.. include:: integration_figures.rst
+   :start-after: .. slack
+   :end-before: .. end of slack
+
+
+Resets
+======
+
+Each domain has its own active-low reset pin, which the block synchronizes in
+its own clock domain, so the pins need no timing at the chip level. The resets
+are independent and can be asserted and released in any order, alone or
+overlapping. Each must be held low, with its clock running, for at least its
+tested length below, which the testbench applies alone and overlapping. The
+least length is the bare minimum that the specification derives, and it is not
+tested. The specification also gives the behaviour of each reset alone.
+
+.. include:: integration_figures.rst
+   :start-after: .. resets
+   :end-before: .. end of resets
+
+After a ring reset the checker stays disabled until the ring writes
+``CONTROL.enable`` again, and after a trace or core reset ``trace_ready`` stays
+low until the FIFO's reset handshake has completed.
 
 
 Scan
 ====
 
-The block has eight chains, stitched after placement: six on ``clk_core``
-(``scan_in[5:0]``, ``scan_out[5:0]``), one on ``clk_trace`` (``[6]``) and one on
-``clk_ring`` (``[7]``). No chain mixes clocks, so no lockup latch is needed.
-Every scan flop has only an inverting output, so each link of a chain inverts,
-and the number of inversions along each chain is odd or even by its length.
-Shift runs at 100 MHz on all three clocks with ``scan_en`` high, which also
-opens every clock gate.
+The block has eight chains, stitched after placement, that never mix clocks,
+so no lockup latch is needed. Shift runs on all three clocks with ``scan_en``
+high, which also opens every clock gate. Every scan flop has only an inverting
+output, so each link of a chain inverts the shifted bit.
+
+.. include:: integration_figures.rst
+   :start-after: .. scan
+   :end-before: .. end of scan
+
+
+Ring node and registers
+=======================
+
+``ring_node_id`` is a six-bit strap that gives the copy its ring address. It
+must be tied to a constant on the chip, a different one for each copy, and
+must never change while the ring runs. Its paths are bounded rather than
+timed. The ring frame format, the registers and their fields, access and reset
+values are in *Marlow-MCC Interface* (Registers), which is the one source of the
+register map. ``make handoff`` also writes the map as a plain list of fields,
+``marlow_mcc_registers.csv``, for register tools. The testbench's ``ring``
+run reaches every register, field, reset value and access of the map, which
+``make register-map-check`` confirms.
+
+
+SRAM models
+===========
+
+The kit's SRAMs (``fakeregfile_128x64``, ``fakeram7_2048x39`` and
+``fakeram_256x64``) have a typical timing view only and no layout. Sign-off
+times them at every corner from that view with twice the usual derate, and
+takes their power at the specification's fixed figures. Every figure that
+rests on them is an estimate: slack on paths through a macro, the power, and
+the static drop. In the GDS the macros are empty cells, so their layout must
+be filled by the chip's GDS merge.
+
+
+Hand-off views
+==============
+
+``make handoff`` builds every view from the routed database into
+``build/handoff/``, and ``make handoff-check`` reads each one back. None of
+them is committed, because each is rebuilt from the repository.
+
+=============================  ============================================================
+File                           Content
+=============================  ============================================================
+``marlow_mcc.gds``             layout, cells merged (the SRAMs are empty cells)
+``marlow_mcc.lef``             abstract with pins, obstructions and the reserved M7 tracks open
+``marlow_mcc_slow.lib``        timing view at the slow corner (SS, 0.63 V, 100 C)
+``marlow_mcc_typical.lib``     timing view at the typical corner
+``marlow_mcc_fast.lib``        timing view at the fast corner
+``marlow_mcc.v``               final netlist, scan stitched
+``marlow_mcc.spef``            extracted parasitics
+``marlow_mcc_func.sdc``        functional constraints, self-contained
+``marlow_mcc_shift.sdc``       scan shift constraints, self-contained
+``marlow_mcc_rules.rpt``       yield rules report from the routed database
+``marlow_mcc_registers.csv``   ring register map as a list of fields
+``doc/``                       these notes, their figures and *Marlow-MCC Interface*
+=============================  ============================================================
+
+Each timing view is written in a session with only its own corner loaded,
+from the functional constraints without their driving cells. A view written
+with several corners loaded takes the slow clock-to-output at every corner and
+hides hold misses at the chip level, and a driving cell on the clock port would
+be counted into every arc.
+
+Each view is read back once by the tool that integration would use:
+
+=========================  ===============================  ====================================================
+View                       Read back by                     Compared with
+=========================  ===============================  ====================================================
+LEF abstract               the place-and-route tool         the DEF: size, every pin's direction, use, layer,
+                                                            shapes and side, and no M7 obstruction on a
+                                                            reserved track
+netlist, SPEF and SDC      OpenROAD's timer, one session    the sign-off run's setup and hold slack of the
+                           for each mode and corner         same layout
+Liberty views              OpenROAD's timer, with the LEF   the port budgets, which every port must meet, and
+                           and view as one cell             the flat slack of each budgeted port
+GDS                        KLayout                          the DEF's die area and every pin shape and label
+register map               ``scripts/register_map.py``      the ring run's answers
+=========================  ===============================  ====================================================
+
+The timing read-back allows for the sign-off run's own choice of reference
+registers, one corner at a time, and the Liberty read-back for the
+interpolation of the views' tables. A port may also read worse in a view than
+flat by its reference register's early-to-late clock spread, because flat
+timing credits the clock path that the port register shares with the
+reference register, and a view cannot. The views are therefore safe, and
+somewhat pessimistic on the output ports.
+``tools/handoff.mk`` sets the tolerances, with its reasons.
+
+Each check is also run once on a bad copy, which it must fail
+(``make handoff-check-faults``): a LEF pin moved by two tracks, a functional
+SDC with a core clock 20 ps shorter, a slow view with 50 ps more on every delay
+of ``viol_valid``, a GDS pin moved by two tracks, and a register map with a
+register that no run reaches.
+
+Not read back: the Liberty views' power and leakage, the shift mode in the
+Liberty views (which hold the functional mode only), the LEF's antenna data
+(the abstract has none), and the function of the netlist, which sign-off
+proves equal to the RTL. The GDS is compared with the DEF only at its outline
+and pins; its full content is judged by sign-off's DRC and LVS. The rules
+report is copied as sign-off's own scripts wrote it.
