@@ -48,9 +48,10 @@ set report_file $::env(SIGNOFF_REPORT)
 set channel [open $report_file]
 set report [read $channel]
 close $channel
+set def_name $::env(HANDOFF_DEF_NAME)
 set def_sum [lindex [exec sha256sum $::env(RESULTS_DIR)/final.def] 0]
-if {![regexp {"build/flow/final.def": "([0-9a-f]+)"} $report -> signed_sum] || $signed_sum ne $def_sum} {
-  error "$report_file is not of this layout: its final.def checksum differs"
+if {![regexp "\"[string map {. \\.} $def_name]\": \"(\[0-9a-f\]+)\"" $report -> signed_sum] || $signed_sum ne $def_sum} {
+  error "$report_file is not of this layout: it does not give $def_name with the checksum $def_sum"
 }
 
 set tolerance $::env(HANDOFF_SLACK_TOLERANCE)
