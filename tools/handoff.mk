@@ -3,11 +3,15 @@
 # reports to build/handoff/check.
 
 HANDOFF_DIR := build/handoff
+HANDOFF_LAYOUT ?= $(FLOW_BUILD)
 HANDOFF_CHECK := $(HANDOFF_DIR)/check
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 SIGNOFF_REPORT ?= build/signoff/$(DESIGN_NAME)/report.json
 RING_LOG ?= $(BENCH_DIR)/verilator/logs/ring.log
+
+# The routed database, DEF, netlist and GDS that the views are made from are HANDOFF_LAYOUT's final.*, and
+# the sign-off report must name that DEF among its inputs.
 
 # Read-back tolerances, in ps
 # Sign-off picks its reference registers one corner at a time, and the hand-off constraints one register for
@@ -18,8 +22,8 @@ RING_LOG ?= $(BENCH_DIR)/verilator/logs/ring.log
 HANDOFF_SLACK_TOLERANCE ?= 2
 HANDOFF_PORT_TOLERANCE ?= 2
 
-HANDOFF_ENV = FLOW_DIR=$(CURDIR)/flow RESULTS_DIR=$(CURDIR)/$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
-  HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) HANDOFF_CHECK=$(CURDIR)/$(HANDOFF_CHECK) DESIGN_NAME=$(DESIGN_NAME) \
+HANDOFF_ENV = FLOW_DIR=$(CURDIR)/flow RESULTS_DIR=$(abspath $(HANDOFF_LAYOUT)) PLATFORM_DIR=$(PLATFORM_DIR) \
+  HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_CHECK=$(abspath $(HANDOFF_CHECK)) DESIGN_NAME=$(DESIGN_NAME) \
   NUM_CORES=$(NUM_CORES)
 
 .PHONY: handoff handoff-check handoff-check-faults handoff-check-lef handoff-check-timing handoff-check-liberty \
@@ -32,7 +36,7 @@ HANDOFF_ENV = FLOW_DIR=$(CURDIR)/flow RESULTS_DIR=$(CURDIR)/$(FLOW_BUILD) PLATFO
 # timing view is written in a session of its own corner, from the functional constraints without their
 # driving cells. The abstract's M7 obstructions are cut back from the reserved tracks. Each mode's
 # constraints are written out on the extracted layout, so that they need no helper script.
-handoff: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds rules-report
+handoff: $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.gds rules-report
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/doc
 	$(HANDOFF_ENV) $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit flow/handoff_spef.tcl \
@@ -40,7 +44,7 @@ handoff: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds rules-report
 	grep '^Parasitics' $(HANDOFF_DIR)/parasitics.log
 	grep -v '^set_driving_cell' $(SDC_FILE) > $(HANDOFF_DIR)/views.sdc
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(HANDOFF_ENV) HANDOFF_SDC=$(CURDIR)/$(HANDOFF_DIR)/views.sdc HANDOFF_CORNER=$$corner \
+	  $(HANDOFF_ENV) HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/views.sdc HANDOFF_CORNER=$$corner \
 	    $(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
 	done
@@ -51,8 +55,8 @@ handoff: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds rules-report
 	    || { tail -20 $(HANDOFF_DIR)/$$mode.log; exit 1; }; \
 	  grep '^Constraints' $(HANDOFF_DIR)/$$mode.log; \
 	done
-	cp $(FLOW_BUILD)/final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
-	cp $(FLOW_BUILD)/final.v $(HANDOFF_DIR)/$(DESIGN_NAME).v
+	cp $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
+	cp $(HANDOFF_LAYOUT)/final.v $(HANDOFF_DIR)/$(DESIGN_NAME).v
 	cp $(RULES_REPORT) $(HANDOFF_DIR)/$(DESIGN_NAME)_rules.rpt
 	python3 scripts/register_map.py table doc/interface.rst $(HANDOFF_DIR)/$(DESIGN_NAME)_registers.csv
 	cp doc/integration.rst doc/integration_figures.rst doc/interface.rst $(HANDOFF_DIR)/doc/
@@ -79,7 +83,7 @@ HANDOFF_LEF ?= $(HANDOFF_DIR)/$(DESIGN_NAME).lef
 handoff-check-lef:
 	@mkdir -p $(HANDOFF_CHECK)
 	@test -f $(HANDOFF_LEF) || { echo "handoff-check-lef: FAIL, no $(HANDOFF_LEF)"; exit 1; }
-	@$(HANDOFF_ENV) HANDOFF_LEF=$(CURDIR)/$(HANDOFF_LEF) HANDOFF_DEF=$(CURDIR)/$(FLOW_BUILD)/final.def \
+	@$(HANDOFF_ENV) HANDOFF_LEF=$(abspath $(HANDOFF_LEF)) HANDOFF_DEF=$(abspath $(HANDOFF_LAYOUT))/final.def \
 	  RESERVED_M7_OFFSET=$(RESERVED_M7_OFFSET) RESERVED_M7_PERIOD=$(RESERVED_M7_PERIOD) \
 	  $(PNR_EXE) -exit flow/handoff_lef_check.tcl > $(HANDOFF_CHECK)/lef.log 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL|      |LEF|Error)' $(HANDOFF_CHECK)/lef.log; \
@@ -108,11 +112,12 @@ handoff-check-timing:
 	  for corner in $(HANDOFF_TIMING_CORNERS); do \
 	    log=$(HANDOFF_CHECK)/timing_$${mode}_$$corner.log; \
 	    $(HANDOFF_ENV) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
-	      HANDOFF_MODE_SDC=$(CURDIR)/$(HANDOFF_SDC_DIR)/$(DESIGN_NAME)_$$mode.sdc \
-	      HANDOFF_NETLIST=$(CURDIR)/$(HANDOFF_NETLIST) HANDOFF_SPEF=$(CURDIR)/$(HANDOFF_SPEF) \
-	      HANDOFF_RESULTS=$(CURDIR)/$(HANDOFF_CHECK)/timing_$${mode}_$$corner.txt \
-	      SIGNOFF_REPORT=$(CURDIR)/$(SIGNOFF_REPORT) HANDOFF_SLACK_TOLERANCE=$(HANDOFF_SLACK_TOLERANCE) \
-	      HANDOFF_SEQ_DIR=$(CURDIR)/$(HANDOFF_SEQ_DIR) \
+	      HANDOFF_MODE_SDC=$(abspath $(HANDOFF_SDC_DIR))/$(DESIGN_NAME)_$$mode.sdc \
+	      HANDOFF_NETLIST=$(abspath $(HANDOFF_NETLIST)) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF)) \
+	      HANDOFF_RESULTS=$(abspath $(HANDOFF_CHECK))/timing_$${mode}_$$corner.txt \
+	      SIGNOFF_REPORT=$(abspath $(SIGNOFF_REPORT)) HANDOFF_SLACK_TOLERANCE=$(HANDOFF_SLACK_TOLERANCE) \
+	      HANDOFF_DEF_NAME=$(HANDOFF_LAYOUT)/final.def \
+	      HANDOFF_SEQ_DIR=$(abspath $(HANDOFF_SEQ_DIR)) \
 	      $(HANDOFF_TIMER) -exit flow/handoff_timing_check.tcl > $$log 2>&1; \
 	    status=$$?; grep -E '^(ok|FAIL|      |Error)' $$log; \
 	    if [ $$status -ne 0 ] || ! grep -q '^ok ' $$log; then \
@@ -129,14 +134,14 @@ handoff-check-liberty:
 	@mkdir -p $(HANDOFF_CHECK)
 	@failed=0; \
 	for corner in $(HANDOFF_LIBERTY_CORNERS); do \
-	  flat=$(HANDOFF_FLAT_DIR)/timing_func_$$corner.txt; log=$(HANDOFF_CHECK)/liberty_$$corner.log; \
+	  flat=$(abspath $(HANDOFF_FLAT_DIR))/timing_func_$$corner.txt; log=$(HANDOFF_CHECK)/liberty_$$corner.log; \
 	  if [ ! $$flat -nt $(HANDOFF_NETLIST) ]; then \
 	    echo "handoff-check-liberty: FAIL, no flat port slack of these views at $$corner: run handoff-check-timing"; \
 	    failed=1; continue; fi; \
-	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_FLAT_RESULTS=$(CURDIR)/$$flat \
-	    HANDOFF_LIBERTY=$(CURDIR)/$(HANDOFF_LIBERTY_DIR)/$(DESIGN_NAME)_$$corner.lib \
-	    HANDOFF_NETLIST=$(CURDIR)/$(HANDOFF_NETLIST) HANDOFF_MODE_SDC=$(CURDIR)/$(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc \
-	    HANDOFF_PORT_TOLERANCE=$(HANDOFF_PORT_TOLERANCE) HANDOFF_LEF=$(CURDIR)/$(HANDOFF_DIR)/$(DESIGN_NAME).lef \
+	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_FLAT_RESULTS=$$flat \
+	    HANDOFF_LIBERTY=$(abspath $(HANDOFF_LIBERTY_DIR))/$(DESIGN_NAME)_$$corner.lib \
+	    HANDOFF_NETLIST=$(abspath $(HANDOFF_NETLIST)) HANDOFF_MODE_SDC=$(abspath $(HANDOFF_DIR))/$(DESIGN_NAME)_func.sdc \
+	    HANDOFF_PORT_TOLERANCE=$(HANDOFF_PORT_TOLERANCE) HANDOFF_LEF=$(abspath $(HANDOFF_DIR))/$(DESIGN_NAME).lef \
 	    $(HANDOFF_TIMER) -exit flow/handoff_liberty_check.tcl > $$log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|      |Error)' $$log | head -40; \
 	  if [ $$status -ne 0 ] || ! grep -q 'largest difference' $$log; then \
@@ -149,7 +154,7 @@ HANDOFF_GDS ?= $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 handoff-check-gds:
 	@mkdir -p $(HANDOFF_CHECK)
 	@test -f $(HANDOFF_GDS) || { echo "handoff-check-gds: FAIL, no $(HANDOFF_GDS)"; exit 1; }
-	@$(KLAYOUT_EXE) -zz -r flow/handoff_gds_check.py -rd gds_file=$(HANDOFF_GDS) -rd def_file=$(FLOW_BUILD)/final.def \
+	@$(KLAYOUT_EXE) -zz -r flow/handoff_gds_check.py -rd gds_file=$(HANDOFF_GDS) -rd def_file=$(HANDOFF_LAYOUT)/final.def \
 	  > $(HANDOFF_CHECK)/gds.log 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL|GDS|ERROR)' $(HANDOFF_CHECK)/gds.log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^GDS READ-BACK PASS' $(HANDOFF_CHECK)/gds.log; then \
@@ -199,11 +204,11 @@ handoff-check-faults:
 # Integration figures
 # Every figure of the integration notes comes from this build's reports, through one generated table file.
 # The clock and rules reports are made afresh, and the sign-off report must be of the same DEF.
-integration-figures: clock-report rules-report $(FLOW_BUILD)/final.v $(SIGNOFF_REPORT) \
+integration-figures: clock-report rules-report $(HANDOFF_LAYOUT)/final.v $(SIGNOFF_REPORT) \
   $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc
 	mkdir -p $(HANDOFF_CHECK)
-	python3 scripts/scan_chains.py $(FLOW_BUILD)/final.v $(HANDOFF_CHECK)/scan_chains.svh > $(HANDOFF_CHECK)/scan_chains.txt
-	python3 scripts/integration_figures.py --layout $(FLOW_BUILD)/final.def --config flow/config.mk \
+	python3 scripts/scan_chains.py $(HANDOFF_LAYOUT)/final.v $(HANDOFF_CHECK)/scan_chains.svh > $(HANDOFF_CHECK)/scan_chains.txt
+	python3 scripts/integration_figures.py --layout $(HANDOFF_LAYOUT)/final.def --config flow/config.mk \
 	  --clock-report $(FLOW_BUILD)/clock.rpt --rules-report $(RULES_REPORT) --signoff-report $(SIGNOFF_REPORT) \
 	  --scan-chains $(HANDOFF_CHECK)/scan_chains.txt --specification doc/specification.rst \
 	  --constraints $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc --output doc/integration_figures.rst
