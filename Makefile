@@ -12,6 +12,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
 include model/model.mk
+include tools/handoff.mk
 
 .PHONY: all ci ci-function ci-early signoff signoff-run model clean
 
@@ -40,9 +41,10 @@ ci-early: place
 # Full sign-off from a clean checkout
 # The sign-off command judges the routed block, and our own scripts cover what it does not measure:
 # floorplan and scan targets, scan shift, four-state reset, yield rules and the clock tree's figures,
-# every testbench run in four states and from chosen two-state starts, and the ECO stage's fault check.
+# every testbench run in four states and from chosen two-state starts, the ECO stage's fault check,
+# and the read-back of every hand-off view.
 SIGNOFF_CHECKS := check-floorplan check-scan check-xprop rules-report rules-report-fault clock-report \
-  bench-four-state bench-starts eco-fault
+  bench-four-state bench-starts eco-fault handoff-check handoff-check-faults
 
 signoff: gds handoff
 	@status=0; \
