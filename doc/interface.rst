@@ -125,12 +125,12 @@ acknowledge carries the register's current value. Unlisted addresses read 0
 and ignore writes in the same way. The reset value is what a read returns
 right after the register's own reset, which is the ring reset for ``CONTROL``,
 ``STATUS`` and ``SCRATCH`` and the core reset for the counters. ``ID`` holds
-``0x4D43_0000`` plus ``WINDOW``, which is 69.
+``0x4D43_0000`` plus ``WINDOW``, which is 73.
 
 =========  ==============  ======  ============  ================================================
 Address    Name            Access  Reset         Content
 =========  ==============  ======  ============  ================================================
-0x00       ID              fixed   0x4D43_0045   block type and window size
+0x00       ID              fixed   0x4D43_0049   block type and window size
 0x01       CONTROL         RW      0x0000_0000   checker enable and mode
 0x02       STATUS          RO      0x0000_0000   handshake and core state
 0x03       SCRATCH         RW      0x0000_0000   32 bits for ring tests, no effect on the block
