@@ -82,6 +82,56 @@ bench-start-%: $(BENCH_DIR)/poppy/files.f
 	  grep -q "^BENCH PASS" $(BENCH_DIR)/starts/logs/$*.log && echo "start $*: BENCH PASS" || \
 	  { echo "start $*: BENCH FAIL, see $(BENCH_DIR)/starts/logs/$*.log"; exit 1; }
 
+# resets_together in Poppy from the same starts and ring phase, with every reset pin at its minimum length
+BENCH_MINIMUM_LENGTHS := +core_reset_ns=21 +trace_reset_ns=11.2 +ring_reset_ns=20
+
+.PHONY: bench-minimum-resets
+
+bench-minimum-resets: $(addprefix bench-minimum-start-,$(BENCH_STARTS))
+
+bench-minimum-start-%: $(BENCH_DIR)/poppy/files.f
+	@mkdir -p $(BENCH_DIR)/minimum/logs
+	@poppy sim -f $(BENCH_DIR)/poppy/files.f --top marlow_mcc_tb --seed $(BENCH_SEED) --threads 1 \
+	  --build-threads $(BENCH_JOBS) $(call start_options,$*) \
+	  +test=resets_together $(BENCH_PERIOD) $(BENCH_START_PHASE) $(BENCH_MINIMUM_LENGTHS) \
+	  > $(BENCH_DIR)/minimum/logs/$*.log 2>&1; \
+	  grep -h "^ERROR" $(BENCH_DIR)/minimum/logs/$*.log | head -n 12; \
+	  grep -q "^BENCH PASS" $(BENCH_DIR)/minimum/logs/$*.log && echo "minimum lengths, start $*: BENCH PASS" || \
+	  { echo "minimum lengths, start $*: BENCH FAIL, see $(BENCH_DIR)/minimum/logs/$*.log"; exit 1; }
+
+# Power-up order of the reset pins, in Poppy from the two-state starts that break a late ring reset. The
+# ring clock's first edge comes at 9.9 ns and rst_ring_n falls just after it, at 10 ns. With the core reset
+# held to 31 ns, rst_ring_n has been low for 21 ns when rst_core_n rises, and every start must pass. With
+# the set 26 ns every start must fail on the STATUS read after power-up.
+POWER_ORDER_STARTS ?= 26 29 32 40
+POWER_ORDER_PINS := +test=power_orders $(BENCH_START_PHASE) +ring_fall_ns=10
+POWER_ORDER_LEGAL := +core_reset_ns=31
+
+.PHONY: bench-power-order
+
+bench-power-order: $(BENCH_DIR)/poppy/files.f
+	@mkdir -p $(BENCH_DIR)/power/logs
+	@status=0; \
+	for start in $(POWER_ORDER_STARTS); do \
+	  for order in legal late; do \
+	    log=$(BENCH_DIR)/power/logs/$$order-$$start.log; \
+	    lengths=; if [ $$order = legal ]; then lengths="$(POWER_ORDER_LEGAL)"; fi; \
+	    poppy sim -f $(BENCH_DIR)/poppy/files.f --top marlow_mcc_tb --seed $(BENCH_SEED) --threads 1 \
+	      --build-threads $(BENCH_JOBS) --cache $(BENCH_DIR)/power/cache \
+	      --two-state=random:$$start --two-state-module marlow_mcc \
+	      $(BENCH_PERIOD) $(POWER_ORDER_PINS) $$lengths > $$log 2>&1; \
+	    if [ $$order = legal ]; then \
+	      if grep -q "^BENCH PASS" $$log; then echo "legal order, start $$start: BENCH PASS"; \
+	      else grep -h "^ERROR" $$log | head -n 5; echo "legal order, start $$start: BENCH FAIL, see $$log"; status=1; fi; \
+	    elif grep -q "^BENCH FAIL" $$log && grep -q "STATUS reads 0x[0-9a-f]* after power-up" $$log; then \
+	      echo "late ring reset, start $$start: caught, $$(grep -m 1 'STATUS reads' $$log | sed 's/.*: //')"; \
+	    else \
+	      echo "late ring reset, start $$start: NOT caught, see $$log"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
+
 # Poppy on a gate netlist, with the design's registers and memories from a random start.
 # The kit's cell models cover RVT only, so the LVT and SLVT names are made from them at run time.
 BENCH_NETLIST ?= build/flow/synth.v
