@@ -42,7 +42,7 @@ ci-early: place
 # floorplan and scan targets, scan shift, four-state reset, yield rules and the clock tree's figures,
 # every testbench run in four states and from chosen two-state starts, and the ECO stage's fault check.
 SIGNOFF_CHECKS := check-floorplan check-scan check-xprop rules-report rules-report-fault clock-report \
-  bench-four-state bench-starts eco-fault
+  bench-four-state bench-starts bench-minimum-resets bench-power-order eco-fault
 
 signoff: gds handoff
 	@status=0; \
