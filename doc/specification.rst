@@ -484,9 +484,12 @@ Resets
 Each domain has its own active-low reset pin, synchronized by two flops in its
 own domain into an active-high synchronous reset. Flops have synchronous resets
 only, because the kit has no scan flop with an asynchronous one. Every clock
-gate's enable is ORed with its domain's reset, so gated registers see the edges
-their reset needs. Valid and ready outputs are gated by the domain's reset, so
-no port accepts or offers a transfer while the logic behind it is in reset.
+gate in front of registers with a reset has its enable ORed with the domain's
+reset, so those registers see the edges their reset needs. The two gates in
+front of registers without one, the core side's snapshot word and the ring
+side's counter shadows, open only to load a snapshot. Valid and ready outputs
+are gated by the domain's reset, so no port accepts or offers a transfer while
+the logic behind it is in reset.
 
 A synchronizer's flops start from power-up values like every other flop, so a
 domain is defined only from the third edge of its clock after its pin falls:
@@ -504,8 +507,8 @@ handshakes at their reset values: ``cfg_acknowledge``, ``cfg_apply``,
 ``cfg_request``, ``snapshot_acknowledge`` and ``running_echo`` are cleared. The
 configuration that the core side has already applied, the restart state and the
 counters are kept. The ring's synchronized reset is itself defined only from the
-second ring edge after power-up, so the core reset must outlast it at power-up
-(see Minimum reset lengths).
+second ring edge after ``rst_ring_n`` falls, so at power-up ``rst_ring_n`` must
+fall well before ``rst_core_n`` rises (see Minimum reset lengths).
 
 Three cases show what the rule does:
 
@@ -520,9 +523,9 @@ Three cases show what the rule does:
   ends, and the first snapshot completes normally.
 * A ring reset alone arrives while the checker runs. The core side sees it
   within 1.0 ns and three core cycles, keeps its configuration, and clears its
-  half of the handshakes, which reaches the ring's synchronizers before the
-  ring's reset ends. After the reset the first transfer carries the default
-  configuration and disables the checker.
+  half of the handshakes one cycle later. That reaches the ring's
+  synchronizers before the ring's reset ends. After the reset the first
+  transfer carries the default configuration and disables the checker.
 
 
 Each reset alone
@@ -566,45 +569,76 @@ Minimum reset lengths
 A pin held low for L gives a synchronized reset of at least ``floor(L/T) - 1``
 cycles of its clock T, because one sample at each end may be lost to
 metastability. Each reset must last until the handshakes it starts can no
-longer be misread when it ends. Handshakes that wait for an answer (the
-presence handshake, and the FIFO's after the trace side has seen
-``core_alive`` fall) need no length of their own.
+longer be misread when it ends. The FIFO's handshake needs no length of its
+own once the trace side has seen ``core_alive`` fall, because from then on it
+waits for an answer. The presence handshake also waits for an answer, except
+in the case given below the table.
 
 =================  ============  ================================================  ========  ========  ======
 Reset              Period (ns)   Longest handshake inside the reset (ns)           Needs     Min L     Set
 =================  ============  ================================================  ========  ========  ======
 ``rst_core_n``     1.111         at power-up, the ring's synchronized reset        21 ns     21 ns     26 ns
                                  defined and seen by the core side, 10 + 10 + 1.0
-``rst_trace_n``    1.6           ``trace_alive`` to the core and ``core_alive``    8.0 ns    9.6 ns    16 ns
+``rst_trace_n``    1.6           ``trace_alive`` to the core and ``core_alive``    8.04 ns   11.2 ns   16 ns
                                  fallen, 1.6 + 1.0 + 3.33 + 1.11 + 1.0
-``rst_ring_n``     10            the reset seen by the core side, and the core's   5.3 ns    20 ns     60 ns
+``rst_ring_n``     10            the reset seen by the core side, and the core's   6.44 ns   20 ns     60 ns
                                  half of the handshakes cleared and back,
-                                 1.0 + 3.33 + 1.0
+                                 1.0 + 3.33 + 1.11 + 1.0
 =================  ============  ================================================  ========  ========  ======
 
-The core figure counts from power-up, with the pins low and the clocks
-running, rather than in cycles of the synchronized reset. The ring's reset
-synchronizer holds power-up values until its second edge, at most 20 ns, and
-its output then needs the 1.0 ns crossing bound to reach the core side's
-synchronizer. The core's own reset synchronizer adds at least one core cycle
-before the core side reads that level, which we keep as margin. Only a
-power-up needs this figure, because a later core reset finds the ring side
-defined, but it is the one minimum for every core reset. The FIFO handshake
-inside a core reset (``core_alive`` to the trace side, write pointer cleared
-and back, 1.11 + 1.0 + 4.8 + 1.6 + 1.0 = 9.5 ns, or L of 11.1 ns) is
-shorter. After a core reset the core side also keeps clearing for two more
-cycles while it resynchronizes ``trace_alive``, and stays disabled until its
-first configuration transfer.
+The trace reset needs six cycles of its synchronized reset (9.6 ns), so its
+pin must be low for at least seven trace periods.
+
+The core figure counts from the fall of ``rst_ring_n`` rather than in cycles
+of the synchronized reset, with ``clk_ring`` running. The ring's reset
+synchronizer holds power-up values until it has sampled the pin low twice, up
+to 20 ns after the fall, and its output then needs the 1.0 ns crossing bound to
+reach the core side's synchronizer. The core's own reset synchronizer adds at
+least one core cycle before the core side reads that level, which we keep as
+margin. This makes the figure a rule between two pins, which every power-up
+and every return from scan shift must meet:
+
+   ``rst_ring_n`` must have been low for at least 21 ns, with ``clk_ring``
+   running, before ``rst_core_n`` rises.
+
+After scan shift every register holds scan data, the reset synchronizers
+included, so it is a power-up for this purpose. When all three pins fall
+together, the rule is the core reset's 21 ns minimum. A longer core reset
+does not replace it. For example, with the ring's first edge at 9.9 ns,
+``rst_ring_n`` falling at 10 ns and ``rst_core_n`` low from 0 to 26 ns, the
+ring's synchronized reset is first defined at 29.9 ns. The core side leaves its
+reset at about 27 ns, reads the ring side's power-up ``cfg_request`` as a
+transfer and restarts in whatever mode ``cfg_word`` holds, so STATUS can read
+0x9 after power-up. The core side can't guard against this, because nothing in
+the ring domain is defined until its pin has been sampled low twice. A later
+core reset finds the ring side defined, but 21 ns stays the one minimum for
+every core reset. The FIFO handshake inside a core reset (``core_alive`` to the
+trace side, write pointer cleared and back, 1.11 + 1.0 + 4.8 + 1.6 + 1.0 =
+9.5 ns, or L of 11.1 ns) is shorter. After a core reset the core side also
+keeps clearing for two more cycles while it resynchronizes ``trace_alive``, and
+stays disabled until its first configuration transfer.
 
 The ring reset must last until the core side has seen it and its cleared
 acknowledge and snapshot request have arrived back at the ring's
 synchronizers, which restart with the reset. Otherwise a stale acknowledge
 could pass for the answer to a new transfer and lose a restart flag.
 
-The set lengths are the ones to test, alone and overlapping in any order, and
-each has at least 4.5 ns of margin over its minimum. With overlapping resets
-each one still meets its own length, and the FIFO handshake completes after
-the later one ends.
+The presence handshake relies on the core reset's length in one case. When a
+core reset begins before the echo of the last rise of ``core_running`` has
+fallen (within about 45 ns of that rise, or of a ring reset ending), the core
+side finds ``running_echo`` still high after its reset and raises
+``core_running`` two cycles later without a fresh echo. The ring side then sees
+the low only because it lasts as long as the core reset, and a level must last
+one ring period plus 1.0 ns (11 ns) to be sampled. The 21 ns minimum covers
+this.
+
+The pins must meet the minimum lengths (Min L) and, at power-up and after scan
+shift, the rule between ``rst_ring_n`` and ``rst_core_n``. The set lengths are
+the ones we recommend to chip integration, and each has at least 4.5 ns of
+margin over its minimum. Most testbench runs use the set lengths, and
+``resets_together`` also runs at the minimum lengths. Resets may overlap in any
+order that keeps the rule. Each one still meets its own length, and the FIFO
+handshake completes after the later one ends.
 
 
 Modes, scan and clock gating
@@ -848,6 +882,26 @@ A reference model and a self-checking testbench are written from this
 specification, and the testbench's runs are listed in *Marlow-MCC Design
 Review*. Two Murphi models, run by ``make model``, check the rules before the
 RTL, and each counterexample they find becomes a directed test.
+
+The sign-off command runs the testbench in a two-state simulator. We also run
+every testbench run in four states from unknown registers
+(``make bench-four-state``), and a short four-state reset check of the RTL and
+the synthesized netlist (``make check-xprop``). The power-up runs start from
+all unknown and from chosen two-state register contents, with the ring clock's
+first edge as late as a running clock allows: ``resets_together`` at the set
+lengths (``make bench-starts``) and at the minimum lengths
+(``make bench-minimum-resets``), and ``power_orders`` with ``rst_ring_n``
+falling just after that edge (``make bench-power-order``). The last one runs a
+legal order, which must pass, and a core reset that ends 16 ns after the ring
+pin falls, which must fail on STATUS.
+
+The four-state runs have a blind spot at power-up. An unknown condition takes
+the ``else`` branch of an ``if``, so an unknown configuration transfer leaves
+``cfg_tso`` and ``cfg_enable`` at 0 instead of spreading. A power-up that
+breaks the rule between ``rst_ring_n`` and ``rst_core_n`` therefore passes in
+four states with STATUS at 0x1, although from some two-state starts it
+restarts the checker in TSO (STATUS 0x9). Faults of this kind show only from
+two-state starts, so every power-up check runs from several of them.
 
 The event model checks the masks, slot records, closure and value classes in
 SC and TSO against the execution's own order graph. It shows that no false
