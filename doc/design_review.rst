@@ -176,3 +176,111 @@ its own make target on the same layout.
      - A 0 to 1 enable write sets a restart-pending flag that travels with the
        configuration until acknowledged, and the core restarts on it.
      - ``ring``
+
+
+Ring reset on the core side
+===========================
+
+The core side was changed to take nothing from the ring side while it sees
+the ring in reset (run record "Power-up and the ring handshakes"). That is a
+change to the design's reset and crossing rules, so it was reviewed before it
+landed, with only the requirements, the specification's Resets and Clocks and
+crossings sections, and the RTL change. The cases were worked by hand and in
+simulation, from unknown registers and from two-state starts, and once more
+with a 1.0 ns delay on the input of every synchronizer between clocks. The change holds whenever
+``rst_ring_n`` has been low for two ring edges before the core side leaves its
+reset: a ring reset in each phase of a transfer or a snapshot, a core reset
+during either, both resets ending within a cycle of each other, and the other
+power-up orders all pass. Findings H1 to H8 follow, and the RTL is unchanged.
+
+The 1.0 ns bound reaches the new crossing, because the constraints bound every
+path between two clocks, and the scan stitch keeps its two flops in order. The
+worst metastable alignments behind H3 and H4 can't be simulated and rest on
+the sums in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Power-up from two-state starts 26, 29, 32 and 40. ``rst_core_n`` is low
+       from 0 to 26 ns, the ring clock's first edge comes at 9.9 ns and
+       ``rst_ring_n`` falls at 10 ns. The ring's synchronized reset is defined
+       only at 29.9 ns, so the core side leaves its reset first, takes the
+       ring side's power-up transfer and restarts in TSO. STATUS reads 0x9.
+     - serious
+     - No fix in the core side, because nothing in the ring domain is defined
+       until its pin has been sampled low twice. The specification (Minimum
+       reset lengths) states the rule between the pins: at power-up and after
+       scan shift, ``rst_ring_n`` must have been low for at least 21 ns before
+       ``rst_core_n`` rises.
+     - ``make bench-power-order``: ``power_orders`` passes with a 31 ns core
+       reset and fails on STATUS with 26 ns, from all four starts
+   * - H2
+     - The same power-up from unknown registers passes. An unknown condition
+       takes the ``else`` branch, so ``cfg_tso`` and ``cfg_enable`` stay at 0
+       and STATUS reads 0x1. The four-state runs pass a power-up that fails
+       in silicon.
+     - minor (testbench)
+     - Listed as a blind spot of the four-state runs (specification,
+       Verification). Every power-up check also runs from two-state starts.
+     - ``make bench-starts``, ``make bench-minimum-resets``,
+       ``make bench-power-order``
+   * - H3
+     - The trace row needs 8.04 ns, but a 9.6 ns pin gives only five cycles
+       of synchronized reset, 8.0 ns.
+     - minor (specification)
+     - The trace minimum is 11.2 ns (six cycles). The set 16 ns keeps 4.8 ns
+       of margin.
+     - ``make bench-minimum-resets``
+   * - H4
+     - The ring row leaves out the core cycle in which ``cfg_acknowledge``,
+       ``snapshot_request`` and ``core_running`` are cleared after the
+       synchronizer output rises: 6.44 ns, not 5.3 ns.
+     - minor (specification)
+     - Row and the ring reset case in Resets corrected. The 20 ns minimum
+       stands.
+     - ``reset_crossing`` (a ring reset in each cycle of a transfer),
+       ``make bench-minimum-resets``
+   * - H5
+     - After scan shift every register holds scan data, which is the power-up
+       case of H1, but only power-up was named.
+     - minor (specification)
+     - The rule of H1 names the return from scan shift.
+     - ``make bench-power-order`` (a two-state start stands for scan data)
+   * - H6
+     - A core reset that begins within about 45 ns of ``core_running`` rising
+       finds ``running_echo`` still high, and ``core_running`` rises again
+       without a fresh echo. The ring side sees the low only because it lasts
+       the core reset's length, but the table said the presence handshake
+       needs no length.
+     - minor (specification)
+     - Stated in the specification. The low must last 11 ns, which the 21 ns
+       minimum covers.
+     - not simulated, argued in the specification (Minimum reset lengths)
+   * - H7
+     - The testbench's register model cleared CONTROL and SCRATCH only after
+       four ring edges with the pin low, so ``resets_together`` failed at the
+       20 ns ring minimum ("register 0x01 read gave 0x00000000, expected
+       0xxxxxxxxx"). The specification did not say which figure the pins
+       must meet.
+     - minor (testbench)
+     - The model clears them after two edges with the pin low, as the
+       synchronizer does. The pins must meet the minimum lengths and the rule
+       of H1, and the set lengths are recommended. The other runs keep the set
+       lengths, since ``ring`` reads STATUS in the first ring cycle after a
+       60 ns ring reset.
+     - ``make bench-minimum-resets`` (core 21, trace 11.2 and ring 20 ns,
+       which fails with the old model)
+   * - H8
+     - The snapshot word's and the shadows' clock gates (``u_snapshot_gate``
+       and ``u_shadow_gate``) do not open for a reset, although Resets said
+       every gate does. Their registers have no reset.
+     - minor (specification)
+     - The sentence covers only gates in front of registers with a reset.
+     - ``make check-xprop`` (no control output unknown after reset)
