@@ -890,8 +890,9 @@ the synthesized netlist (``make check-xprop``). The power-up runs start from
 all unknown and from chosen two-state register contents, with the ring clock's
 first edge as late as a running clock allows: ``resets_together`` at the set
 lengths (``make bench-starts``) and at the minimum lengths
-(``make bench-minimum-resets``), and ``power_orders`` with ``rst_ring_n``
-falling just after that edge (``make bench-power-order``). The last one runs a
+(``make bench-minimum-resets``), and ``power_orders`` from the two-state
+starts only, with ``rst_ring_n`` falling just after that edge
+(``make bench-power-order``). The last one runs a
 legal order, which must pass, and a core reset that ends 16 ns after the ring
 pin falls, which must fail on STATUS.
 
