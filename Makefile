@@ -41,10 +41,12 @@ ci-early: place
 # Full sign-off from a clean checkout
 # The sign-off command judges the routed block, and our own scripts cover what it does not measure:
 # floorplan and scan targets, scan shift, four-state reset, yield rules and the clock tree's figures,
-# every testbench run in four states and from chosen two-state starts, the ECO stage's fault check,
+# every testbench run in four states, the reset runs from chosen two-state starts, at the minimum
+# lengths and in both power-up orders, the ECO stage's fault check,
 # and the read-back of every hand-off view.
 SIGNOFF_CHECKS := check-floorplan check-scan check-xprop rules-report rules-report-fault clock-report \
-  bench-four-state bench-starts eco-fault handoff-check handoff-check-faults
+  bench-four-state bench-starts bench-minimum-resets bench-power-order eco-fault handoff-check \
+  handoff-check-faults
 
 signoff: gds handoff
 	@status=0; \
