@@ -113,12 +113,21 @@ Resets
 ======
 
 Each domain has its own active-low reset pin, which the block synchronizes in
-its own clock domain, so the pins need no timing at the chip level. The resets
-are independent and can be asserted and released in any order, alone or
-overlapping. Each must be held low, with its clock running, for at least its
-tested length below, which the testbench applies alone and overlapping. The
-least length is the bare minimum that the specification derives, and it is not
-tested. The specification also gives the behaviour of each reset alone.
+its own clock domain, so the pins need no timing at the chip level beyond their
+lengths and one rule of order. Each must be held low, with its clock running,
+for at least its least length below. We recommend the tested length, which the
+testbench applies alone and overlapping; ``resets_together`` also runs at the
+least lengths.
+
+At power-up and on every return from scan shift, ``rst_ring_n`` must have been
+low for at least 21 ns, with ``clk_ring`` running, before ``rst_core_n`` rises.
+Until the ring's reset has been sampled twice, nothing in the ring domain is
+defined, and a core side that left its reset earlier could take the ring
+side's power-up values for a configuration transfer. A chip power-on reset
+that drives all three pins low together and keeps the core pin low for its
+tested 26 ns meets the rule. After that the resets are independent and can be
+asserted and released in any order, alone or overlapping. The specification
+gives the derivation and the behaviour of each reset alone.
 
 .. include:: integration_figures.rst
    :start-after: .. resets
