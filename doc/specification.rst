@@ -933,7 +933,7 @@ limit, so same-set traffic interleaved with other-set traffic that allocates
 is left out.
 
 
-Five mutants of the sign-off draw at WINDOW = 69 survive, inside its bars
+Five mutants of the sign-off draw at WINDOW = 73 survive, inside its bars
 (27 of 30 and 18 of 20 caught). Two of them are proved to change no output, and
 no test can catch those. ``make check-mutants`` runs each proof as a sequential
 equivalence check of the mutated module against the original, from the module's
@@ -944,7 +944,7 @@ capture register, which the check must refuse. The other three are not proved.
 Mutant                                          Proof  Why no test catches it
 ==============================================  =====  ====================================================
 configuration word captured on every core       equal  ``cfg_capture`` is read only in the cycle after a
-cycle (106)                                            transfer, and both versions load it on that edge
+cycle (105)                                            transfer, and both versions load it on that edge
 log macro model writes whenever ``we_in`` is    equal  the log raises the macro's write enable only
 high, whatever ``ce_in`` (10)                          together with its chip enable
 ring reset lost from the request toggle (9)     none   changes only when the first transfer after a ring
@@ -954,11 +954,12 @@ slot 44's record written while E is empty (23)  none   rewrites what the slot ho
 ``sequence_count[30]`` stuck at 0 (90)          none   needs 2^30 events after a restart
 ==============================================  =====  ====================================================
 
-With the request toggle held through a ring reset (9), the transfer in flight
-stays the last one the core has seen, so the core keeps its word until the
-ring side has seen the acknowledge again and sends the defaults, about two
-ring cycles after the reset ends. Without the mutant the toggle returns to 0 at
-the reset's first edge and the core gets the defaults during the reset. Both
+With the request toggle held through a ring reset (9), a toggle left at 1
+reads as a new transfer once the core side stops holding its half of the
+handshake after the reset, so the core takes the ring side's word, which the
+reset has already returned to the defaults, a few core cycles after the reset
+ends. Without the mutant the toggle returns to 0 at the reset's first edge and
+the defaults come with the ring side's first transfer after the reset. Both
 meet the rule for a ring reset during a transfer (defaults within 6 ring
 cycles of the reset ending), which the ``reset_crossing`` run checks with a
 ring reset in each ring cycle of a transfer. The equivalence check finds the
