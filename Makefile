@@ -14,7 +14,7 @@ include tools/checks.mk
 include model/model.mk
 include tools/handoff.mk
 
-.PHONY: all ci ci-function ci-early signoff signoff-run model clean
+.PHONY: all ci ci-function ci-early signoff signoff-run release model clean
 
 all: gds handoff
 
@@ -57,6 +57,10 @@ signoff: gds handoff
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Release: the same run with the release bars, under which nothing may stay open
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 clean:
 	rm -rf build/*
