@@ -4,16 +4,16 @@ marlow_mcc,bench_events_per_cycle,1
 marlow_mcc,bench_head_to_record_cycles,8
 marlow_mcc,bench_workload_end_ns,20404.4
 marlow_mcc,bench_workload_start_ns,1202.6
-marlow_mcc,cell_area_um2,7585.59
-marlow_mcc,core_area_um2,24699.8
-marlow_mcc,die_area_um2,25397.4
-marlow_mcc,excepted_endpoints,1460
+marlow_mcc,cell_area_um2,7879.88
+marlow_mcc,core_area_um2,25040.5
+marlow_mcc,die_area_um2,25742.9
+marlow_mcc,excepted_endpoints,1464
 marlow_mcc,exceptions,14
-marlow_mcc,hold_slack_ns,0.004577
+marlow_mcc,hold_slack_ns,0.007938
 marlow_mcc,max_delays_ns,1
 marlow_mcc,period_ns,1.111
-marlow_mcc,power_mw,67.771
-marlow_mcc,setup_slack_ns,0.071585
-marlow_mcc,synth_cells,38916
-marlow_mcc,timed_endpoints,44604
-marlow_mcc,wire_length_um,385520
+marlow_mcc,power_mw,68.8874
+marlow_mcc,setup_slack_ns,0.115382
+marlow_mcc,synth_cells,42094
+marlow_mcc,timed_endpoints,50350
+marlow_mcc,wire_length_um,390560
