@@ -3,81 +3,97 @@
 Marlow-MCC is the memory-consistency checker of the emulator's trace-analysis chip. It takes a live
 trace of one emulated coherence domain of up to 16 cores as 128-bit records, one per core cycle,
 builds the execution's order graph (program order, reads-from, coherence and from-read edges) over a
-window of the last 64 events, and reports every cycle in it, under sequential consistency or TSO, as a
+window of the last 73 events, and reports every cycle in it, under sequential consistency or TSO, as a
 64-bit violation record. Configuration and counters ride the chip's register ring. The block is one
 flat level, `marlow_mcc`, on ASAP7 at 900 MHz, with eight SRAM macros, and is placed twice on the chip.
 
 <img src="doc/layout.png" width="240" alt="Routed layout of marlow_mcc">
 
-The picture is the routed block of run 006: the store table on the west edge, the FIFO and order-table
-register files beside it in the north-west, the log in the south-east corner and the graph matrix in
-the south centre.
+The picture is the routed block of record 014 (WINDOW = 73), drawn from its GDS: the store table on the
+west edge, the FIFO and order-table register files beside it in the north-west, the log in the
+south-east corner and the graph matrix in the south centre.
+
+## Release 1.0
+
+Release 1.0 is not yet named: its run, `make release` from a clean checkout, is recorded in the next
+run record once it has ended.
 
 ## Targets and results
 
-The block is signed off: `make signoff` from a clean checkout of commit ebc4bda ended SIGNOFF PASS with
-every check that applies passing, the record compared, and the project's own scripts passing
-(record 009, `runs/009-release-check.rst`). Its layout is byte for byte that of run 006 (commit 00406d6),
-and the figures below are from that run and from the project's own scripts on the same layout.
+The figures are those of the sign-off run of record 014 on the layout of commit aeec04f (routed DEF
+MD5 2d182672), and of the project's own scripts on the same layout.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | setup slack +71.6 ps | sign-off slack |
+| Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | setup slack +115.4 ps | sign-off slack |
 | Trace and ring clocks | 625 MHz, 100 MHz | met in both modes | sign-off slack |
-| Hold, every mode and corner | 8 ps uncertainty, FF too | +4.6 ps worst (shift, FF) | sign-off slack |
-| Scan shift mode | 100 MHz on every clock | setup +364 ps, hold +4.6 ps | sign-off slack |
+| Hold, every mode and corner | 8 ps uncertainty, FF too | +7.9 ps worst (both modes, FF) | sign-off slack |
+| Scan shift mode | 100 MHz on every clock | setup +481.4 ps, hold +7.9 ps | sign-off slack |
 | Throughput | 1 event per core cycle | 1.000 | testbench `workload` |
 | FIFO head to violation record | at most 11 core cycles | 8 | testbench `workload` |
-| Core clock insertion delay | at most 350 ps | 276.5 ps (SS), 167.1 ps (FF) | clock report |
-| Core clock skew | within 80 ps | 21.5 ps | sign-off clocks |
-| SLVT share | at most 28% of cells | 2.2% | final netlist |
-| Outline | about 2:3, long side vertical, 48% start | 128.3 x 192.5 um core, 1.50, 48.0% | floorplan check |
-| Placed cells | about 50,000 | 46,634 (W = 64) | sign-off placement |
+| Core clock insertion delay | at most 350 ps | 282.8 ps (SS), 174.5 ps (FF) | clock report |
+| Core clock skew | within 80 ps | 20.3 ps | sign-off clocks |
+| SLVT share | at most 28% of cells | 1.3% | floorplan check |
+| Outline | about 2:3, long side vertical, 48% start | 129.2 x 193.9 um core, 1.501, 47.96% | floorplan check |
+| Die area | at most 26,500 um2 | 25,743 um2 (131.3 x 196.0 um) | sign-off goals |
+| Placed cells | about 50,000 | 49,999 | sign-off placement |
 | Static IR drop | 3% per rail | 2.31% (16.2 mV) | sign-off ir |
-| Clock trunks on M6 and M7 | at least 90% | 97.7% | rules report |
-| Padding on 4+ signal-pin cells | every listed cell | 26,056 of 26,056 | rules report |
+| Clock trunks on M6 and M7 | at least 90% | 97.5% | rules report |
+| Padding on 4+ signal-pin cells | every listed cell | 32,783 of 32,783 | rules report |
 | Reserved M7 tracks | no block shape | none | rules report |
 | Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals | sign-off routing |
 | Coverage | 90% lines and branches | 100%, 100% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 90%, 90% | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | sign-off mutants |
+
+The block draws 68.9 mW in the workload run (sign-off power, with the macros' figures estimated).
 
 ## What is closed and what is open
 
-Closed: every check of the sign-off command (30 passed; frozen, antenna, rebuilt and levels do not apply
-to this block), and the project's own floorplan, scan shift,
-four-state reset, rules and clock scripts on the routed block.
+Closed: every check of the sign-off command (29 passed; frozen, antenna, rebuilt and levels do
+not apply to this block), and the project's own scripts on the routed block: the floorplan and scan
+targets, the scan shift through all eight chains, the four-state reset runs of the RTL and the
+synthesized netlist, every testbench run in four states, the reset runs from chosen two-state starts,
+at the minimum lengths and in both power-up orders, the ECO stage's fault check, the rules and clock
+reports, and the read-back of every hand-off view. `signoff/pending` is empty.
 
-Every testbench run now passes in the four-state simulator too. The core side used to leave its reset
-before the ring's reset had cleared the ring side's handshake registers, and could take a configuration
-or snapshot acknowledge from their power-up values. It now takes nothing from the ring side while it sees
-the ring in reset, and the core reset is set to 26 ns (specification, Resets). `make signoff` runs the
-four-state testbench and the two-state runs from chosen starts (record 010, `runs/010-power-up-handshake.rst`).
+This round (records 010 to 014) moved the window from 64 to 73, the size nearest the planned cell count
+once the fractional-drive cells were allowed, made the core side of the ring handshakes wait while the
+ring is in reset, added a post-route ECO stage and the hand-off views with their read-back checks.
 
-Open (`signoff/pending` and the run records):
-- Five mutants survive, within the bars. Two of them (the configuration capture and the log macro's
-  write enable) are proved to change no output, by `make check-mutants`. The specification
-  (Verification) argues the other three: one needs 2^30 events, one only changes when the first
-  configuration transfer after a ring reset reaches the core, inside the stated rule, and one writes a
-  slot record that no checked load can name, whose proof ended without an answer.
-- The kit has no DRC deck beyond the flow's: the sign-off DRC ran on 56 of 280 windows, and markers in 14
-  rules that stock blocks break too are not judged. The fake SRAMs have no layout, so LVS takes them as
-  their LEF pins, and their timing and power are typical-only estimates.
+Open, and written down in the specification and the run records:
+- Three mutants survive, within the bars, with a written argument and no test or proof: the request
+  toggle's lost ring reset, which only moves the defaults' arrival inside the stated rule; a slot
+  record written while stage E is empty, whose proof ended without an answer; and bit 30 of the
+  sequence number, which needs 2^30 events. Two more are proved equal by `make check-mutants`.
+- At power-up and after scan shift, `rst_ring_n` must have been low for 21 ns before `rst_core_n`
+  rises. The block cannot guard against a later ring reset, and the four-state runs cannot see a
+  breach of this rule, which only two-state starts show (`make bench-power-order`).
+- The kit has no DRC deck beyond the flow's: the sign-off DRC ran on 56 of its windows, and markers in
+  14 rules that stock blocks break too are not judged. The fake SRAMs have no layout, so LVS takes them
+  as their LEF pins, and their timing and power are typical-only estimates.
 - The power grid puts M8 straps over the macros only, and feeds the rows from M9 through stacked vias,
   because M8 straps over the rows cut the other net's rails from their stacks.
+- The flow's own shift-mode timing reads the kit's clock gates as they are, so its repair skips the
+  registers behind them with `scan_en` high. Sign-off and the hand-off check time them, and pass.
 
-The RTL is frozen at commit cd277ec. A later RTL change needs a reason from a report, a review or a
-failing test.
+The RTL is frozen at commit 74d67d0 (WINDOW = 73). A later RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Using it
 
 ```
 make ci          # the landing check: sign-off function checks, flow to placement, equivalence, early checks
-make model       # the Murphi models (outside CI)
-make signoff     # RTL to GDS and the hand-off views, the whole sign-off run and the project's own scripts
-make handoff     # GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/handoff/
+make model       # the Murphi models at windows of 4 and 3 (outside CI)
+make signoff     # RTL to GDS, the hand-off views, the whole sign-off run and the project's own scripts
+make release     # the same under the release bars
+make handoff     # the hand-off views in build/handoff/ (not committed)
+make handoff-check integration-figures   # read the views back, and regenerate doc/integration_figures.rst
+make check-mutants                       # the equivalence proofs of the surviving mutants
 ```
 
 The test command is `make ci`, which `.ci/run` calls. `build/` may be a link to a folder elsewhere.
+The hand-off views are rebuilt by `make handoff` from committed files and are never committed;
+`doc/integration.rst` says what integration takes and what was read back.
 
 The project needs the installed sign-off command `signoff`, which judges the block against
 `signoff/marlow_mcc.toml` and the specification's limits in `signoff/marlow_mcc.limits.toml`; OpenROAD,
@@ -90,12 +106,12 @@ tools that `tools/README.rst` names with their versions.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, and behavioural models of the three SRAM types in `rtl/models/` |
-| `tb/`, `tests/cases/` | self-checking testbench, reference model and litmus cases |
+| `tb/`, `tests/cases/` | self-checking testbench, reference model, litmus cases and the surviving mutants as patches |
 | `model/` | Murphi models of the checking rules and the order-table pipeline |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | floorplan, power grid, pins, scan, placement, clock tree, routing, finishing and report scripts |
+| `flow/` | floorplan, power grid, pins, scan, placement, clock tree, routing, ECO, finishing, hand-off and report scripts |
 | `tools/` | make includes and scripts of the synthesis, layout, simulation and equivalence tools |
 | `scripts/`, `tests/faults/` | own checks and the bad inputs that show them failing |
-| `signoff/` | sign-off configuration and limits |
+| `signoff/` | sign-off configuration, limits and the project's pending list |
 | `doc/` | specification, interface, integration notes, design review and models |
 | `runs/` | run table and records |
