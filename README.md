@@ -15,8 +15,12 @@ south-east corner and the graph matrix in the south centre.
 
 ## Release 1.0
 
-Release 1.0 is not yet named: its run, `make release` from a clean checkout, is recorded in the next
-run record once it has ended.
+Release 1.0 is commit 804a318. A fresh clone of it passed `make release`, the whole sign-off under the
+release bars (SIGNOFF PASS, 30 passed, nothing pending, the record compared) followed by every project
+script of `make signoff`, and a second fresh clone passed the landing check, `.ci/run` (record 015,
+`runs/015-release-1.0.rst`). Both rebuilt the layout byte for byte from committed files. Not run for the
+release: `make model` and `make check-mutants`, which passed on the same RTL before it. The hand-off
+views are rebuilt by `make handoff` at that commit and are not committed.
 
 ## Targets and results
 
@@ -68,8 +72,8 @@ Open, and written down in the specification and the run records:
 - At power-up and after scan shift, `rst_ring_n` must have been low for 21 ns before `rst_core_n`
   rises. The block cannot guard against a later ring reset, and the four-state runs cannot see a
   breach of this rule, which only two-state starts show (`make bench-power-order`).
-- The kit has no DRC deck beyond the flow's: the sign-off DRC ran on 56 of its windows, and markers in
-  14 rules that stock blocks break too are not judged. The fake SRAMs have no layout, so LVS takes them
+- The kit has no DRC deck beyond the flow's: the sign-off DRC runs on 56 of 280 windows a draw (five
+  draws passed), and markers in 14 rules that stock blocks break too are not judged. The fake SRAMs have no layout, so LVS takes them
   as their LEF pins, and their timing and power are typical-only estimates.
 - The power grid puts M8 straps over the macros only, and feeds the rows from M9 through stacked vias,
   because M8 straps over the rows cut the other net's rails from their stacks.
