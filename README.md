@@ -53,8 +53,8 @@ The block draws 68.9 mW in the workload run (sign-off power, with the macros' fi
 
 ## What is closed and what is open
 
-Closed: every check of the sign-off command (29 passed; frozen, antenna, rebuilt and levels do
-not apply to this block), and the project's own scripts on the routed block: the floorplan and scan
+Closed: every check of the sign-off command (30 passed in the release run, the record compared;
+frozen, antenna, rebuilt and levels do not apply to this block), and the project's own scripts on the routed block: the floorplan and scan
 targets, the scan shift through all eight chains, the four-state reset runs of the RTL and the
 synthesized netlist, every testbench run in four states, the reset runs from chosen two-state starts,
 at the minimum lengths and in both power-up orders, the ECO stage's fault check, the rules and clock
