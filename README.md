@@ -73,12 +73,19 @@ Open, and written down in the specification and the run records:
   rises. The block cannot guard against a later ring reset, and the four-state runs cannot see a
   breach of this rule, which only two-state starts show (`make bench-power-order`).
 - The kit has no DRC deck beyond the flow's: the sign-off DRC runs on 56 of 280 windows a draw (five
-  draws passed), and markers in 14 rules that stock blocks break too are not judged. The fake SRAMs have no layout, so LVS takes them
-  as their LEF pins, and their timing and power are typical-only estimates.
+  draws passed), and markers in 14 rules that stock blocks break too are not judged. The fake SRAMs
+  have no layout, so LVS takes them as their LEF pins, and their timing and power are typical-only
+  estimates.
 - The power grid puts M8 straps over the macros only, and feeds the rows from M9 through stacked vias,
   because M8 straps over the rows cut the other net's rails from their stacks.
 - The flow's own shift-mode timing reads the kit's clock gates as they are, so its repair skips the
   registers behind them with `scan_en` high. Sign-off and the hand-off check time them, and pass.
+- Smaller weaknesses: from one two-state start (seed 16) the log's skid assertion fires at the first
+  core edge, before reset has acted, so `bench-starts` uses other seeds; the `ring` run's first-cycle
+  STATUS check assumes the tested ring reset length, so only `resets_together` runs at the minimum
+  lengths; the presence handshake's reliance on the core reset length is argued, not simulated; the
+  ECO stage does not bound the SLVT share of the cells it adds; and the Liberty views read up to 22 ps
+  worse than flat timing on output ports, because a view cannot credit the shared clock path.
 
 The RTL is frozen at commit 74d67d0 (WINDOW = 73). A later RTL change needs a reason from a report, a
 review or a failing test.
