@@ -71,7 +71,7 @@ Every script that ``make signoff`` runs after the sign-off command passed, and t
    XPROP PASS: no unknown control output after reset           (RTL and synthesized netlist)
    Rules report: trunks 97.5% on M6 and M7, padding 32,783 of 32,783, reserved tracks clear; its bad copy fails
    Clock report: clk_core insertion 282.8 ps (SS) and 174.5 ps (FF), skew 21.1 ps (SS)
-   poppy: 12 of 12 testbench runs pass in four states
+   12 of 12 testbench runs pass in the four-state simulator
    bench-starts 5 of 5, bench-minimum-resets 5 of 5, bench-power-order 4 legal of 4 and 4 late caught
    handoff-check: 5 passed, 0 failed; handoff-check-faults: 5 of 5 bad copies caught
 
