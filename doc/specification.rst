@@ -976,7 +976,7 @@ store of a synchronized core at or above its floor, which was taken since the
 restart and holds a slot below 44 until slot 44 is taken again. The proof needs
 the store table and the per-core state together, and at ``checker_pipeline``
 (327,000 cells with the macro models) it ended without an answer after
-20 minutes. On ``edge_builder`` alone it fails, since free inputs can name
+20 minutes at WINDOW = 69, and again after 36 minutes at 73. On ``edge_builder`` alone it fails, since free inputs can name
 slot 44.
 
 Bit 30 of the sequence number (90) reaches ``viol_data`` bit 46 only after 2^30
