@@ -554,7 +554,11 @@ handshakes. The default configuration has the checker disabled, so the core
 stops taking records when it receives it. The core side takes no transfer
 while it sees the ring in reset, so it may still apply the transfer in flight
 when the reset starts, and it receives the defaults with the first transfer
-after the reset, within 6 ring cycles of the reset ending. The ring node's
+after the reset, within 6 ring cycles of the reset ending. That transfer
+leaves the ring side no earlier than the third ``clk_ring`` edge after
+``rst_ring_n`` rises (two edges for the reset's synchronizer and one to launch
+it), so until that edge the core keeps the configuration it had and goes on
+taking records. The ring node's
 forwarding register is never reset, so a node in reset passes every frame on
 one cycle later, unchanged, and answers none.
 
