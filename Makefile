@@ -10,6 +10,7 @@ SIGNOFF_FLAGS ?=
 
 include tools/flow.mk
 include tools/sim.mk
+include tb/sequence_wrap.mk
 include tools/checks.mk
 include model/model.mk
 include tools/handoff.mk
