@@ -937,38 +937,42 @@ limit, so same-set traffic interleaved with other-set traffic that allocates
 is left out.
 
 
-Five mutants of the sign-off draw at WINDOW = 73 survive, inside its bars
-(27 of 30 and 18 of 20 caught). Two of them are proved to change no output, and
-no test can catch those. ``make check-mutants`` runs each proof as a sequential
-equivalence check of the mutated module against the original, from the module's
-own reset and under any inputs, and it also runs a wrong mutation of the
-capture register, which the check must refuse. The other three are not proved.
+Four mutants of the sign-off draw at WINDOW = 73 survive, inside its bars
+(28 of 30 and 18 of 20 caught, record 016). Two of them are proved to change no
+output, and no test can catch those. ``make check-mutants`` runs each proof as a
+sequential equivalence check of the mutated module against the original, from
+the module's own reset and under any inputs, and it also runs a wrong mutation
+of the capture register, which the check must refuse. One is caught by a long
+run that the sign-off's 40-second limit on the testbench leaves out, and one is
+neither caught nor proved.
 
-==============================================  =====  ====================================================
-Mutant                                          Proof  Why no test catches it
-==============================================  =====  ====================================================
-configuration word captured on every core       equal  ``cfg_capture`` is read only in the cycle after a
-cycle (105)                                            transfer, and both versions load it on that edge
-log macro model writes whenever ``we_in`` is    equal  the log raises the macro's write enable only
-high, whatever ``ce_in`` (10)                          together with its chip enable
-ring reset lost from the request toggle (9)     none   changes only when the first transfer after a ring
-                                                       reset reaches the core, inside the stated outcome
-slot 44's record written while E is empty (23)  none   rewrites what the slot holds, except after a
-                                                       restart, when no checked load can name the slot
-``sequence_count[30]`` stuck at 0 (90)          none   needs 2^30 events after a restart
-==============================================  =====  ====================================================
+==============================================  ========  =================================================
+Mutant                                          Answer    Why the sign-off's runs do not catch it
+==============================================  ========  =================================================
+configuration word captured on every core       proved    ``cfg_capture`` is read only in the cycle after a
+cycle (105)                                     equal     transfer, and both versions load it on that edge
+log macro model writes whenever ``we_in`` is    proved    the log raises the macro's write enable only
+high, whatever ``ce_in`` (10)                   equal     together with its chip enable
+``sequence_count[30]`` stuck at 0 (90)          caught    needs 2^30 events after a restart, which take
+                                                by a      75 minutes in the simulator
+                                                long run
+slot 44's record written while E is empty (23)  none      rewrites what the slot holds, except after a
+                                                          restart, when no checked load can name the slot
+==============================================  ========  =================================================
 
-With the request toggle held through a ring reset (9), a toggle left at 1
-reads as a new transfer once the core side stops holding its half of the
-handshake after the reset, so the core takes the ring side's word, which the
-reset has already returned to the defaults, a few core cycles after the reset
-ends. Without the mutant the toggle returns to 0 at the reset's first edge and
-the defaults come with the ring side's first transfer after the reset. Both
-meet the rule for a ring reset during a transfer (defaults within 6 ring
-cycles of the reset ending), which the ``reset_crossing`` run checks with a
-ring reset in each ring cycle of a transfer. The equivalence check finds the
-difference on ``cfg_enable`` and ``cfg_restart`` in the first core cycles after
-the resets end.
+The request toggle held through a ring reset (9) survived the earlier draws and
+is now caught by the ``reset_crossing`` run. With the toggle left at 1, the core
+side reads it as a new transfer as soon as it stops holding its half of the
+handshake after the reset, and takes the ring side's word, which the reset has
+already returned to the defaults, before the ring side's first transfer after
+the reset can have left. That breaks the rule that the core keeps its
+configuration until the third ``clk_ring`` edge after ``rst_ring_n`` rises (see
+Each reset alone). The run checks it with a ring reset while the checker runs,
+starting at 24 points of a transfer's round trip, and a stream of fences across
+the reset's end: every record that has reached the FIFO head by that edge must
+be checked. The mutant stops the checker one or two records early in 9 of the 24
+resets. The equivalence check in ``make check-mutants`` still shows the
+difference, on ``cfg_enable`` and ``cfg_restart``.
 
 Slot 44's gate (23) opens in every cycle in which E holds no event and the
 last event took slot 44. E's fields and the order table's location change only
@@ -980,13 +984,23 @@ store of a synchronized core at or above its floor, which was taken since the
 restart and holds a slot below 44 until slot 44 is taken again. The proof needs
 the store table and the per-core state together, and at ``checker_pipeline``
 (327,000 cells with the macro models) it ended without an answer after
-20 minutes at WINDOW = 69, and again after 36 minutes at 73. On ``edge_builder`` alone it fails, since free inputs can name
-slot 44.
+20 minutes at WINDOW = 69, and again after 36 minutes at 73. The check
+searches for a relation between the two designs' registers, and none exists
+here without an invariant on the store table's contents since the last restart.
+On ``edge_builder`` alone it fails, since free inputs can name slot 44.
 
 Bit 30 of the sequence number (90) reaches ``viol_data`` bit 46 only after 2^30
 events without a restart. The testbench can't preset the counter, because it
-must not reach inside the design, and at the simulator's 60,000 to 70,000 core
+must not reach inside the design, and at the testbench's 60,000 to 70,000 core
 cycles per second the events would take about four and a half hours.
+``make check-sequence-wrap`` runs a harness of its own in Verilator against
+``marlow_mcc`` alone, at about 240,000 core cycles per second: it enables the
+checker over the ring, streams 2^30 + 16 fences of core 0 at one record per core
+cycle, with trace errors (kind 3) at positions 0, 1, 1,000, every power of two
+from 2^10 and 2^30 + 1 and at the end, and requires each trace error's record
+to carry its position as the sequence number and EVENTS to count every record.
+It runs the RTL, which must pass, and the mutant, which must fail on the record
+of event 2^30.
 
 RTL freeze
 ==========

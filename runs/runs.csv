@@ -29,3 +29,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 013-window73-unbarred,b4608fc,route,115.5,0,8.5,0,0,,49999
 014-signoff-window73,aeec04f,signoff,115.4,0,7.9,0,0,7880,49999
 015-release-1.0,804a318,signoff,115.4,0,7.9,0,0,7880,49999
+016-mutant-survivors,fa5101f,signoff,115.4,0,7.9,0,0,7880,49999

@@ -17,15 +17,19 @@ south-east corner and the graph matrix in the south centre.
 
 Release 1.0 is commit 804a318. A fresh clone of it passed `make release`, the whole sign-off under the
 release bars (SIGNOFF PASS, 30 passed, nothing pending, the record compared) followed by every project
-script of `make signoff`, and a second fresh clone passed the landing check, `.ci/run` (record 015,
-`runs/015-release-1.0.rst`). Both rebuilt the layout byte for byte from committed files. Not run for the
+script of `make signoff`, and a second fresh clone passed the landing check, `.ci/run` (record 015). Both rebuilt the layout byte for byte from committed files. Not run for the
 release: `make model` and `make check-mutants`, which passed on the same RTL before it. The hand-off
 views are rebuilt by `make handoff` at that commit and are not committed.
 
+Since the release, commits have changed the testbench, the checks of the surviving mutants, the
+specification and the run records, and not the RTL or the layout. The sign-off run of record 016 at
+commit fa5101f passed on the same layout; a new release run has not been made.
+
 ## Targets and results
 
-The figures are those of the sign-off run of record 014 on the layout of commit aeec04f (routed DEF
-MD5 2d182672), and of the project's own scripts on the same layout.
+The figures are those of the sign-off run of record 016 at commit fa5101f on the layout of commit
+aeec04f (routed DEF MD5 2d182672), the same layout and figures as record 014, and of the project's own
+scripts on that layout.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -47,28 +51,33 @@ MD5 2d182672), and of the project's own scripts on the same layout.
 | Reserved M7 tracks | no block shape | none | rules report |
 | Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals | sign-off routing |
 | Coverage | 90% lines and branches | 100%, 100% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | sign-off mutants |
 
 The block draws 68.9 mW in the workload run (sign-off power, with the macros' figures estimated).
 
 ## What is closed and what is open
 
-Closed: every check of the sign-off command (30 passed in the release run, the record compared;
-frozen, antenna, rebuilt and levels do not apply to this block), and the project's own scripts on the routed block: the floorplan and scan
+Closed: every check of the sign-off command (29 passed in the run of record 016 and 30 in the release
+run, the record compared there; frozen, antenna, rebuilt and levels do not apply to this block), and the project's own scripts on the routed block: the floorplan and scan
 targets, the scan shift through all eight chains, the four-state reset runs of the RTL and the
 synthesized netlist, every testbench run in four states, the reset runs from chosen two-state starts,
 at the minimum lengths and in both power-up orders, the ECO stage's fault check, the rules and clock
 reports, and the read-back of every hand-off view. `signoff/pending` is empty.
 
-This round (records 010 to 014) moved the window from 64 to 73, the size nearest the planned cell count
-once the fractional-drive cells were allowed, made the core side of the ring handshakes wait while the
-ring is in reset, added a post-route ECO stage and the hand-off views with their read-back checks.
+Records 010 to 014 moved the window from 64 to 73, the size nearest the planned cell count once the
+fractional-drive cells were allowed, made the core side of the ring handshakes wait while the ring is
+in reset, added a post-route ECO stage and the hand-off views with their read-back checks. Record 016
+added two checks for surviving mutants: the `reset_crossing` run checks that a ring reset leaves the
+configuration in force until the third ring edge after it ends, which catches the request toggle's
+lost ring reset (9), and `make check-sequence-wrap`, a 76-minute run outside the sign-off, streams
+2^30 + 16 records and catches bit 30 of the sequence number stuck at 0 (90).
 
 Open, and written down in the specification and the run records:
-- Three mutants survive, within the bars, with a written argument and no test or proof: the request
-  toggle's lost ring reset, which only moves the defaults' arrival inside the stated rule; a slot
-  record written while stage E is empty, whose proof ended without an answer; and bit 30 of the
-  sequence number, which needs 2^30 events. Two more are proved equal by `make check-mutants`.
+- One mutant of the sign-off draw is neither caught nor proved: slot 44's record written while stage
+  E is empty (23). The specification argues that no input shows it, and its equivalence proof ended
+  twice without an answer. Of the other three survivors of the draw, two are proved equal by
+  `make check-mutants` and one (90) is caught only by `make check-sequence-wrap`, which the sign-off's
+  40-second bench limit leaves out, so the draw still counts it as a survivor.
 - At power-up and after scan shift, `rst_ring_n` must have been low for 21 ns before `rst_core_n`
   rises. The block cannot guard against a later ring reset, and the four-state runs cannot see a
   breach of this rule, which only two-state starts show (`make bench-power-order`).
@@ -100,6 +109,7 @@ make release     # the same under the release bars
 make handoff     # the hand-off views in build/handoff/ (not committed)
 make handoff-check integration-figures   # read the views back, and regenerate doc/integration_figures.rst
 make check-mutants                       # the equivalence proofs of the surviving mutants
+make check-sequence-wrap                 # 2^30 records on the RTL and on survivor 90 (about 76 minutes)
 ```
 
 The test command is `make ci`, which `.ci/run` calls. `build/` may be a link to a folder elsewhere.
