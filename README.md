@@ -13,17 +13,19 @@ The picture is the routed block of record 014 (WINDOW = 73), drawn from its GDS:
 west edge, the FIFO and order-table register files beside it in the north-west, the log in the
 south-east corner and the graph matrix in the south centre.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 804a318. A fresh clone of it passed `make release`, the whole sign-off under the
-release bars (SIGNOFF PASS, 30 passed, nothing pending, the record compared) followed by every project
-script of `make signoff`, and a second fresh clone passed the landing check, `.ci/run` (record 015). Both rebuilt the layout byte for byte from committed files. Not run for the
-release: `make model` and `make check-mutants`, which passed on the same RTL before it. The hand-off
-views are rebuilt by `make handoff` at that commit and are not committed.
+Release 1.1 is commit 19eaf12. A fresh clone of it passed `make release`, the whole sign-off under the
+release bars (SIGNOFF PASS, 29 passed, nothing pending, the record compared) followed by every project
+script of `make signoff`, and a second fresh clone passed the landing check, `.ci/run` (record 017). Both
+rebuilt the layout byte for byte from committed files. The clones lay outside the folder of the locked
+limits, so the lock check had nothing to compare there; it passed in the sign-off run of record 016.
+Not run for the release: `make model`, `make check-mutants` and `make check-sequence-wrap`, which
+passed on the same RTL before it. The hand-off views are rebuilt by `make handoff` at that commit and
+are not committed.
 
-Since the release, commits have changed the testbench, the checks of the surviving mutants, the
-specification and the run records, and not the RTL or the layout. The sign-off run of record 016 at
-commit fa5101f passed on the same layout; a new release run has not been made.
+Release 1.1 has the RTL and layout of release 1.0 (commit 804a318, record 015), and adds the checks
+that catch two of its surviving mutants (record 016).
 
 ## Targets and results
 
@@ -57,8 +59,9 @@ The block draws 68.9 mW in the workload run (sign-off power, with the macros' fi
 
 ## What is closed and what is open
 
-Closed: every check of the sign-off command (29 passed in the run of record 016 and 30 in the release
-run, the record compared there; frozen, antenna, rebuilt and levels do not apply to this block), and the project's own scripts on the routed block: the floorplan and scan
+Closed: every check of the sign-off command (29 passed in the run of record 016, the lock compared, and
+29 in the release run of record 017, the record compared; frozen, antenna, rebuilt and levels do not
+apply to this block), and the project's own scripts on the routed block: the floorplan and scan
 targets, the scan shift through all eight chains, the four-state reset runs of the RTL and the
 synthesized netlist, every testbench run in four states, the reset runs from chosen two-state starts,
 at the minimum lengths and in both power-up orders, the ECO stage's fault check, the rules and clock
