@@ -56,7 +56,7 @@ No test was found for the slot-44 gate, and by the argument in the specification
 section no input can show it: after a restart the slot's rewritten kind, core and serial can only be
 reached through the store table by a checked load, and every such load names a store taken since the
 restart, in a slot below 44. The equivalence check of ``checker_pipeline`` ended without an answer at
-WINDOW = 69 and 73 (``tools/eqcheck/mutant_proofs.txt``). It searches for a relation between the two
+WINDOW = 69 and 73 (the verdicts stand beside the proof scripts in ``tools/``). It searches for a relation between the two
 designs' registers, and the relation that holds here needs an invariant on the store table's contents
 since the last restart, which that search does not reach. It was not tried again in this round.
 
