@@ -1,29 +1,186 @@
-# Layout picture for the documents, run as:
-#   klayout -zz -r flow/picture.py -rd gds_file=GDS -rd png_file=PNG
-# Cells show through their first metal, the routing through M4 to M7. The supply straps on M8 and M9
-# would cover everything, so they are left out.
+# Layout picture, run as: klayout -zz -r flow/picture.py -rd gds_file=GDS -rd def_file=DEF
+#   -rd platform=DIR -rd png_file=PNG [-rd marked=FILE]
 
+import glob
+import os
+import re
+import sys
+
+import klayout.db as db
 import klayout.lay as lay
 
+marked = globals().get("marked", "")
+
+
+# KLayout exits with status 0 from sys.exit with a message, so a failure prints and exits with 1.
+def fail(message):
+    print(f"picture: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+# Macro sizes
+sizes = {}
+for path in glob.glob(os.path.join(platform, "lef", "*.lef")):
+    master = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                master = words[1]
+            elif words[:1] == ["SIZE"] and master:
+                sizes[master] = (float(words[1]), float(words[3]))
+                master = None
+
+# Placed components
+# Names are compared without the DEF escapes, so that a marked list can be written either way.
+component = re.compile(r"-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+boxes = {}
+masters = {}
+units = 1000.0
+with open(def_file) as def_text:
+    for line in def_text:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        elif line.startswith("DIEAREA"):
+            corners = [float(value) / units for value in re.findall(r"-?\d+", line)]
+            die = db.DBox(corners[0], corners[1], corners[2], corners[3])
+        elif line.startswith("COMPONENTS"):
+            break
+    for line in def_text:
+        if line.startswith("END COMPONENTS"):
+            break
+        match = component.search(line)
+        if not match or match.group(2).startswith(("FILLER", "TAPCELL")):
+            continue
+        name, master, x, y, orient = match.groups()
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x = float(x) / units
+        y = float(y) / units
+        name = name.replace("\\", "")
+        boxes[name] = db.DBox(x, y, x + width, y + height)
+        masters[name] = master
+
+# Macro labels
+labels = ((r"orders\.way_memory\[(\d+)\]", r"order \1"),
+          (r"stores\.", "store table"),
+          (r"u_trace_fifo\.u_high_half", "FIFO high"),
+          (r"u_trace_fifo\.u_low_half", "FIFO low"),
+          (r"u_violation_log\.", "violation log"))
+macros = []
+for name, master in masters.items():
+    if master.startswith(("fakeram", "fakeregfile")):
+        label = re.sub(r"\.u_macro$", "", name)
+        for pattern, text in labels:
+            found = re.search(pattern, name)
+            if found:
+                label = found.expand(text)
+                break
+        macros.append((boxes[name], label))
+if not macros:
+    fail("no fakeram or fakeregfile macros in the DEF")
+
+# Graph matrix extent
+# The outline leaves out the outermost 0.5% of the cells on each side, because a few event registers of
+# the graph unit sit up by the order table and would stretch it over half the block. Every graph cell is
+# still tinted, so those stragglers show.
+graph = [box for name, box in boxes.items() if name.startswith("u_checker_pipeline.graph.")]
+if not graph:
+    fail("no u_checker_pipeline.graph cells in the DEF")
+trim = len(graph) // 200
+lefts = sorted(box.left for box in graph)
+bottoms = sorted(box.bottom for box in graph)
+rights = sorted(box.right for box in graph)
+tops = sorted(box.top for box in graph)
+matrix = db.DBox(lefts[trim], bottoms[trim], rights[-1 - trim], tops[-1 - trim])
+
+# Marked instances
+spots = []
+if marked:
+    with open(marked) as marked_list:
+        names = [line.strip().replace("\\", "") for line in marked_list]
+    names = [name for name in names if name]
+    missing = [name for name in names if name not in boxes]
+    if missing:
+        fail(f"{len(missing)} marked instances not in the DEF, first {missing[0]}")
+    spots = [boxes[name].center() for name in names]
+
+# View
 view = lay.LayoutView()
 view.load_layout(gds_file, True)
 view.clear_layers()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-view.set_config("cell-box-visible", "false")
-view.set_config("ghost-cells-visible", "false")
+for key, value in (("background-color", "#ffffff"), ("grid-visible", "false"),
+                   ("cell-box-visible", "false"), ("ghost-cells-visible", "false"),
+                   ("text-visible", "true"), ("text-font", "2"), ("apply-text-trans", "true"),
+                   ("text-lazy-rendering", "false"), ("drop-small-cells", "false")):
+    view.set_config(key, value)
+layout = view.cellview(0).layout()
+top = layout.top_cell()
 
-# GDS layer, colour and stipple of each drawn layer, lowest first
-for layer, colour, stipple in ((19, 0xb0b0b0, 0), (40, 0x7fbf7f, 5), (50, 0x6f9fdf, 5),
-                               (60, 0xd060a0, 9), (70, 0xd03030, 9)):
+# Overlay shapes
+# They go on spare layer numbers of the loaded copy and are drawn above the GDS layers. Text layers get
+# a frame width of 0, which stops KLayout from drawing a dot at each text origin.
+graph_layer, matrix_layer, macro_layer, spot_layer, die_layer = range(1001, 1006)
+matrix_text_layer, macro_text_layer, legend_layer = range(1011, 1014)
+
+
+def overlay(number):
+    return top.shapes(layout.layer(number, 0))
+
+
+for box in graph:
+    overlay(graph_layer).insert(box)
+overlay(matrix_layer).insert(matrix)
+overlay(matrix_text_layer).insert(db.DText("graph matrix", db.DTrans(db.DVector(matrix.left + 2, matrix.top - 6)), 4.5, -1))
+
+for box, label in macros:
+    overlay(macro_layer).insert(box)
+    if box.height() > box.width():
+        position = db.DTrans(db.DTrans.R90, box.center() - db.DPoint())
+    else:
+        position = db.DTrans(box.center() - db.DPoint())
+    text = db.DText(label, position, 3.2, -1)
+    text.halign = db.DText.HAlignCenter
+    text.valign = db.DText.VAlignCenter
+    overlay(macro_text_layer).insert(text)
+
+for centre in spots:
+    overlay(spot_layer).insert(db.DPolygon.ellipse(db.DBox(centre, centre).enlarged(2.25, 2.25), 24))
+
+overlay(die_layer).insert(die)
+
+# Legend
+entries = [(macro_layer, "SRAM macro"), (graph_layer, "graph cell")]
+if spots:
+    entries.append((spot_layer, "ECO cell"))
+legend_x = die.left
+legend_y = die.bottom - 10
+for number, text in entries:
+    swatch = db.DBox(legend_x, legend_y, legend_x + 4.5, legend_y + 4.5)
+    overlay(number).insert(db.DPolygon.ellipse(swatch, 24) if number == spot_layer else swatch)
+    overlay(legend_layer).insert(db.DText(text, db.DTrans(db.DVector(legend_x + 7, legend_y)), 3.8, -1))
+    legend_x += 50
+
+# Layer styles, lowest first
+# Routing and cells are pale so that the macros and the matrix stand out. M8 and M9 carry only the
+# supply straps, which would cover everything, so they are left out.
+styles = ((19, 0xdcdcdc, 0xdcdcdc, 0, 1), (20, 0xd6dde8, 0xd6dde8, 0, 1), (30, 0xd6dde8, 0xd6dde8, 0, 1),
+          (40, 0xcfd8e6, 0xcfd8e6, 0, 1), (50, 0xcfd8e6, 0xcfd8e6, 0, 1), (60, 0xc8d2e2, 0xc8d2e2, 0, 1),
+          (70, 0xc8d2e2, 0xc8d2e2, 0, 1), (graph_layer, 0xf3c58a, 0xf3c58a, 0, 1),
+          (matrix_layer, 0xb85400, 0xb85400, 1, 2), (macro_layer, 0x3f6fb8, 0x102a5a, 0, 1),
+          (spot_layer, 0xe0001a, 0x700010, 0, 1), (die_layer, 0x404040, 0x404040, 1, 2),
+          (matrix_text_layer, 0xb85400, 0xb85400, 0, 0), (macro_text_layer, 0xffffff, 0xffffff, 0, 0),
+          (legend_layer, 0x303030, 0x303030, 0, 0))
+for number, fill, frame, stipple, width in styles:
     node = lay.LayerPropertiesNode()
-    node.source = f"{layer}/0@1"
-    node.fill_color = colour
-    node.frame_color = colour
+    node.source = f"{number}/0@1"
+    node.fill_color = fill
+    node.frame_color = frame
     node.dither_pattern = stipple
+    node.width = width
     view.insert_layer(view.end_layers(), node)
 
 view.max_hier()
-view.zoom_fit()
-view.save_image(png_file, 500, 740)
+view.zoom_box(db.DBox(die.left - 3, die.bottom - 14, die.right + 3, die.top + 3))
+view.save_image_with_options(png_file, 500, 740, 0, 2)
