@@ -1,7 +1,7 @@
 # The project's own checks beside sign-off: floorplan and scan targets, scan shift and four-state runs.
 # Included from the project's root Makefile. Everything is written under build/checks.
 
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
 CHECKS_THREADS ?= 2
 CHECKS_SEED ?= 1
 FLOW_HOME ?= /opt/orfs/flow
@@ -53,8 +53,9 @@ $(CHECKS_DIR)/cells.v: $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(
 	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*.v >> $@
 	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*.v >> $@
 
-CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-CHECK_MACRO_MODELS = $(filter rtl/models/%,$(CHECK_RTL))
+DESIGN_JSON ?= design.json
+CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+CHECK_MACRO_MODELS = $(filter %rtl/models/%,$(CHECK_RTL))
 
 # Scan shift through every chain, in Poppy
 check-scan: $(SCAN_NETLIST) $(CHECKS_DIR)/cells.v scripts/scan_chains.py scripts/scan_shift_tb.sv
@@ -71,7 +72,7 @@ check-scan: $(SCAN_NETLIST) $(CHECKS_DIR)/cells.v scripts/scan_chains.py scripts
 # Four-state runs from unknown registers, in Poppy, on the RTL and on the synthesized netlist
 check-xprop: check-xprop-rtl check-xprop-gates
 
-check-xprop-rtl: scripts/xprop_tb.sv design.json
+check-xprop-rtl: scripts/xprop_tb.sv $(DESIGN_JSON) $(CHECK_RTL)
 	@mkdir -p $(CHECKS_DIR)/xprop
 	@printf '%s\n' --timescale 1ns/1ps tb/cells/icg_model.sv $(CHECK_RTL) scripts/xprop_tb.sv > $(CHECKS_DIR)/xprop/rtl.f
 	@poppy sim -f $(CHECKS_DIR)/xprop/rtl.f --top xprop_tb --seed $(CHECKS_SEED) --threads 1 \
@@ -80,7 +81,7 @@ check-xprop-rtl: scripts/xprop_tb.sv design.json
 	  if [ $$status -ne 0 ] || ! grep -q '^XPROP PASS' $(CHECKS_DIR)/xprop/rtl.log; then \
 	    echo "check-xprop-rtl: FAIL, see $(CHECKS_DIR)/xprop/rtl.log"; exit 1; fi
 
-check-xprop-gates: $(XPROP_NETLIST) $(CHECKS_DIR)/cells.v scripts/xprop_tb.sv design.json
+check-xprop-gates: $(XPROP_NETLIST) $(CHECKS_DIR)/cells.v scripts/xprop_tb.sv $(DESIGN_JSON)
 	@mkdir -p $(CHECKS_DIR)/xprop
 	@printf '%s\n' --timescale 1ns/1ps -nospecify -v $(CHECKS_DIR)/cells.v $(CHECK_MACRO_MODELS) $(XPROP_NETLIST) \
 	  scripts/xprop_tb.sv > $(CHECKS_DIR)/xprop/gates.f

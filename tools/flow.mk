@@ -170,14 +170,14 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp
 # On the first it must mend the buffers and lift every hold slack to a margin of 12 ps, which makes it
 # add hold buffers across the block. On the second, where those cells and their nets are held with
 # dont-touch, it must fail.
-ECO_FAULT_DIR := $(FLOW_BUILD)/eco_fault
+ECO_FAULT_DIR = $(LAYOUT_DIR)/eco_fault
 ECO_FAULT_HOLD_MARGIN := 12
 .PHONY: eco-fault
-eco-fault: $(FLOW_BUILD)/route.odb
+eco-fault: $(LAYOUT_DIR)/route.odb
 	rm -rf $(ECO_FAULT_DIR)
 	for fault in downsize downsize_held; do \
 	  mkdir -p $(ECO_FAULT_DIR)/$$fault; \
-	  FAULT=$$fault FAULT_DB=$(FLOW_BUILD)/route.odb FAULT_OUT=$(ECO_FAULT_DIR)/$$fault/route.odb \
+	  FAULT=$$fault FAULT_DB=$(LAYOUT_DIR)/route.odb FAULT_OUT=$(ECO_FAULT_DIR)/$$fault/route.odb \
 	    $(PNR_EXE) -exit tests/faults/eco_downsize.tcl > $(ECO_FAULT_DIR)/$$fault/fault.log 2>&1 \
 	    || { tail -20 $(ECO_FAULT_DIR)/$$fault/fault.log; exit 1; }; \
 	  grep '^Downsized' $(ECO_FAULT_DIR)/$$fault/fault.log; \
@@ -221,10 +221,12 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/merge_gds.py
 
 # Yield rules and clock targets
 # The rules report reads a DEF without remaking it, so that a damaged copy can be judged as it stands.
+# LAYOUT_DIR names the block under test, the release's by default.
 OPENROAD_EXE ?= openroad
-RULES_DEF ?= $(FLOW_BUILD)/final.def
+LAYOUT_DIR ?= $(FLOW_BUILD)
+RULES_DEF ?= $(LAYOUT_DIR)/final.def
 export RULES_DEF
-export RULES_REPORT ?= $(FLOW_BUILD)/rules.rpt
+export RULES_REPORT ?= $(LAYOUT_DIR)/rules.rpt
 .PHONY: rules-report rules-report-fault clock-report
 rules-report:
 	test -f $(RULES_DEF)
@@ -232,20 +234,26 @@ rules-report:
 	  status=$$?; sed -n '/^Clock trunks/,$$p' $(RULES_REPORT:.rpt=.log); exit $$status
 
 # The same report on a copy of the final DEF with one M7 wire moved onto a reserved track must fail.
-rules-report-fault: $(FLOW_BUILD)/final.def
-	mkdir -p $(FLOW_BUILD)/fault
-	tclsh tests/faults/reserved_track_wire.tcl $< $(FLOW_BUILD)/fault/final.def
-	if $(MAKE) -f tools/flow.mk rules-report RULES_DEF=$(FLOW_BUILD)/fault/final.def \
-	  RULES_REPORT=$(FLOW_BUILD)/fault/rules.rpt; then \
+rules-report-fault: $(LAYOUT_DIR)/final.def
+	mkdir -p $(LAYOUT_DIR)/fault
+	tclsh tests/faults/reserved_track_wire.tcl $< $(LAYOUT_DIR)/fault/final.def
+	if $(MAKE) -f tools/flow.mk rules-report RULES_DEF=$(LAYOUT_DIR)/fault/final.def \
+	  RULES_REPORT=$(LAYOUT_DIR)/fault/rules.rpt; then \
 	  echo "The rules report passed a wire on a reserved track"; exit 1; fi
-	grep -q '^Reserved M7 tracks: .* FAIL$$' $(FLOW_BUILD)/fault/rules.rpt
+	grep -q '^Reserved M7 tracks: .* FAIL$$' $(LAYOUT_DIR)/fault/rules.rpt
 	echo "The rules report failed on the wire moved onto a reserved track, as it must"
 
-clock-report: $(FLOW_BUILD)/final.def
-	$(PNR_EXE) -exit flow/clock_report.tcl > $(FLOW_BUILD)/clock.log 2>&1; \
-	  status=$$?; cat $(FLOW_BUILD)/clock.rpt 2>/dev/null || tail -20 $(FLOW_BUILD)/clock.log; exit $$status
+clock-report: $(LAYOUT_DIR)/final.def
+	RESULTS_DIR=$(abspath $(LAYOUT_DIR)) $(PNR_EXE) -exit flow/clock_report.tcl > $(LAYOUT_DIR)/clock.log 2>&1; \
+	  status=$$?; cat $(LAYOUT_DIR)/clock.rpt 2>/dev/null || tail -20 $(LAYOUT_DIR)/clock.log; exit $$status
 
 # Layout picture
+# PICTURE_MARKED may name a file of instances, one a line, that are drawn as red spots (the cells of an ECO).
+PICTURE_GDS ?= $(FLOW_BUILD)/final.gds
+PICTURE_DEF ?= $(FLOW_BUILD)/final.def
+PICTURE_MARKED ?=
+PICTURE_PNG ?= doc/layout.png
 .PHONY: picture
-picture: $(FLOW_BUILD)/final.gds
-	$(KLAYOUT_EXE) -zz -r flow/picture.py -rd gds_file=$< -rd png_file=doc/layout.png
+picture: $(PICTURE_GDS) $(PICTURE_DEF)
+	$(KLAYOUT_EXE) -zz -r flow/picture.py -rd gds_file=$(PICTURE_GDS) -rd def_file=$(PICTURE_DEF) \
+	  -rd platform=$(PLATFORM_DIR) -rd marked=$(PICTURE_MARKED) -rd png_file=$(PICTURE_PNG)

@@ -2,13 +2,16 @@
 # Included from the project's root Makefile after flow.mk. The views go to build/handoff, the checks'
 # reports to build/handoff/check.
 
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR ?= build/handoff
 HANDOFF_LAYOUT ?= $(FLOW_BUILD)
 HANDOFF_CHECK := $(HANDOFF_DIR)/check
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 SIGNOFF_REPORT ?= build/signoff/$(DESIGN_NAME)/report.json
-RING_LOG ?= $(BENCH_DIR)/verilator/logs/ring.log
+HANDOFF_DESIGN_JSON ?= design.json
+HANDOFF_BENCH_DIR ?= build/bench
+RING_LOG ?= $(HANDOFF_BENCH_DIR)/verilator/logs/ring.log
+REGISTER_MAP_RELEASE ?=
 
 # The routed database, DEF, netlist and GDS that the views are made from are HANDOFF_LAYOUT's final.*, and
 # the sign-off report must name that DEF among its inputs.
@@ -36,7 +39,8 @@ HANDOFF_ENV = FLOW_DIR=$(CURDIR)/flow RESULTS_DIR=$(abspath $(HANDOFF_LAYOUT)) P
 # timing view is written in a session of its own corner, from the functional constraints without their
 # driving cells. The abstract's M7 obstructions are cut back from the reserved tracks. Each mode's
 # constraints are written out on the extracted layout, so that they need no helper script.
-handoff: $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.gds rules-report
+handoff: $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.gds
+	$(MAKE) --no-print-directory rules-report LAYOUT_DIR=$(HANDOFF_LAYOUT)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/doc
 	$(HANDOFF_ENV) $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit flow/handoff_spef.tcl \
@@ -57,8 +61,9 @@ handoff: $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.gds rules-report
 	done
 	cp $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	cp $(HANDOFF_LAYOUT)/final.v $(HANDOFF_DIR)/$(DESIGN_NAME).v
-	cp $(RULES_REPORT) $(HANDOFF_DIR)/$(DESIGN_NAME)_rules.rpt
-	python3 scripts/register_map.py table doc/interface.rst $(HANDOFF_DIR)/$(DESIGN_NAME)_registers.csv
+	cp $(HANDOFF_LAYOUT)/rules.rpt $(HANDOFF_DIR)/$(DESIGN_NAME)_rules.rpt
+	python3 scripts/register_map.py table $(if $(REGISTER_MAP_RELEASE),--release $(REGISTER_MAP_RELEASE)) \
+	  doc/interface.rst $(HANDOFF_DIR)/$(DESIGN_NAME)_registers.csv
 	cp doc/integration.rst doc/integration_figures.rst doc/interface.rst $(HANDOFF_DIR)/doc/
 	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/doc
 
@@ -162,12 +167,14 @@ handoff-check-gds:
 
 # Ring register map against the ring run's answers
 REGISTER_MAP ?= doc/interface.rst
-register-map-check: bench-verilator-ring
+register-map-check:
+	@$(MAKE) --no-print-directory bench-verilator-ring DESIGN_JSON=$(HANDOFF_DESIGN_JSON) BENCH_DIR=$(HANDOFF_BENCH_DIR)
 	@$(MAKE) --no-print-directory register-map-judge
 
 register-map-judge:
 	@mkdir -p $(HANDOFF_CHECK)
-	@python3 scripts/register_map.py check $(REGISTER_MAP) $(RING_LOG) > $(HANDOFF_CHECK)/register_map.log 2>&1; \
+	@python3 scripts/register_map.py check $(if $(REGISTER_MAP_RELEASE),--release $(REGISTER_MAP_RELEASE)) \
+	  $(REGISTER_MAP) $(RING_LOG) > $(HANDOFF_CHECK)/register_map.log 2>&1; \
 	  status=$$?; cat $(HANDOFF_CHECK)/register_map.log; \
 	  if [ $$status -ne 0 ]; then echo "register-map-check: FAIL"; exit 1; fi
 
@@ -204,11 +211,11 @@ handoff-check-faults:
 # Integration figures
 # Every figure of the integration notes comes from this build's reports, through one generated table file.
 # The clock and rules reports are made afresh, and the sign-off report must be of the same DEF.
-integration-figures: clock-report rules-report $(HANDOFF_LAYOUT)/final.v $(SIGNOFF_REPORT) \
-  $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc
+integration-figures: $(HANDOFF_LAYOUT)/final.v $(SIGNOFF_REPORT) $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc
+	$(MAKE) --no-print-directory clock-report rules-report LAYOUT_DIR=$(HANDOFF_LAYOUT)
 	mkdir -p $(HANDOFF_CHECK)
 	python3 scripts/scan_chains.py $(HANDOFF_LAYOUT)/final.v $(HANDOFF_CHECK)/scan_chains.svh > $(HANDOFF_CHECK)/scan_chains.txt
 	python3 scripts/integration_figures.py --layout $(HANDOFF_LAYOUT)/final.def --config flow/config.mk \
-	  --clock-report $(FLOW_BUILD)/clock.rpt --rules-report $(RULES_REPORT) --signoff-report $(SIGNOFF_REPORT) \
+	  --clock-report $(HANDOFF_LAYOUT)/clock.rpt --rules-report $(HANDOFF_LAYOUT)/rules.rpt --signoff-report $(SIGNOFF_REPORT) \
 	  --scan-chains $(HANDOFF_CHECK)/scan_chains.txt --specification doc/specification.rst \
 	  --constraints $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc --output doc/integration_figures.rst

@@ -1,13 +1,14 @@
 # Testbench runs: Verilator in two states, Poppy in four states, and Poppy on a gate netlist.
 # Included from the project's root Makefile. Everything is written under build/bench.
 
-BENCH_DIR := build/bench
+BENCH_DIR ?= build/bench
 BENCH_JOBS ?= 2
 BENCH_SEED ?= 1
 BENCH_PERIOD := +period_ns=1.111
 
-# Files, runs and include folders come from design.json, as the sign-off bench reads them
-design_list = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+# Files, runs and include folders come from the design file, as the sign-off bench reads them
+DESIGN_JSON ?= design.json
+design_list = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
 BENCH_RTL := $(call design_list,d["files"])
 BENCH_TB := $(call design_list,d["bench"]["files"])
 BENCH_INC := $(call design_list,d["bench"]["inc"])
@@ -23,7 +24,7 @@ bench: bench-verilator
 # Verilator, as the sign-off bench runs it
 VERILATOR_BENCH := $(BENCH_DIR)/verilator/obj/bench
 
-$(VERILATOR_BENCH): $(BENCH_RTL) $(BENCH_TB) $(BENCH_CELLS) $(wildcard tests/cases/*) design.json
+$(VERILATOR_BENCH): $(BENCH_RTL) $(BENCH_TB) $(BENCH_CELLS) $(wildcard tests/cases/*) $(DESIGN_JSON)
 	@mkdir -p $(BENCH_DIR)/verilator
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique -j $(BENCH_JOBS) \
@@ -41,7 +42,7 @@ bench-verilator-%: $(VERILATOR_BENCH)
 	  { echo "verilator $*: BENCH FAIL, see $(BENCH_DIR)/verilator/logs/$*.log"; exit 1; }
 
 # Poppy in four states, from unknown register contents
-$(BENCH_DIR)/poppy/files.f: design.json
+$(BENCH_DIR)/poppy/files.f: $(DESIGN_JSON) $(BENCH_RTL) $(BENCH_TB)
 	@mkdir -p $(@D)
 	@printf '%s\n' $(addprefix +incdir+,$(BENCH_INC)) --timescale 1ns/1ps $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB) > $@
 
@@ -136,7 +137,7 @@ bench-power-order: $(BENCH_DIR)/poppy/files.f
 # The kit's cell models cover RVT only, so the LVT and SLVT names are made from them at run time.
 BENCH_NETLIST ?= build/flow/synth.v
 KIT_CELLS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
-MACRO_MODELS := $(filter rtl/models/%,$(BENCH_RTL))
+MACRO_MODELS := $(filter %rtl/models/%,$(BENCH_RTL))
 
 $(BENCH_DIR)/gates/cells.v: $(KIT_CELLS)
 	@mkdir -p $(@D)
@@ -144,7 +145,7 @@ $(BENCH_DIR)/gates/cells.v: $(KIT_CELLS)
 	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(KIT_CELLS) >> $@
 	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(KIT_CELLS) >> $@
 
-$(BENCH_DIR)/gates/files.f: $(BENCH_DIR)/gates/cells.v design.json
+$(BENCH_DIR)/gates/files.f: $(BENCH_DIR)/gates/cells.v $(DESIGN_JSON) $(BENCH_RTL) $(BENCH_TB)
 	@printf '%s\n' $(addprefix +incdir+,$(BENCH_INC)) --timescale 1ns/1ps -nospecify -v $(BENCH_DIR)/gates/cells.v \
 	  $(MACRO_MODELS) $(BENCH_NETLIST) $(BENCH_TB) > $@
 
