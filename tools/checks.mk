@@ -55,7 +55,7 @@ $(CHECKS_DIR)/cells.v: $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(
 
 DESIGN_JSON ?= design.json
 CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-CHECK_MACRO_MODELS = $(filter %rtl/models/%,$(CHECK_RTL))
+CHECK_MACRO_MODELS = $(foreach file,$(CHECK_RTL),$(if $(findstring rtl/models/,$(file)),$(file)))
 
 # Scan shift through every chain, in Poppy
 check-scan: $(SCAN_NETLIST) $(CHECKS_DIR)/cells.v scripts/scan_chains.py scripts/scan_shift_tb.sv

@@ -137,7 +137,7 @@ bench-power-order: $(BENCH_DIR)/poppy/files.f
 # The kit's cell models cover RVT only, so the LVT and SLVT names are made from them at run time.
 BENCH_NETLIST ?= build/flow/synth.v
 KIT_CELLS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
-MACRO_MODELS := $(filter %rtl/models/%,$(BENCH_RTL))
+MACRO_MODELS := $(foreach file,$(BENCH_RTL),$(if $(findstring rtl/models/,$(file)),$(file)))
 
 $(BENCH_DIR)/gates/cells.v: $(KIT_CELLS)
 	@mkdir -p $(@D)
