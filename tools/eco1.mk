@@ -91,3 +91,12 @@ $(ECO1_FLOW)/final.gds: $(ECO1_FLOW)/final.def flow/merge_gds.py
 eco1-picture: $(ECO1_FLOW)/final.gds
 	$(MAKE) --no-print-directory picture PICTURE_GDS=$(ECO1_FLOW)/final.gds PICTURE_DEF=$(ECO1_FLOW)/final.def \
 	  PICTURE_MARKED=$(ECO1_FLOW)/eco1_cells.txt
+
+# Worst paths through the added cells, in both modes: setup at the slow corner and hold at the fast one
+.PHONY: eco1-report
+eco1-report: $(ECO1_FLOW)/final.def
+	for mode in func shift; do \
+	  ECO_REPORT_MODE=$$mode $(ECO1_ENV) $(PNR_EXE) -exit flow/eco1_report.tcl > $(ECO1_FLOW)/eco1_report_$$mode.log 2>&1 \
+	    || { tail -20 $(ECO1_FLOW)/eco1_report_$$mode.log; exit 1; }; \
+	  echo "== $$mode"; grep -E '^(Startpoint|Endpoint|Path Group|Corner)|slack \(' $(ECO1_FLOW)/eco1_paths_$$mode.rpt; \
+	done

@@ -9,6 +9,8 @@ EQUIV_EXE ?= eqcheck
 FLOW_HOME ?= /opt/orfs/flow
 
 FLOW_BUILD := build/flow
+# The block that the checks below judge, the release's unless the caller names another layout folder
+LAYOUT_DIR ?= $(FLOW_BUILD)
 export FLOW_DIR := $(CURDIR)/flow
 export RESULTS_DIR := $(CURDIR)/$(FLOW_BUILD)
 export PLATFORM_DIR := $(CURDIR)/$(FLOW_BUILD)/platform
@@ -221,9 +223,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/merge_gds.py
 
 # Yield rules and clock targets
 # The rules report reads a DEF without remaking it, so that a damaged copy can be judged as it stands.
-# LAYOUT_DIR names the block under test, the release's by default.
 OPENROAD_EXE ?= openroad
-LAYOUT_DIR ?= $(FLOW_BUILD)
 RULES_DEF ?= $(LAYOUT_DIR)/final.def
 export RULES_DEF
 export RULES_REPORT ?= $(LAYOUT_DIR)/rules.rpt
