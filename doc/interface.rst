@@ -60,10 +60,10 @@ The trace side accepts one record per ``clk_trace`` cycle while the FIFO has
 room. The FIFO holds 128 records. ``trace_ready`` falls when the trace side
 counts 128 records waiting, and because the core's read pointer reaches it
 late, it can stay low for a few cycles after room has appeared. The core side
-drains the FIFO at one record per core cycle while the checker is enabled, so
-with the checker enabled ``trace_ready`` never falls for lack of room at the
-full trace rate. While the checker is disabled the FIFO fills and then holds
-its records.
+drains the FIFO at one record per core cycle while the checker is enabled and
+not halted, so then ``trace_ready`` never falls for lack of room at the full
+trace rate. While the checker is disabled or halted the FIFO fills and then
+holds its records.
 
 ``trace_ready`` is low while the trace domain is in reset, while the core
 domain is in reset once the trace side has learned of it, and while the FIFO's
@@ -127,11 +127,17 @@ right after the register's own reset, which is the ring reset for ``CONTROL``,
 ``STATUS`` and ``SCRATCH`` and the core reset for the counters. ``ID`` holds
 ``0x4D43_0000`` plus ``WINDOW``, which is 73.
 
+Release 1.2 adds two fields, marked 1.2 in the Since column of the field
+tables. In release 1.1 their bits are reserved, so they read 0 and ignore
+writes like the bits around them. Fields with no entry there are in every
+release. ``ID`` is the same in both, so the host tells a 1.2 block by writing
+``CONTROL.halt`` as 1 and reading it back.
+
 =========  ==============  ======  ============  ================================================
 Address    Name            Access  Reset         Content
 =========  ==============  ======  ============  ================================================
 0x00       ID              fixed   0x4D43_0049   block type and window size
-0x01       CONTROL         RW      0x0000_0000   checker enable and mode
+0x01       CONTROL         RW      0x0000_0000   checker enable, mode and halt
 0x02       STATUS          RO      0x0000_0000   handshake and core state
 0x03       SCRATCH         RW      0x0000_0000   32 bits for ring tests, no effect on the block
 0x10       EVENTS          RO      0x0000_0000   events that completed checking
@@ -150,28 +156,30 @@ one field of 32 bits.
 
 CONTROL:
 
-=====  ================  ======  =====  ===============================================================
-Bits   Name              Access  Reset  Meaning
-=====  ================  ======  =====  ===============================================================
-0      enable            RW      0      1 lets the core side take records
-1      mode              RW      0      0 SC, 1 TSO, taken by the core only at a restart
-31:2                     fixed   0      read 0, writes ignored
-=====  ================  ======  =====  ===============================================================
+=====  ================  ======  =====  =====  ==========================================================
+Bits   Name              Access  Reset  Since  Meaning
+=====  ================  ======  =====  =====  ==========================================================
+0      enable            RW      0             1 lets the core side take records
+1      mode              RW      0             0 SC, 1 TSO, taken by the core only at a restart
+2      halt              RW      0      1.2    1 stops the core side's intake at the first violation
+31:3                     fixed   0             read 0, writes ignored
+=====  ================  ======  =====  =====  ==========================================================
 
 STATUS:
 
-=====  ================  ======  =====  ===============================================================
-Bits   Name              Access  Reset  Meaning
-=====  ================  ======  =====  ===============================================================
-0      shadows_valid     RO      0      the counter shadows hold a snapshot taken since the last reset
-                                        of either domain
-1      restart_pending   RO      0      an enable written from 0 to 1 has not yet reached the core
-2      core_enabled      RO      0      the core side's enable, from the last snapshot
-3      core_mode         RO      0      the mode the core side checks in, from the last snapshot
-31:4                     fixed   0      read 0, writes ignored
-=====  ================  ======  =====  ===============================================================
+=====  ================  ======  =====  =====  ==========================================================
+Bits   Name              Access  Reset  Since  Meaning
+=====  ================  ======  =====  =====  ==========================================================
+0      shadows_valid     RO      0             the counter shadows hold a snapshot taken since the last
+                                               reset of either domain
+1      restart_pending   RO      0             an enable written from 0 to 1 has not yet reached the core
+2      core_enabled      RO      0             the core side's enable, from the last snapshot
+3      core_mode         RO      0             the mode the core side checks in, from the last snapshot
+4      core_halted       RO      0      1.2    the core side's halted state, from the last snapshot
+31:5                     fixed   0             read 0, writes ignored
+=====  ================  ======  =====  =====  ==========================================================
 
-Bits 2 and 3 read 0 while bit 0 is 0.
+Bits 2 to 4 read 0 while bit 0 is 0.
 
 The testbench's ``ring`` run reaches every register, field, reset value and
 access in these tables, and ``make register-map-check`` holds the run's answers
@@ -179,8 +187,11 @@ to them. A field counts as reached when the run has read it at its reset value
 after a reset, and, for ``RW``, written each of its bits as 0 and as 1 and read
 it back. For ``RO`` a write must have been ignored and the field seen at more
 than one value, and for ``fixed`` a write must have been ignored and every
-answer must show the value. ``make handoff`` writes the same tables as a plain
-list of fields, ``build/handoff/marlow_mcc_registers.csv``.
+answer must show the value. A release 1.1 block is held to the tables without
+the 1.2 fields (``scripts/register_map.py check --release 1.1``), so there bits
+2 of CONTROL and 4 of STATUS are checked as fixed at 0. ``make handoff`` writes
+the same tables as a plain list of fields,
+``build/handoff/marlow_mcc_registers.csv``.
 
 
 Counters
@@ -197,7 +208,10 @@ A ring read returns the ring-side shadow, which the snapshot handshake keeps
 no more than about 100 ns behind the counter. While ``STATUS.shadows_valid``
 is 0 (after a reset of either domain until the first snapshot completes), the
 counter registers read 0. A read issued 200 ns after the last event left the
-pipeline returns the final counts.
+pipeline returns the final counts. When the checker halts, the events still in
+the pipeline leave it within 7 core cycles of the halted state being set, so a
+read issued 200 ns after ``STATUS.core_halted`` first reads 1 returns the
+final counts.
 
 
 Configuration timing
@@ -211,7 +225,45 @@ arrives, and changes mode only at a restart. Writing enable from 0 to 1 sets
 ``STATUS.restart_pending``, and the core then restarts and takes the current
 mode, even if it never saw enable at 0. Writing enable as 1 while it is already
 1 does not restart, so a mode written while the checker runs waits for the next
-enable.
+enable. Halt travels with enable and the core side applies both in the same
+core cycle, so halt also reaches the core side within 200 ns of the write.
+
+
+Halt on the first violation
+===========================
+
+Release 1.2 lets the host stop the checker at the first violation, so that the
+trace network backs up and the emulator stops close to the failing events. The
+host reads the counters and the log and then lets the checker go on or
+restarts it. Release 1.1 has no halt. There ``CONTROL`` bit 2 and ``STATUS``
+bit 4 read 0, and the checker never stops on its own. Release 1.2 adds the halt
+by an ECO on the released layout, with the same ports.
+
+With halt at 1 in the core side, the first violation record that forms halts
+the checker. Any class counts, and so does a record that the log drops. Records
+formed before halt reached the core side do not count. Counted from the cycle
+in which the halting event was at the FIFO head, its record forms in cycle 7
+(specification, Pipeline and latency), and from cycle 8 on the core side takes
+no record from the FIFO. The events taken in cycles 1 to 7 complete checking,
+and their records are counted and offered on the violation stream as usual.
+They are exactly 7 when the FIFO held a record in each of those cycles, and
+fewer when it ran empty. The FIFO then fills and ``trace_ready`` falls. The
+violation stream, the ring and the counter snapshots go on as usual, and
+``STATUS.core_halted`` reads 1 from the first snapshot taken after the halt.
+
+For example, the host enables the checker with halt set while the FIFO is
+full, so the core side takes one record per core cycle, and event 100 after the
+restart is the first to read a value never written. Its record carries sequence
+number 100. Events 101 to 107 are still checked, so EVENTS grows by 108 in all,
+and event 108 waits at the FIFO head.
+
+The checker goes on when the core side sees halt at 0. It takes the next record
+in the FIFO one core cycle after it applies halt 0, without a restart, so the
+window, the tables and the sequence numbers carry on and no event is lost or
+checked twice. In the example, event 108 is checked next, with sequence
+number 108. A restart (enable written 0 and then 1) also ends the halt, and
+keeps halt at 1, so the next violation after it halts the checker again. The
+cases where the halt meets other requests are in the table below.
 
 
 Where requests meet
@@ -230,19 +282,30 @@ entry                                   entry. A load naming a store 128 or more
 Log read and write in one cycle         The macro does one access per cycle, chosen by the
                                         specification's order (forced write, read, write). Record
                                         order is kept either way.
-A record and a restart in one cycle     Events inside the pipeline are discarded without a record.
-                                        Records already formed stay in the log and are delivered.
+A record and a restart in one cycle     The record forms. Events in D to G are discarded without a
+                                        record, and after a restart from the configuration the
+                                        event in F1 is checked in the new window (specification,
+                                        Restarts and unchecked loads). Records already formed stay in
+                                        the log and are delivered.
 Ring request to a node in reset         The frame passes unchanged and is not answered.
 Ring response addressed to this node    Passes unchanged. Only requests are answered.
 Core reset during a FIFO transfer       Records accepted until the trace side learns of the reset
                                         are flushed. None is delivered to the checker.
 Trace reset during a FIFO transfer      Every record in the FIFO is flushed and the checker restarts.
                                         A record offered while ``trace_ready`` is low is not taken.
-Ring reset during a configuration       The core may take the transfer in flight or the defaults
-transfer                                first, and it holds the defaults (disabled) within 6 ring
-                                        cycles after the reset ends.
+Ring reset during a configuration       The core applies the transfer in flight whole or drops it.
+transfer                                The first transfer after the reset leaves at the third
+                                        ``clk_ring`` edge after ``rst_ring_n`` rises (the fourth if
+                                        the reset's synchronizer misses a sample) and carries the
+                                        defaults, so the core holds them (disabled) within 6 ring
+                                        cycles after the reset ends. A CONTROL write is taken no
+                                        earlier than that edge, so it goes out with the second
+                                        transfer at the earliest.
 Core or ring reset during a snapshot    ``STATUS.shadows_valid`` clears, and the counter registers read
-                                        0 until a new snapshot completes.
+                                        0 until a new snapshot completes. After a core reset that
+                                        snapshot is launched after the reset. After a ring reset it
+                                        is launched before the defaults reach the core (see Ring
+                                        reset while halted).
 CONTROL writes during a transfer        The registers change at once. The transfer in flight keeps its
                                         data, and the next one carries the latest value, so
                                         intermediate values may never reach the core. A 0 to 1 enable
@@ -253,4 +316,53 @@ Access in the first cycle after a       Trace: the record waits until ``trace_re
 reset ends                              Violation stream: nothing is offered until a new record forms.
                                         Ring: requests are answered from the first cycle, with
                                         registers at their reset values.
+A violation record and halt 0 reaching  If the record forms in the last core cycle before the core
+the core side together                  side applies halt 0, the checker halts for exactly one core
+                                        cycle and then takes the next record, and a snapshot taken in
+                                        that cycle shows ``STATUS.core_halted`` at 1. If it forms in
+                                        the cycle halt 0 is applied or later, the checker does not
+                                        halt. The host cannot choose between the two, and no event is
+                                        lost in either.
+A violation record and a restart in     The record is delivered and counted (unless the restart is a
+one cycle, with halt at 1               core reset, which clears the log and the counters), and the
+                                        checker is not halted after the restart. The next violation
+                                        halts it. A record in the apply cycle of a restart transfer
+                                        halts the checker for the restart cycle alone, and a
+                                        snapshot taken in that cycle shows the halt in
+                                        ``STATUS.core_halted``.
+Restart within 7 core cycles after the  Records that have not formed by the restart cycle are lost
+halting record                          and not counted. When a restart from the configuration has
+                                        its restart cycle right after the halting record, the last
+                                        event taken is checked in the new window and halts the
+                                        checker again if it is a violation.
+Restart while halted                    The halt ends in the core cycle after the restart, and
+                                        ``CONTROL.halt`` keeps its value.
+Violation record dropped by a full log  It halts the checker like any other and is counted in
+                                        VIOLATIONS and DROPPED. Records of the events that complete
+                                        after it may be dropped too.
+Enable written 0 while halted           Intake stays stopped, and the checker stays halted until the
+                                        core side sees halt at 0 or a restart. Writing enable 1 again
+                                        restarts the checker, which ends the halt.
+Halt written 0 and back to 1 during a   The core side may never see halt at 0, and the checker then
+configuration transfer                  stays halted. To go on with halt still set, write halt 0,
+                                        wait 200 ns, then write halt 1, or restart the checker.
+                                        Waiting for ``STATUS.core_halted`` at 0 instead is safe only
+                                        after a read that showed it at 1, both with
+                                        ``STATUS.shadows_valid`` at 1.
+Core reset while halted                 The core side's halt and halted state clear with the rest. The
+                                        first transfer after the reset restarts the checker with
+                                        ``CONTROL.halt`` as it was when that transfer left the ring
+                                        side. ``STATUS.core_halted`` reads 1 with
+                                        ``STATUS.shadows_valid`` at 1 only from a snapshot taken
+                                        before the ring side saw the reset, or after a new halt.
+Trace reset while halted                The FIFO is flushed and the checker restarts, which ends the
+                                        halt. Halt keeps its value.
+Ring reset while halted                 ``CONTROL`` returns to 0 with the reset. The checker stays
+                                        halted until the first transfer after the reset (see Ring
+                                        reset during a configuration transfer), which disables it and
+                                        clears halt. The halt ends one core cycle later, without a
+                                        restart. A transfer in flight that carried halt 0 and was
+                                        applied ends it earlier. ``STATUS`` first reads valid with
+                                        bits 2 to 4 from before the defaults (0x15, or 0x1D in TSO)
+                                        for three or four ring cycles and then reads 0x1 or 0x9.
 ======================================  =============================================================

@@ -15,9 +15,10 @@ eight SRAM macros on ASAP7, with a 900 MHz core clock. Events arrive as 128-bit
 records on a valid/ready stream in the trace clock and cross into the core
 clock through a two-clock FIFO. The core side takes one event per core cycle,
 and each violation leaves as a 64-bit record on a second valid/ready stream.
-Configuration and counters are reached over the chip's register ring. The
-ports, the ring registers and the handshakes are given in *Marlow-MCC
-Interface*.
+Configuration and counters are reached over the chip's register ring. From
+release 1.2 the host can also have the checker stop taking events at the first
+violation (see Halt on the first violation). The ports, the ring registers and
+the handshakes are given in *Marlow-MCC Interface*.
 
 The graph window holds the last ``WINDOW`` events (73 in this block, 48 to 80 legal,
 and not only powers of two). It bounds the span of a cycle that can be found,
@@ -259,14 +260,24 @@ Restarts and unchecked loads
 
 A restart clears the window, the closure, the slot records, the per-core state
 and the order table's valid bits, so old state never meets a restarted trace.
-Events inside the pipeline are discarded without a report. Records already in
-the violation log and the counters are kept. A restart comes from:
+Events in D to G are discarded without a report. Records already in the
+violation log and the counters are kept. A restart comes from:
 
 * a core reset,
 * a flush of the FIFO (a trace reset, or the FIFO's own handshake after a core
   reset),
 * a configuration transfer carrying the restart flag (an enable written from 0
   to 1, see Configuration crossing).
+
+Each acts in its restart cycle. For a configuration transfer that is the cycle
+after the transfer's apply cycle, in which ``cfg_restart`` is high. For a flush
+or a core reset it is every cycle of ``core_clear``, the FIFO's clear on the
+core side, which a core reset also raises. The record in V in the first
+restart cycle still forms, and the events in D to G are dropped without a
+record and are not counted in EVENTS. A flush also drops the event in F1 with
+the rest of the FIFO. A configuration restart leaves the FIFO alone, so the
+event in F1 and one taken at F0 in the restart cycle itself are checked as the
+first events of the new window.
 
 After a restart every core is unsynchronized until its first store, and loads
 naming it are unchecked. A core's first store and every serial gap set its
@@ -306,8 +317,8 @@ Pipeline and latency
 ====================
 
 The core pipeline has no stalls. It takes one record in every core cycle in
-which the FIFO has one and the checker is enabled. Cycles are counted from the
-cycle the record sits at the FIFO head.
+which the FIFO has one, the checker is enabled and it is not halted. Cycles are
+counted from the cycle the record sits at the FIFO head.
 
 =====  =====  ================================================================
 Cycle  Stage  Work
@@ -330,6 +341,93 @@ The limit is 11 cycles, which leaves three stages for timing. Before the head,
 the trace side's input register and write pointer add one ``clk_trace`` cycle
 after the edge that accepts a record, and the pointer's synchronizer up to three
 core cycles plus the 1.0 ns crossing bound.
+
+
+Halt on the first violation
+---------------------------
+
+With ``CONTROL.halt`` set, the checker stops taking trace records at the first
+violation. The FIFO then fills, ``trace_ready`` falls and the trace network
+backs up, so the emulator stops close to the failing events while the host
+reads the counters and the log. The host then lets the checker go on or
+restarts it. Release 1.1 has no halt, and release 1.2 adds it by an ECO on the
+released layout (see RTL freeze).
+
+The core side keeps a halted state, ``core_halted``, next to its copy of
+``CONTROL.halt`` (``cfg_halt``, see Configuration crossing). At the end of a
+core cycle without a restart it becomes
+
+   ``core_halted = cfg_halt & (core_halted | record)``
+
+where ``record`` means that a violation record forms in V in that cycle, of
+any class and whether the log takes it or drops it. A restart in the cycle
+clears it instead. The FIFO's pop in F0 is enabled only while the checker is
+enabled and ``core_halted`` is 0, and nothing else in the pipeline or the log
+looks at it.
+
+So when the halting record forms in cycle 7 of its event, no record is taken at
+F0 from the next core cycle on, which is the event's cycle 8. The events in F0
+to G at that moment are at most 7. They complete without a stall, and unless a
+restart comes first their records form in the next 7 cycles and are counted and
+delivered as usual. For example, with a record at the FIFO head in every cycle,
+the event at the head in cycle 0 halts the checker when its record forms in
+cycle 7. The events taken in cycles 1 to 7 form their records, if any, in
+cycles 8 to 14, and the event at the head in cycle 8 stays there. Records that
+formed before ``cfg_halt`` rose do not count. The counter snapshot carries
+``core_halted`` to ``STATUS`` bit 4, and snapshots go on while the checker is
+halted. A snapshot samples the state in the core cycle in which it is launched,
+so a state that lasts a single cycle (see the cases below) can show as bit 4 at
+1 in one snapshot while the checker goes on taking records.
+
+The state is 0 from the cycle after a restart cycle (see Restarts and unchecked
+loads), and from the cycle after ``cfg_halt`` falls. A restart from the
+configuration or from a flush leaves ``cfg_halt`` as it is, so with halt still
+set the next violation after it halts the checker again. A core reset clears
+``cfg_halt``, and the first transfer after it brings ``CONTROL.halt`` back (see
+Each reset alone). Without a restart, the checker goes on with the next record
+in the FIFO, one cycle after ``cfg_halt`` falls. The window, the tables, the
+per-core state and the sequence numbers are kept, and the FIFO's read pointer
+moved only on the records taken, so no event is lost or checked twice. The
+counters, the log and the violation stream work as they do without a halt.
+
+Where the halt meets other requests:
+
+* A record that forms in the last cycle with ``cfg_halt`` at 1, while the
+  checker is not yet halted, sets the state for exactly one cycle. Intake
+  pauses for that cycle and then goes on with the next record, and nothing is
+  lost. A record in the first cycle with ``cfg_halt`` at 0 sets nothing.
+* A record that forms in a restart cycle does not set the state, because the
+  restart wins. The record itself is delivered and counted like any record
+  formed before a restart. A record in the apply cycle A of a restart
+  transfer, with ``cfg_halt`` already 1 and the checker not halted, sets the
+  state for cycle A+1 alone. Intake then pauses in A+1, the restart cycle, and
+  goes on in A+2.
+* A restart whose restart cycle comes 1 to 7 cycles after the halting record
+  cuts the drain short. The records that form up to that cycle are counted and
+  delivered, and the events then in D to G are dropped without a record, so
+  fewer than 7 records follow the halting one. The only event from before the
+  restart that forms a record after it is the one in F1 when a configuration
+  restart comes in the cycle right after the halting record. That event is the
+  last one taken before the halt, and it is checked as the first event of the
+  new window, so it halts the checker again if its record is a violation.
+* A record that a full log drops sets the state like any other and is counted
+  in VIOLATIONS and DROPPED. The halted checker forms no records after those of
+  the events still in the pipeline, so the log drains as the host takes
+  records.
+* With enable written to 0 while halted, intake stays stopped and the state
+  stays set until ``cfg_halt`` falls or a restart. Writing enable from 0 to 1
+  again restarts the checker, which clears it. A record from an event that
+  drains after the checker is disabled can also set the state, and the next
+  enable clears it the same way.
+* CONTROL writes that come while a transfer is in flight reach the core only as
+  the latest value, so halt written to 0 and back to 1 may never reach it, and
+  the checker then stays halted. The host that wants to go on with halt still
+  set writes halt 0 and then writes halt 1 no sooner than two round trips of
+  the configuration crossing later, when halt 0 has been applied. It may also
+  restart the checker instead, because a restart flag is never lost. Waiting
+  for ``STATUS.core_halted`` to read 0 is safe only after a read that showed
+  it at 1, both with ``STATUS`` bit 0 at 1, because an older snapshot can
+  predate the halt.
 
 
 Order table and store table
@@ -441,34 +539,56 @@ Ring reset                  ring to core   level, the ring's synchronized reset
 Configuration crossing
 ----------------------
 
-The ring side sends ``{enable, mode, restart}`` to the core continuously. Each
-transfer holds the data stable from the request toggle until the acknowledge
-returns, so one round trip takes about 46 ns (one ring cycle, three core cycles
-and three ring cycles, plus two crossing bounds). A ring write reaches the core
-within two round trips. Every write that takes ``CONTROL.enable`` from 0 to 1
-sets a restart-pending flag, which goes out with every transfer and clears
-when a transfer that carried it is acknowledged.
+The ring side sends a 4-bit configuration word to the core continuously, with
+enable in bit 0, mode in bit 1, the restart flag in bit 2 and halt in bit 3.
+Each transfer holds the data stable from the request toggle until the
+acknowledge returns, so one round trip takes about 46 ns (one ring cycle, three
+core cycles and three ring cycles, plus two crossing bounds). A ring write
+reaches the core within two round trips. Every write that takes
+``CONTROL.enable`` from 0 to 1 sets a restart-pending flag, which goes out with
+every transfer and clears when a transfer that carried it is acknowledged.
 
-The core side applies ``enable`` at once. A transfer with the restart flag
-restarts the checker and samples the mode, and the mode changes only there.
-This means a quick disable and re-enable is never lost. For example, the host
-writes mode TSO, then enable 0, then enable 1 on three consecutive ring
-cycles. The core may never see enable at 0, but it receives the restart flag
-and restarts in TSO. After a core reset the core side stays disabled until the
-first transfer arrives, and treats that transfer as a restart.
+The core side captures the word at the end of the first core cycle in which
+the request toggle has left its synchronizer, and the next cycle is the
+transfer's apply cycle (``cfg_apply`` high). It applies ``enable`` and
+``halt`` at once, into ``cfg_enable`` and ``cfg_halt`` in the cycle after the
+apply cycle, so a halt written
+with an enable takes effect in the same core cycle, within two round trips of
+the write. A transfer with the restart flag restarts the checker and samples
+the mode, and the mode changes only there. This means a quick disable and
+re-enable is never lost. For example, the host writes mode TSO, then enable 0,
+then enable 1 on three consecutive ring cycles. The core may never see enable
+at 0, but it receives the restart flag and restarts in TSO. After a core reset
+the core side stays disabled until the first transfer arrives, and treats that
+transfer as a restart.
 
 While disabled, the core takes nothing from the FIFO and the pipeline drains,
 so the events already inside it are still checked and reported. Enabling does
 not flush the FIFO.
+
+A ring reset is the one case in which the word changes before the acknowledge
+returns. It clears ``cfg_word`` at the first ring edge after the ring's
+synchronized reset rises, 10 ns after that rise. The core side sees the reset
+within 1.0 ns and three core cycles (about 4.3 ns) and applies no word captured
+after that, so a transfer in flight is either applied from a stable word or
+dropped, with about 5.7 ns to spare.
+
+Release 1.1 has no halt. Its configuration word is bits 2:0 of this one, and
+``CONTROL`` bit 2 and ``STATUS`` bit 4 read 0 there. Release 1.2 adds the
+halt bit to the word, ``cfg_halt`` and ``core_halted`` to the core side and the
+halted state to the snapshot.
 
 
 Counter snapshot
 ----------------
 
 The counters live in the core domain. A second continuous handshake copies all
-of them, with the core side's enable and mode, into shadows on the ring side,
-so a ring read is answered in the cycle it passes the node. A shadow is at most
-two snapshot round trips (about 100 ns) older than its counter.
+of them, with the core side's enable, mode and halted state, into shadows on
+the ring side, so a ring read is answered in the cycle it passes the node. The
+snapshot word holds the nine counters in bits 287:0, enable in bit 288, mode in
+bit 289 and the halted state in bit 290, all sampled in the core cycle in which
+the snapshot is launched. A shadow is at most two snapshot round trips (about
+100 ns) older than its counter.
 
 The ring side learns of a core reset through a presence handshake. The core
 side drops ``core_running`` while either side is in reset and raises it again
@@ -476,6 +596,17 @@ only after the ring side has echoed that it saw it low, so even the shortest
 core reset is seen.
 ``STATUS.shadows_valid`` clears on a ring reset or when the ring side sees the
 core side down, and sets when the first snapshot after that completes.
+
+After a core reset, that is the first snapshot that the core side launches once
+its reset is over, so once bit 0 has cleared, ``STATUS`` bits 2 to 4 with
+bit 0 at 1 show the state from after the reset. The core side drops its snapshot request in the
+same core cycle as ``core_running``. The ring side can take that edge for one
+more snapshot of the old word, but it sees the edge no later than one ring
+cycle after it sees the core down, and long before it can see the core back,
+so that snapshot never sets the valid bit. Until the ring side sees the core
+down, at most four core cycles and four ring cycles plus 1.0 ns after
+``rst_core_n`` falls, ``STATUS`` and the counters still show the last snapshot
+from before the reset.
 
 
 Resets
@@ -540,27 +671,48 @@ accepted before it learned of the reset are flushed too. ``trace_ready`` can
 stay high for at most four core cycles and three trace cycles, plus the 1.0 ns
 crossing bound, after ``rst_core_n`` falls. After the reset the core side stays
 disabled until the first configuration transfer, which restarts it with the
-ring's current mode if ``CONTROL.enable`` is set.
+ring's current mode if ``CONTROL.enable`` is set. The reset also clears
+``cfg_halt`` and the halted state, and that first transfer brings back
+``CONTROL.halt`` with the other fields.
 
 **Trace reset** clears the trace side and holds ``trace_ready`` low.
 ``trace_alive`` falls, the core side flushes its side of the FIFO and restarts
 the checker. The trace side keeps clearing until it has seen ``core_alive``
 fall and rise again, so both sides restart from empty. The log, the counters
-and the configuration are kept.
+and the configuration are kept. The flush is a restart, so a halted checker is
+released with it and ``cfg_halt`` keeps its value. The records waiting in the
+FIFO are lost with the flush, as they are without a halt.
 
 **Ring reset** returns ``CONTROL`` and ``SCRATCH`` to their defaults, clears
 the restart-pending flag and the shadows' valid bit, and restarts both
 handshakes. The default configuration has the checker disabled, so the core
 stops taking records when it receives it. The core side takes no transfer
 while it sees the ring in reset, so it may still apply the transfer in flight
-when the reset starts, and it receives the defaults with the first transfer
-after the reset, within 6 ring cycles of the reset ending. That transfer
-leaves the ring side no earlier than the third ``clk_ring`` edge after
-``rst_ring_n`` rises (two edges for the reset's synchronizer and one to launch
-it), so until that edge the core keeps the configuration it had and goes on
-taking records. The ring node's
+when the reset starts (see Configuration crossing), and it receives the
+defaults with the first transfer after the reset, within 6 ring cycles of the
+reset ending. That transfer leaves the ring side at the third ``clk_ring`` edge
+after ``rst_ring_n`` rises (two edges for the reset's synchronizer and one to
+launch it), or at the fourth when the synchronizer misses its first sample. It
+always carries the defaults. The node takes no write while in reset, and a
+CONTROL write that reaches it in the ring cycle before the launch edge changes
+CONTROL at that edge, after the word is sampled. The earliest write therefore
+goes out with the second transfer, about one round trip later. The ring node's
 forwarding register is never reset, so a node in reset passes every frame on
 one cycle later, unchanged, and answers none.
+
+Until the defaults arrive, the core keeps the configuration it had, as changed
+by the transfer in flight if that was applied, and a running checker goes on
+taking records. So a halted checker stays halted unless that transfer carried
+halt 0, which lets it go on, and a running checker that the transfer gave halt
+1 halts at its next violation. The first transfer after the reset clears ``cfg_halt`` and
+``cfg_enable``, and the halted state clears one cycle later without a restart.
+
+``STATUS`` first reads bit 0 at 1 at the fifth ring edge after ``rst_ring_n``
+rises, or up to two edges later. That snapshot is launched before the defaults
+reach the core, so bits 2 to 4 still show the core side's state from before
+them (0x15 for a halted checker in SC, 0x1D in TSO) while CONTROL reads 0. The
+next snapshot, three or four ring cycles later, shows the defaults (0x1, or 0x9
+in TSO, because the mode changes only at a restart).
 
 ``trace_ready`` is high again no later than 40 ns after the later of
 ``rst_trace_n`` and ``rst_core_n`` rises, given running clocks and room in the
@@ -642,7 +794,9 @@ the ones we recommend to chip integration, and each has at least 4.5 ns of
 margin over its minimum. Most testbench runs use the set lengths, and
 ``resets_together`` also runs at the minimum lengths. Resets may overlap in any
 order that keeps the rule. Each one still meets its own length, and the FIFO
-handshake completes after the later one ends.
+handshake completes after the later one ends. The halt of release 1.2 adds no
+handshake of its own and travels in the configuration transfer, so the lengths
+are the same in both releases.
 
 
 Modes, scan and clock gating
@@ -1002,6 +1156,45 @@ to carry its position as the sequence number and EVENTS to count every record.
 It runs the RTL, which must pass, and the mutant, which must fail on the record
 of event 2^30.
 
+The runs of the ECO's testbench below check the halt of release 1.2, each
+against the rule in Halt on the first violation. The release 1.1 block is held
+to the register map without the 1.2 fields.
+
+=============================  ==================  ============================================
+Case                           Run                 Checked
+=============================  ==================  ============================================
+halt from a full FIFO          ``workload``        exactly 7 later events are checked, the
+                                                   FIFO fills, ``trace_ready`` falls, and halt
+                                                   0 resumes with no event lost or repeated
+halt while streaming           ``workload``        at most 7 later events at source idle rates
+                                                   of 0, 50 and 80%
+first forbidden outcome        ``litmus_sc``,      bursts stop at their first forbidden outcome
+                               ``litmus_tso``      and resume, against the model
+dropped record                 ``log``             a record that the full log drops halts, and
+                                                   the log drains while halted
+register fields                ``ring``            ``CONTROL.halt`` and ``STATUS.core_halted``
+                                                   reach the register-map check
+halt during a transfer         ``ring``            halt written 1 to 6 ring cycles after an
+                                                   enable
+restart cycle                  ``ring``            a record in A, A+1 and A+2 of a restart, the
+                                                   one-cycle pause in A+1, stages D to G
+                                                   dropped and F1 kept
+restart after a halt           ``ring``            restarts and trace resets 0 to 8 cycles after
+                                                   the halting record
+resets while halted            ``ring``            restart, trace, core and ring reset while
+                                                   halted
+ring reset at a transfer       ``reset_crossing``  a transfer carrying halt 1 or 0 in flight,
+                                                   and halt written 1 to 6 ring cycles after
+                                                   the reset
+one-cycle halt in STATUS       ``ring``            placed with a trace reset, and never after
+                                                   the release
+every run                      all                 STATUS bits 4 to 2 read 0 while bit 0 is 0
+=============================  ==================  ============================================
+
+A one-cycle halt from a restart or from halt 0 is not seen in STATUS by any
+run. At the bench's clock periods the snapshot never launches in that cycle.
+The one-cycle pause from halt 0 itself is reached only by chance timing.
+
 RTL freeze
 ==========
 
@@ -1014,3 +1207,9 @@ in reset, which the failing four-state ``resets_together`` run called for
 (record 010). The RTL is frozen again at commit 74d67d0, with WINDOW = 73.
 From here on an RTL change needs a reason from a report, a review or a
 failing test, and coverage is part of the landing check.
+
+The RTL of release 1.1 stays frozen, so make still rebuilds the released
+database from it. The halt on the first violation is ECO 1, which makes
+release 1.2. Its change to the RTL and the testbench is kept as a patch that
+make applies to a copy of the RTL and testbench, and the ECO is built on the
+released routed database.

@@ -48,8 +48,35 @@ def parse_bits(text):
     return int(low or high), int(high)
 
 
-def read_map(path):
-    """Fields as dicts: address, register, low, high, field, access, reset, meaning."""
+def parse_release(text):
+    if not re.fullmatch(r"\d+(\.\d+)*", text):
+        raise ValueError(f"release {text!r} is not a number such as 1.2")
+    return tuple(int(part) for part in text.split("."))
+
+
+def columns(header, names, where):
+    """Index of each named column, None for a Since column that the table does not have."""
+    found = {"Since": header.index("Since") if "Since" in header else None}
+    for name in names:
+        if name not in header:
+            raise ValueError(f"{where}: no {name} column")
+        found[name] = header.index(name)
+    return found
+
+
+def row_cells(row, found):
+    cells = {name: row[index] if index is not None else "" for name, index in found.items()}
+    cells["Since"] = parse_release(cells["Since"]) if cells["Since"] else None
+    return cells
+
+
+def read_map(path, release=None):
+    """Fields as dicts: address, register, low, high, field, access, reset, meaning.
+
+    A row's Since entry names the release that added it, and an empty one means every release. With a
+    release given, later registers are left out, and the bits of later fields join their register's
+    unnamed fixed bits and read 0.
+    """
     lines = open(path).read().split("\n")
     try:
         section = next(i for i in range(len(lines) - 1) if lines[i] == "Registers" and lines[i + 1].startswith("==="))
@@ -63,15 +90,20 @@ def read_map(path):
     field_tables = {}
     for start, rows in simple_tables(body):
         header = rows[0]
+        where = f"{path}, table at line {section + 3 + start}"
         if header[:4] == ["Address", "Name", "Access", "Reset"]:
-            for address, name, access, reset, content in rows[1:]:
-                registers.append({"address": parse_value(address), "register": name, "access": access,
-                                  "reset": parse_value(reset), "meaning": content})
+            found = columns(header, ["Address", "Name", "Access", "Reset", "Content"], where)
+            for row in rows[1:]:
+                cells = row_cells(row, found)
+                registers.append({"address": parse_value(cells["Address"]), "register": cells["Name"],
+                                  "access": cells["Access"], "reset": parse_value(cells["Reset"]),
+                                  "meaning": cells["Content"], "since": cells["Since"]})
         elif header[:4] == ["Bits", "Name", "Access", "Reset"]:
+            found = columns(header, ["Bits", "Name", "Access", "Reset", "Meaning"], where)
             title = next((body[i] for i in range(start - 1, -1, -1) if body[i].strip()), "")
             if not title.endswith(":"):
                 raise ValueError(f"field table at line {section + 3 + start} is not under a register name")
-            field_tables[title[:-1].strip()] = rows[1:]
+            field_tables[title[:-1].strip()] = [row_cells(row, found) for row in rows[1:]]
     if not registers:
         raise ValueError(f"{path}: no register table under Registers")
 
@@ -79,33 +111,69 @@ def read_map(path):
     for register in registers:
         rows = field_tables.pop(register["register"], None)
         if rows is None:
-            rows = [["31:0", register["register"].lower(), register["access"], hex(register["reset"]),
-                     register["meaning"]]]
+            rows = [{"Bits": "31:0", "Name": register["register"].lower(), "Access": register["access"],
+                     "Reset": hex(register["reset"]), "Meaning": register["meaning"], "Since": None}]
         covered = 0
-        for bits, name, access, reset, meaning in rows:
+        own = []
+        for row in rows:
+            bits = row["Bits"]
             low, high = parse_bits(bits)
             mask = ((1 << (high - low + 1)) - 1) << low
             if covered & mask:
                 raise ValueError(f"{register['register']} bits {bits} overlap another field")
             covered |= mask
-            value = parse_value(reset)
+            value = parse_value(row["Reset"])
             if (register["reset"] >> low) & (mask >> low) != value:
-                raise ValueError(f"{register['register']} bits {bits}: reset {reset} differs from the register's")
-            if access not in ("RW", "RO", "fixed"):
-                raise ValueError(f"{register['register']} bits {bits}: unknown access {access}")
-            fields.append({"address": register["address"], "register": register["register"], "low": low,
-                           "high": high, "field": name or "reserved", "access": access, "reset": value,
-                           "meaning": meaning})
+                raise ValueError(f"{register['register']} bits {bits}: reset {row['Reset']} differs from the "
+                                 "register's")
+            if row["Access"] not in ("RW", "RO", "fixed"):
+                raise ValueError(f"{register['register']} bits {bits}: unknown access {row['Access']}")
+            own.append({"address": register["address"], "register": register["register"], "low": low,
+                        "high": high, "field": row["Name"] or "reserved", "access": row["Access"], "reset": value,
+                        "meaning": row["Meaning"], "since": row["Since"], "mask": mask})
         if covered != 0xFFFFFFFF:
             raise ValueError(f"{register['register']}: fields leave bits {hex(~covered & 0xFFFFFFFF)} undescribed")
+        if release is not None:
+            if register["since"] is not None and register["since"] > release:
+                continue
+            own = earlier_view(own, release)
+        for field in own:
+            del field["mask"], field["since"]
+        fields += own
     if field_tables:
         raise ValueError(f"field tables of unknown registers: {', '.join(field_tables)}")
     return fields
 
 
-def write_table(fields, source, path):
+def earlier_view(own, release):
+    """One register's fields in an earlier release, with later fields folded into the reserved bits."""
+    later = [field for field in own if field["since"] is not None and field["since"] > release]
+    if not later:
+        return own
+    reserved = [field for field in own if field["field"] == "reserved" and field["access"] == "fixed"]
+    kept = [field for field in own if field not in later and field not in reserved]
+    meaning = reserved[0]["meaning"] if reserved else "read 0, writes ignored"
+    spare = sum(field["mask"] for field in later + reserved)
+    reset = sum(field["reset"] << field["low"] for field in reserved)
+    bit = 0
+    while bit < 32:
+        if not spare >> bit & 1:
+            bit += 1
+            continue
+        low = bit
+        while bit < 32 and spare >> bit & 1:
+            bit += 1
+        mask = ((1 << (bit - low)) - 1) << low
+        kept.append({"address": own[0]["address"], "register": own[0]["register"], "low": low, "high": bit - 1,
+                     "field": "reserved", "access": "fixed", "reset": (reset & mask) >> low, "meaning": meaning,
+                     "since": None, "mask": mask})
+    return sorted(kept, key=lambda field: field["low"])
+
+
+def write_table(fields, source, path, release=None):
     with open(path, "w", newline="") as output:
-        output.write(f"# Ring register map of marlow_mcc, generated by scripts/register_map.py from {source}\n")
+        view = f" as of release {release}" if release else ""
+        output.write(f"# Ring register map of marlow_mcc{view}, generated by scripts/register_map.py from {source}\n")
         table = csv.writer(output)
         table.writerow(["address", "register", "bits", "field", "access", "reset", "meaning"])
         for field in fields:
@@ -217,12 +285,15 @@ def main():
     check = commands.add_parser("check", help="hold the ring run's answers to the map")
     check.add_argument("source")
     check.add_argument("run_log")
+    for command in (table, check):
+        command.add_argument("--release", help="leave out the registers and fields that a later release added")
     arguments = parser.parse_args()
 
     try:
-        fields = read_map(arguments.source)
+        release = parse_release(arguments.release) if arguments.release else None
+        fields = read_map(arguments.source, release)
         if arguments.command == "table":
-            write_table(fields, arguments.source, arguments.output)
+            write_table(fields, arguments.source, arguments.output, arguments.release)
             print(f"Register map: {len(fields)} fields written to {arguments.output}")
             return 0
         events = read_run(arguments.run_log)
@@ -237,6 +308,8 @@ def main():
     registers = len({field["address"] for field in fields})
     answers = sum(event[0] != "reset" for event in events)
     verdict = "PASS" if missed == 0 else "FAIL"
+    if arguments.release:
+        verdict += f" for release {arguments.release}"
     print(f"REGISTER MAP {verdict}: {len(fields) - missed} of {len(fields)} fields of {registers} registers, "
           f"and unlisted addresses {'reached' if not lines[-1].startswith('FAIL') else 'NOT reached'}, "
           f"over {answers} answers")
