@@ -284,3 +284,143 @@ the sums in the specification.
      - minor (specification)
      - The sentence covers only gates in front of registers with a reset.
      - ``make check-xprop`` (no control output unknown after reset)
+
+
+ECO 1: halt on the first violation
+==================================
+
+Halt on the first violation (release 1.2) adds state to the configuration and
+snapshot crossings, so it was reviewed before the patch was final, with only
+the requirements, the specification's configuration, crossing and reset
+sections and the RTL change. The cases were worked cycle by cycle. No case
+breaks the rule or the request. Findings E1 to E19 follow, and each case
+that the text had missed now has a directed test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The text did not say which core cycle a restart takes effect in, so a
+       record in the apply cycle A, with halt on, sets the state for A+1 alone.
+     - minor (specification)
+     - Restart cycles named for each kind of restart (Restarts and unchecked
+       loads), and the one-cycle pause stated.
+     - ``ring`` (records in A, A+1 and A+2 of a restart)
+   * - E2
+     - What a restart does to events taken before it was not stated. A restart
+       drops the events in D to G and keeps F1 and D's input, which release 1.1
+       does too.
+     - minor (specification)
+     - Stated in Halt on the first violation and Restarts and unchecked loads.
+     - ``ring`` (restarts and trace resets 0 to 8 cycles after the halting
+       record)
+   * - E3
+     - After a ring reset, STATUS reads 0x15 (0x1D in TSO) for a few ring
+       cycles from a snapshot taken before the defaults arrive, while CONTROL
+       reads 0.
+     - minor (specification)
+     - Stated in Each reset alone and in the interface.
+     - ``ring`` (ring reset while halted), ``reset_crossing``
+   * - E4
+     - A transfer in flight when a ring reset starts can still be applied. Halt
+       0 in it releases a halted checker, halt 1 can halt a running one, until
+       the defaults arrive.
+     - minor (specification)
+     - Both outcomes stated in Each reset alone.
+     - ``reset_crossing`` (reset at L-1 to L+2 of a launch carrying halt 1 and
+       halt 0)
+   * - E5
+     - The first transfer after a ring reset was given only as a range. It
+       leaves at the third ring edge, always with the defaults, and a write
+       rides the second.
+     - minor (specification)
+     - Exact launch stated in Each reset alone and the interface.
+     - ``reset_crossing`` (CONTROL written 1 to 6 ring cycles after the reset)
+   * - E6
+     - A snapshot taken in a one-cycle halt shows STATUS bit 4 at 1 while the
+       checker takes records.
+     - minor (specification)
+     - Stated in Halt on the first violation.
+     - ``ring`` (placed with a trace reset). Not seen for a restart or halt 0,
+       where the snapshot never lands in that cycle at the bench's clocks.
+   * - E7
+     - ``snapshot_word`` has no reset, so the first valid snapshot after a core
+       reset needed stating.
+     - minor (specification)
+     - Counter snapshot states that bit 0 is set only by a snapshot launched
+       after the reset, and when a stale one can show.
+     - ``ring`` (core reset while halted), every run's STATUS check
+   * - E8
+     - How the new flops join the scan chains, their clocks and padding was not
+       shown.
+     - note
+     - ECO edit: scan flops in their clocks' chains, clocks from the synthesis
+       clock nets, padding kept.
+     - ``make check-scan``, ``check-floorplan`` and ``rules-report`` on the ECO
+       block, sign-off ``equiv``
+   * - E9
+     - The new crossing bits need the constraints of their words.
+     - note
+     - The crossing entries and constraints name the words, which cover the new
+       bits.
+     - sign-off ``crossings`` and ``slack`` on the ECO block
+   * - E10
+     - The configuration word was written in reversed order.
+     - minor (specification)
+     - Bit numbers given in Configuration crossing.
+     - ``ring``, register-map check
+   * - E11
+     - The text said a restart keeps ``cfg_halt``, but a core reset clears it.
+     - minor (specification)
+     - Reworded.
+     - ``ring`` (core reset while halted)
+   * - E12
+     - A record k cycles before ``cfg_halt`` falls pauses intake for k cycles,
+       not one.
+     - note
+     - The specification's wording was already exact.
+     - ``ring``
+   * - E13
+     - The count of 7 and the halt on a dropped record rest on ``ev_valid`` and
+       ``ev_class`` coming from V, unqualified by the log.
+     - note
+     - Confirmed in the RTL.
+     - ``workload`` (exactly 7 from a full FIFO), ``log``
+   * - E14
+     - A pop skipped for one cycle inside a run of pops was new.
+     - note
+     - The FIFO does not read ahead, so it leaves a one-cycle gap.
+     - ``ring`` (restart cycle sweep, checked against the model)
+   * - E15
+     - A trace reset while halted starts from a full FIFO.
+     - note
+     - No change needed.
+     - ``ring`` (trace reset while halted)
+   * - E16
+     - Waiting for ``core_halted`` at 0 after halt 0 could read a snapshot from
+       before the halt.
+     - minor (specification)
+     - Safe host order stated in Halt on the first violation and the interface.
+     - the bench follows it in every run
+   * - E17
+     - A ring reset clears ``cfg_word`` before the acknowledge, which the
+       crossing text did not cover.
+     - note
+     - Configuration crossing states the 5.7 ns margin.
+     - ``reset_crossing``
+   * - E18
+     - Where the ECO's patch lives.
+     - note
+     - In ``eco/``, applied by make to a copy.
+     - ``make signoff`` (record 018)
+   * - E19
+     - The ECO adds core-clock paths that release 1.1 never timed.
+     - note
+     - Timed in the ECO block's sign-off.
+     - sign-off ``slack``, ``make eco1-report`` (record 018)

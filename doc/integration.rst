@@ -16,6 +16,38 @@ behaviour seen at the ports are specified in *Marlow-MCC Interface*, and the
 checking rules, clocking and resets in *Marlow-MCC Specification*.
 
 
+Changes in release 1.2
+======================
+
+Release 1.2 adds halt on the first violation by ECO 1 on the layout of
+release 1.1, which integration may already have placed. The outline, the pins
+and their order, the power grid, the reserved M7 tracks and every cell of
+release 1.1 stay where they were. The ECO adds 23 cells and routes the nets
+around them again. What integration sees change is listed below.
+
+==========================  ==============================================================
+Item                        Change in release 1.2
+==========================  ==============================================================
+Ring registers              ``CONTROL.halt`` (bit 2, RW, reset 0) and
+                            ``STATUS.core_halted`` (bit 4, RO), see *Marlow-MCC
+                            Interface*, Registers. ``ID`` is unchanged.
+Trace stream                while the checker is halted ``trace_ready`` falls once
+                            the FIFO is full, as it does while the checker is disabled
+Scan chains                 chain 5 (``clk_core``) is 1,936 flops long, 4 more, and
+                            chain 7 (``clk_ring``) 393, 3 more. The others are as in
+                            release 1.1.
+Timing views                rebuilt from the ECO block (Liberty, netlist, SPEF, SDC).
+                            The port budgets and constraints are unchanged.
+Ports, outline, pins        unchanged, so the LEF abstract is the same apart from the
+                            obstructions of the new cells' wiring
+Power and reserved tracks   unchanged
+==========================  ==============================================================
+
+``make handoff`` builds the views of release 1.2 in ``build/handoff``, and
+``make handoff HANDOFF_BLOCK=1.1`` those of release 1.1 in
+``build/handoff-1.1``.
+
+
 Outline and pins
 ================
 
