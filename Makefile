@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 SIGNOFF_CONFIG := signoff/marlow_mcc.toml
 SIGNOFF_ECO1_CONFIG := signoff/marlow_mcc_eco1.toml
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 
 # Blocks
@@ -88,14 +88,21 @@ SIGNOFF_CHECKS := check-floorplan check-scan check-xprop rules-report rules-repo
 # share, and on the ECO block's database the router left opens in the damaged copy itself (record 018).
 SIGNOFF_ECO1_CHECKS := $(filter-out eco-fault,$(SIGNOFF_CHECKS))
 
+# The two blocks are judged side by side, each into a log of its own that is shown when both are done.
 signoff: gds eco1
 	@status=0; \
 	$(MAKE) --no-print-directory handoff HANDOFF_BLOCK=1.1 || status=1; \
 	$(MAKE) --no-print-directory handoff HANDOFF_BLOCK=eco1 || status=1; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) -k --no-print-directory $(BLOCK_1.1) $(SIGNOFF_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory signoff-run-eco1 || status=1; \
-	$(MAKE) -k --no-print-directory $(BLOCK_ECO1) $(SIGNOFF_ECO1_CHECKS) || status=1; \
+	{ block=0; $(MAKE) --no-print-directory signoff-run || block=1; \
+	  $(MAKE) -k --no-print-directory $(BLOCK_1.1) $(SIGNOFF_CHECKS) || block=1; \
+	  exit $$block; } > build/signoff-1.1.log 2>&1 & released=$$!; \
+	{ block=0; $(MAKE) --no-print-directory signoff-run-eco1 || block=1; \
+	  $(MAKE) -k --no-print-directory $(BLOCK_ECO1) $(SIGNOFF_ECO1_CHECKS) || block=1; \
+	  exit $$block; } > build/signoff-eco1.log 2>&1 & eco=$$!; \
+	wait $$released || status=1; \
+	wait $$eco || status=1; \
+	echo "== release 1.1 block"; cat build/signoff-1.1.log; \
+	echo "== ECO 1 block"; cat build/signoff-eco1.log; \
 	exit $$status
 
 signoff-run:
