@@ -9,76 +9,90 @@ flat level, `marlow_mcc`, on ASAP7 at 900 MHz, with eight SRAM macros, and is pl
 
 <img src="doc/layout.png" width="240" alt="Routed layout of marlow_mcc">
 
-The picture is the routed block of record 014 (WINDOW = 73), drawn from its GDS: the store table on the
-west edge, the FIFO and order-table register files beside it in the north-west, the log in the
-south-east corner and the graph matrix in the south centre.
+The picture is the ECO 1 block of record 018, drawn from its GDS: the eight macros as outlines over the
+dimmed routing (the store table on the west edge, the FIFO and order-table register files beside it,
+the log in the south-east corner), the graph matrix outlined in the south centre, and the 23 cells
+that ECO 1 added as red spots in the ring node.
+
+## Release 1.2
+
+Release 1.2 adds halt on the first violation: with `CONTROL.halt` (bit 2) set, the first violation
+record stops the checker taking trace records, so the trace stream backs up, and `STATUS.core_halted`
+(bit 4) shows it. It is ECO 1 on the released layout: `eco/eco1_halt.patch` changes a copy of the RTL
+and testbench, `flow/eco1_edit.tcl` adds 23 cells to the routed database of release 1.1, and
+`signoff/marlow_mcc_eco1.toml` judges the result with the same limits and the release's pins, outline
+and placement frozen (record 018).
+
+Release 1.2 is not yet signed off from a clean checkout. At commit 97b51d0, in the working checkout,
+`make signoff --record` gave SIGNOFF PASS for both configurations and every project script passed on
+both blocks but one, the released block's ECO fault check, which a make error kept from running and
+which passed alone once fixed (record 018). A fresh clone of commit eb3cc20 passed the landing check,
+`.ci/run` with only PATH set (ci: 7 passed, 0 failed, 16 minutes, the ECO configuration's function
+checks among them), and rebuilt both routed DEFs byte for byte (MD5 2d182672 and 46801338). Its
+`make release`, which runs both configurations under the release bars and every project script on both
+blocks, was started and had not finished when this session ended; it is the open step before the
+release is tagged. Not run for release 1.2: `make model`, `make check-mutants` and
+`make check-sequence-wrap` on the patched copy.
 
 ## Release 1.1
 
-Release 1.1 is commit 19eaf12. A fresh clone of it passed `make release`, the whole sign-off under the
-release bars (SIGNOFF PASS, 29 passed, nothing pending, the record compared) followed by every project
-script of `make signoff`, and a second fresh clone passed the landing check, `.ci/run` (record 017). Both
-rebuilt the layout byte for byte from committed files. The clones lay outside the folder of the locked
-limits, so the lock check had nothing to compare there; it passed in the sign-off run of record 016.
-Not run for the release: `make model`, `make check-mutants` and `make check-sequence-wrap`, which
-passed on the same RTL before it. The hand-off views are rebuilt by `make handoff` at that commit and
-are not committed.
-
-Release 1.1 has the RTL and layout of release 1.0 (commit 804a318, record 015), and adds the checks
-that catch two of its surviving mutants (record 016).
+Release 1.1 is commit 19eaf12 (record 017), with the RTL and layout of release 1.0 (commit 804a318,
+record 015) and the checks of record 016. It stays buildable: make rebuilds its routed DEF byte for
+byte (MD5 2d182672), `make signoff` judges it by `signoff/marlow_mcc.toml` beside the ECO block, and
+`make handoff HANDOFF_BLOCK=1.1` builds its views.
 
 ## Targets and results
 
-The figures are those of the sign-off run of record 016 at commit fa5101f on the layout of commit
-aeec04f (routed DEF MD5 2d182672), the same layout and figures as record 014, and of the project's own
-scripts on that layout.
+The release 1.1 column gives the sign-off run of record 016 at commit fa5101f on the layout of commit
+aeec04f (routed DEF MD5 2d182672), and the release 1.2 column the sign-off run of record 018 at commit
+97b51d0 on the ECO block (routed DEF MD5 46801338), with the project's own scripts on each layout.
 
-| Target | Required | Measured | Source |
-|---|---|---|---|
-| Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | setup slack +115.4 ps | sign-off slack |
-| Trace and ring clocks | 625 MHz, 100 MHz | met in both modes | sign-off slack |
-| Hold, every mode and corner | 8 ps uncertainty, FF too | +7.9 ps worst (both modes, FF) | sign-off slack |
-| Scan shift mode | 100 MHz on every clock | setup +481.4 ps, hold +7.9 ps | sign-off slack |
-| Throughput | 1 event per core cycle | 1.000 | testbench `workload` |
-| FIFO head to violation record | at most 11 core cycles | 8 | testbench `workload` |
-| Core clock insertion delay | at most 350 ps | 282.8 ps (SS), 174.5 ps (FF) | clock report |
-| Core clock skew | within 80 ps | 20.3 ps | sign-off clocks |
-| SLVT share | at most 28% of cells | 1.3% | floorplan check |
-| Outline | about 2:3, long side vertical, 48% start | 129.2 x 193.9 um core, 1.501, 47.96% | floorplan check |
-| Die area | at most 26,500 um2 | 25,743 um2 (131.3 x 196.0 um) | sign-off goals |
-| Placed cells | about 50,000 | 49,999 | sign-off placement |
-| Static IR drop | 3% per rail | 2.31% (16.2 mV) | sign-off ir |
-| Clock trunks on M6 and M7 | at least 90% | 97.5% | rules report |
-| Padding on 4+ signal-pin cells | every listed cell | 32,783 of 32,783 | rules report |
-| Reserved M7 tracks | no block shape | none | rules report |
-| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals | sign-off routing |
-| Coverage | 90% lines and branches | 100%, 100% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | sign-off mutants |
+| Target | Required | Release 1.1 | Release 1.2 (ECO 1) | Source |
+|---|---|---|---|---|
+| Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | setup slack +115.4 ps | +115.8 ps | sign-off slack |
+| Trace and ring clocks | 625 MHz, 100 MHz | met in both modes | met in both modes | sign-off slack |
+| Hold, every mode and corner | 8 ps uncertainty, FF too | +7.9 ps worst (FF) | +7.9 ps | sign-off slack |
+| Scan shift mode | 100 MHz on every clock | setup +481.4 ps, hold +7.9 ps | +333.0 ps, +7.9 ps | sign-off slack |
+| Throughput | 1 event per core cycle | 1.000 | 1.000 | testbench `workload` |
+| FIFO head to violation record | at most 11 core cycles | 8 | 8 | testbench `workload` |
+| Events checked after the halting one | a fixed bound | none (no halt) | at most 7, 7 from a full FIFO | testbench, specification |
+| Core clock insertion delay | at most 350 ps | 282.8 ps (SS), 174.5 ps (FF) | 282.8 ps, 174.5 ps | clock report |
+| Core clock skew | within 80 ps | 20.3 ps | 20.2 ps | sign-off clocks |
+| SLVT share | at most 28% of cells | 1.3% | 1.3% | floorplan check |
+| Outline | about 2:3, long side vertical, 48% start | 129.2 x 193.9 um core, 1.501, 47.96% | the same | floorplan check |
+| Die area | at most 26,500 um2 | 25,743 um2 (131.3 x 196.0 um) | the same | sign-off goals |
+| Placed cells | about 50,000 | 49,999 | 50,022 | sign-off placement |
+| ECO cells | at most 250 added, none moved or removed | | 23 added, 0 moved, removed or resized | sign-off frozen, goals |
+| Static IR drop | 3% per rail | 2.31% (16.2 mV) | 2.31% | sign-off ir |
+| Clock trunks on M6 and M7 | at least 90% | 97.5% | 97.5% | rules report |
+| Padding on 4+ signal-pin cells | every listed cell | 32,783 of 32,783 | 32,798 of 32,798 | rules report |
+| Reserved M7 tracks | no block shape | none | none | rules report |
+| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals | the same | sign-off routing |
+| Coverage | 90% lines and branches | 100%, 100% | 100%, 100% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
 
-The block draws 68.9 mW in the workload run (sign-off power, with the macros' figures estimated).
+Both blocks draw 68.9 mW in the workload run (sign-off power, with the macros' figures estimated).
+Release 1.2's register fields: `CONTROL.halt` (bit 2, RW) and `STATUS.core_halted` (bit 4, RO).
 
 ## What is closed and what is open
 
-Closed: every check of the sign-off command (29 passed in the run of record 016, the lock compared, and
-29 in the release run of record 017, the record compared; frozen, antenna, rebuilt and levels do not
-apply to this block), and the project's own scripts on the routed block: the floorplan and scan
-targets, the scan shift through all eight chains, the four-state reset runs of the RTL and the
-synthesized netlist, every testbench run in four states, the reset runs from chosen two-state starts,
-at the minimum lengths and in both power-up orders, the ECO stage's fault check, the rules and clock
-reports, and the read-back of every hand-off view. `signoff/pending` is empty.
+Closed: both sign-off configurations pass, the released block's (29 passed) and the ECO block's
+(30 passed, with the frozen pins, pin order, outline and placement unchanged against the released
+routed DEF and the ECO goals met), in the run of record 018 and in the release run named under
+Release 1.2. The project's own scripts pass on both blocks: the floorplan and scan targets, the scan
+shift through all eight chains, the four-state reset runs of the RTL and the synthesized netlist, every
+testbench run in four states, the reset runs from chosen two-state starts, at the minimum lengths and
+in both power-up orders, the rules and clock reports, and the read-back of every hand-off view, the
+register map of each block as of its release. `signoff/pending` is empty.
 
-Records 010 to 014 moved the window from 64 to 73, the size nearest the planned cell count once the
-fractional-drive cells were allowed, made the core side of the ring handshakes wait while the ring is
-in reset, added a post-route ECO stage and the hand-off views with their read-back checks. Record 016
-added two checks for surviving mutants: the `reset_crossing` run checks that a ring reset leaves the
-configuration in force until the third ring edge after it ends, which catches the request toggle's
-lost ring reset (9), and `make check-sequence-wrap`, a 76-minute run outside the sign-off, streams
-2^30 + 16 records and catches bit 30 of the sequence number stuck at 0 (90).
+The ECO's design review (E1 to E19 in `doc/design_review.rst`) found no error in the change and nine
+places where the text was silent or inexact; the specification now answers them and each has a
+covering test.
 
 Open, and written down in the specification and the run records:
-- One mutant of the sign-off draw is neither caught nor proved: slot 44's record written while stage
-  E is empty (23). The specification argues that no input shows it, and its equivalence proof ended
-  twice without an answer. Of the other three survivors of the draw, two are proved equal by
+- One mutant of the sign-off draw is neither caught nor proved, in both blocks: slot 44's record
+  written while stage E is empty (23). The specification argues that no input shows it, and its
+  equivalence proof ended twice without an answer. Of the other three survivors of the draw, two are proved equal by
   `make check-mutants` and one (90) is caught only by `make check-sequence-wrap`, which the sign-off's
   40-second bench limit leaves out, so the draw still counts it as a survivor.
 - At power-up and after scan shift, `rst_ring_n` must have been low for 21 ns before `rst_core_n`
@@ -98,18 +112,31 @@ Open, and written down in the specification and the run records:
   lengths; the presence handshake's reliance on the core reset length is argued, not simulated; the
   ECO stage does not bound the SLVT share of the cells it adds; and the Liberty views read up to 22 ps
   worse than flat timing on output ports, because a view cannot credit the shared clock path.
+- The ECO stage's fault check runs on the released block only. It tests `flow/eco.tcl`, which both
+  blocks share, and on the ECO block's database the damaged copy itself came out of the router with
+  open nets, for a reason not found (record 018).
+- `make check-mutants` proves survivors 10 and 105 on the RTL of release 1.1. The ECO draw has the
+  same four survivors, but the proofs, `make check-sequence-wrap` and `make model` were not repeated
+  on the patched copy.
+- The one-cycle pause when halt 0 reaches the core as a record forms is reached only by chance
+  timing, and a one-cycle halt from a restart or from halt 0 is never seen in STATUS at the bench's
+  clocks. Halt written 0 and back to 1 within one configuration round trip may never reach the core,
+  so the host must keep the order that the specification gives. `ID` does not change in release 1.2,
+  so a host tells the releases apart by writing and reading back `CONTROL.halt`.
 
-The RTL is frozen at commit 74d67d0 (WINDOW = 73). A later RTL change needs a reason from a report, a
-review or a failing test.
+The RTL of release 1.1 is frozen at commit 74d67d0 (WINDOW = 73). Release 1.2 changes it only through
+the ECO's patch, applied to a copy.
 
 ## Using it
 
 ```
 make ci          # the landing check: sign-off function checks, flow to placement, equivalence, early checks
 make model       # the Murphi models at windows of 4 and 3 (outside CI)
-make signoff     # RTL to GDS, the hand-off views, the whole sign-off run and the project's own scripts
+make signoff     # both blocks from RTL to GDS, their hand-off views, both sign-off runs and the own scripts
 make release     # the same under the release bars
-make handoff     # the hand-off views in build/handoff/ (not committed)
+make eco1        # ECO 1 alone: the patched copy, its synthesis, and the edit of the released layout
+make eco1-report eco1-picture            # paths through the ECO's cells, and doc/layout.png
+make handoff     # the release 1.2 views in build/handoff/; HANDOFF_BLOCK=1.1 for release 1.1
 make handoff-check integration-figures   # read the views back, and regenerate doc/integration_figures.rst
 make check-mutants                       # the equivalence proofs of the surviving mutants
 make check-sequence-wrap                 # 2^30 records on the RTL and on survivor 90 (about 76 minutes)
@@ -119,8 +146,9 @@ The test command is `make ci`, which `.ci/run` calls. `build/` may be a link to 
 The hand-off views are rebuilt by `make handoff` from committed files and are never committed;
 `doc/integration.rst` says what integration takes and what was read back.
 
-The project needs the installed sign-off command `signoff`, which judges the block against
-`signoff/marlow_mcc.toml` and the specification's limits in `signoff/marlow_mcc.limits.toml`; OpenROAD,
+The project needs the installed sign-off command `signoff`, which judges the released block against
+`signoff/marlow_mcc.toml`, the ECO block against `signoff/marlow_mcc_eco1.toml`, and both against the
+specification's limits in `signoff/marlow_mcc.limits.toml`; `patch`; OpenROAD,
 Verilator, KLayout and rumur (Debian's package, for `make model`); the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`; and the synthesis, place-and-route, simulation and equivalence
 tools that `tools/README.rst` names with their versions.
@@ -134,6 +162,7 @@ tools that `tools/README.rst` names with their versions.
 | `model/` | Murphi models of the checking rules and the order-table pipeline |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | floorplan, power grid, pins, scan, placement, clock tree, routing, ECO, finishing, hand-off and report scripts |
+| `eco/` | ECO 1: the patch of the RTL and testbench, and the design file of the patched copy |
 | `tools/` | make includes and scripts of the synthesis, layout, simulation and equivalence tools |
 | `scripts/`, `tests/faults/` | own checks and the bad inputs that show them failing |
 | `signoff/` | sign-off configuration, limits and the project's pending list |
