@@ -172,14 +172,17 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp
 # On the first it must mend the buffers and lift every hold slack to a margin of 12 ps, which makes it
 # add hold buffers across the block. On the second, where those cells and their nets are held with
 # dont-touch, it must fail.
+# ECO_FAULT_DB is the database that the copies are made from: the routing stage's, or for the ECO block the
+# final database (the edit's own routed database gave copies that the router left open, record 019).
 ECO_FAULT_DIR = $(LAYOUT_DIR)/eco_fault
+ECO_FAULT_DB ?= $(LAYOUT_DIR)/route.odb
 ECO_FAULT_HOLD_MARGIN := 12
 .PHONY: eco-fault
-eco-fault: $(LAYOUT_DIR)/route.odb
+eco-fault: $(ECO_FAULT_DB)
 	rm -rf $(ECO_FAULT_DIR)
 	for fault in downsize downsize_held; do \
 	  mkdir -p $(ECO_FAULT_DIR)/$$fault; \
-	  FAULT=$$fault FAULT_DB=$(LAYOUT_DIR)/route.odb FAULT_OUT=$(ECO_FAULT_DIR)/$$fault/route.odb \
+	  FAULT=$$fault FAULT_DB=$(ECO_FAULT_DB) FAULT_OUT=$(ECO_FAULT_DIR)/$$fault/route.odb \
 	    $(PNR_EXE) -exit tests/faults/eco_downsize.tcl > $(ECO_FAULT_DIR)/$$fault/fault.log 2>&1 \
 	    || { tail -20 $(ECO_FAULT_DIR)/$$fault/fault.log; exit 1; }; \
 	  grep '^Downsized' $(ECO_FAULT_DIR)/$$fault/fault.log; \
@@ -223,14 +226,17 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/merge_gds.py
 
 # Yield rules and clock targets
 # The rules report reads a DEF without remaking it, so that a damaged copy can be judged as it stands.
+# Its DEF and report are passed to the script in its own command and not exported, since an exported value
+# reaches every make below this one and would outrank the block that a later make names (release 1.2's
+# first clean-checkout run judged the released DEF as the ECO block's, record 019).
 OPENROAD_EXE ?= openroad
 RULES_DEF ?= $(LAYOUT_DIR)/final.def
-export RULES_DEF
-export RULES_REPORT ?= $(LAYOUT_DIR)/rules.rpt
+RULES_REPORT ?= $(LAYOUT_DIR)/rules.rpt
 .PHONY: rules-report rules-report-fault clock-report
 rules-report:
 	test -f $(RULES_DEF)
-	$(OPENROAD_EXE) -exit -no_init -threads 1 flow/rules_report.tcl > $(RULES_REPORT:.rpt=.log) 2>&1; \
+	RULES_DEF=$(RULES_DEF) RULES_REPORT=$(RULES_REPORT) \
+	  $(OPENROAD_EXE) -exit -no_init -threads 1 flow/rules_report.tcl > $(RULES_REPORT:.rpt=.log) 2>&1; \
 	  status=$$?; sed -n '/^Clock trunks/,$$p' $(RULES_REPORT:.rpt=.log); exit $$status
 
 # The same report on a copy of the final DEF with one M7 wire moved onto a reserved track must fail.
