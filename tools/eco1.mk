@@ -100,3 +100,15 @@ eco1-report: $(ECO1_FLOW)/final.def
 	    || { tail -20 $(ECO1_FLOW)/eco1_report_$$mode.log; exit 1; }; \
 	  echo "== $$mode"; grep -E '^(Startpoint|Endpoint|Path Group|Corner)|slack \(' $(ECO1_FLOW)/eco1_paths_$$mode.rpt; \
 	done
+
+# The formal mutant proofs of make check-mutants on the patched copy: each mutation is applied to the
+# patched sources and proven against them, with the same expected verdicts as on the released RTL.
+.PHONY: eco1-check-mutants
+eco1-check-mutants: $(ECO1_SRC)/patched
+	@status=0; \
+	for entry in $(MUTANT_PROOFS); do \
+	  IFS=: read -r name top clock reset expect files <<< "$$entry"; \
+	  ( cd $(ECO1_SRC) && $(CURDIR)/tools/eqcheck/mutant.sh $(CURDIR)/tests/cases/mutants/$$name.patch \
+	    $$top $$clock $$reset $$expect $${files//,/ } ) || status=1; \
+	done; \
+	exit $$status
