@@ -89,6 +89,13 @@ passed. The same scripts passed on the released block, the register map as of re
 fields), except the ECO stage's fault check, which did not run, because make read its prerequisite
 before the block folder was set; after the fix (679ee71) it passed alone on the released block.
 
+Correction, from record 019: in this run the ECO block's rules report read the released block's DEF,
+because the rules report's DEF was exported from the make above it, and the ECO hand-off copied a
+rules report of the ECO DEF from an earlier run in the same checkout. The ECO block's rules figures
+(padding, trunks, reserved tracks) therefore come from that earlier run on the same routed DEF (MD5
+46801338), not from this one. The fix is commit af989a6; the release run of record 019 ran the report
+on the ECO DEF.
+
 The testbench of this run (97b51d0) was the first version of the patch. The directed cases for the
 design review (069fc37) came after it and change only the ``ring`` and ``reset_crossing`` runs; the
 release run of record 019 runs them.

@@ -23,16 +23,16 @@ and testbench, `flow/eco1_edit.tcl` adds 23 cells to the routed database of rele
 `signoff/marlow_mcc_eco1.toml` judges the result with the same limits and the release's pins, outline
 and placement frozen (record 018).
 
-Release 1.2 is not yet signed off from a clean checkout. At commit 97b51d0, in the working checkout,
-`make signoff --record` gave SIGNOFF PASS for both configurations and every project script passed on
-both blocks but one, the released block's ECO fault check, which a make error kept from running and
-which passed alone once fixed (record 018). A fresh clone of commit eb3cc20 passed the landing check,
-`.ci/run` with only PATH set (ci: 7 passed, 0 failed, 16 minutes, the ECO configuration's function
-checks among them), and rebuilt both routed DEFs byte for byte (MD5 2d182672 and 46801338). Its
-`make release`, which runs both configurations under the release bars and every project script on both
-blocks, was started and had not finished when this session ended; it is the open step before the
-release is tagged. Not run for release 1.2: `make model`, `make check-mutants` and
-`make check-sequence-wrap` on the patched copy.
+Release 1.2 is commit 0e50fa7 (record 019). A fresh clone of it ran `make release`, with only PATH set,
+and exited 0 in 75 minutes: both routed DEFs rebuilt byte for byte (MD5 2d182672 for release 1.1,
+46801338 for the ECO block), SIGNOFF PASS for `signoff/marlow_mcc.toml` (29 passed) and for
+`signoff/marlow_mcc_eco1.toml` (30 passed, frozen and goals among them) under the release bars, and
+every project script passed on both blocks, the ECO stage's fault check included. A second fresh clone
+passed the landing check, `.ci/run` with only PATH set (ci: 7 passed, 0 failed, 14 minutes). Run on the
+patched copy outside the release run: the formal mutant proofs of `make check-mutants` (`make
+eco1-check-mutants`, all four verdicts as on release 1.1) and `make check-sequence-wrap` (the patched
+RTL passes 2^30 + 16 records, and survivor 90 is caught on the first record with bit 30 set). `make
+model` was not run again, because its models read no RTL and cover nothing that the ECO changes.
 
 ## Release 1.1
 
@@ -43,9 +43,10 @@ byte (MD5 2d182672), `make signoff` judges it by `signoff/marlow_mcc.toml` besid
 
 ## Targets and results
 
-The release 1.1 column gives the sign-off run of record 016 at commit fa5101f on the layout of commit
-aeec04f (routed DEF MD5 2d182672), and the release 1.2 column the sign-off run of record 018 at commit
-97b51d0 on the ECO block (routed DEF MD5 46801338), with the project's own scripts on each layout.
+Both columns give the release run of record 019 at commit 0e50fa7, from a clean checkout: the release
+1.1 column its sign-off of the released layout (routed DEF MD5 2d182672, the same figures as records
+016 to 018), the release 1.2 column its sign-off of the ECO block (routed DEF MD5 46801338), with the
+project's own scripts on each layout.
 
 | Target | Required | Release 1.1 | Release 1.2 (ECO 1) | Source |
 |---|---|---|---|---|
@@ -76,23 +77,23 @@ Release 1.2's register fields: `CONTROL.halt` (bit 2, RW) and `STATUS.core_halte
 
 ## What is closed and what is open
 
-Closed: both sign-off configurations pass, the released block's (29 passed) and the ECO block's
-(30 passed, with the frozen pins, pin order, outline and placement unchanged against the released
-routed DEF and the ECO goals met), in the run of record 018 and in the release run named under
-Release 1.2. The project's own scripts pass on both blocks: the floorplan and scan targets, the scan
-shift through all eight chains, the four-state reset runs of the RTL and the synthesized netlist, every
-testbench run in four states, the reset runs from chosen two-state starts, at the minimum lengths and
-in both power-up orders, the rules and clock reports, and the read-back of every hand-off view, the
-register map of each block as of its release. `signoff/pending` is empty.
+Closed: both sign-off configurations pass, the released block's (29 passed) and the ECO block's (30
+passed, with the frozen pins, pin order, outline and placement unchanged against the released routed DEF
+and the ECO goals met), in the release run of record 019 from a clean checkout. The project's own
+scripts pass on both blocks: the floorplan and scan targets, the scan shift through all eight chains,
+the four-state reset runs of the RTL and the synthesized netlist, every testbench run in four states,
+the reset runs from chosen two-state starts, at the minimum lengths and in both power-up orders, the
+rules and clock reports, and the read-back of every hand-off view, the register map of each block as of
+its release. `signoff/pending` is empty.
 
 The ECO's design review (E1 to E19 in `doc/design_review.rst`) found no error in the change and nine
 places where the text was silent or inexact; the specification now answers them and each has a
 covering test.
 
 Open, and written down in the specification and the run records:
-- One mutant of the sign-off draw is neither caught nor proved, in both blocks: slot 44's record
-  written while stage E is empty (23). The specification argues that no input shows it, and its
-  equivalence proof ended twice without an answer. Of the other three survivors of the draw, two are proved equal by
+- One mutant of the sign-off draw is neither caught nor proved, in both blocks: slot 44's record written
+  while stage E is empty (23). The specification argues that no input shows it, and its equivalence
+  proof ended twice without an answer. Of the other three survivors of the draw, two are proved equal by
   `make check-mutants` and one (90) is caught only by `make check-sequence-wrap`, which the sign-off's
   40-second bench limit leaves out, so the draw still counts it as a survivor.
 - At power-up and after scan shift, `rst_ring_n` must have been low for 21 ns before `rst_core_n`
@@ -112,12 +113,12 @@ Open, and written down in the specification and the run records:
   lengths; the presence handshake's reliance on the core reset length is argued, not simulated; the
   ECO stage does not bound the SLVT share of the cells it adds; and the Liberty views read up to 22 ps
   worse than flat timing on output ports, because a view cannot credit the shared clock path.
-- The ECO stage's fault check runs on the released block only. It tests `flow/eco.tcl`, which both
-  blocks share, and on the ECO block's database the damaged copy itself came out of the router with
-  open nets, for a reason not found (record 018).
-- `make check-mutants` proves survivors 10 and 105 on the RTL of release 1.1. The ECO draw has the
-  same four survivors, but the proofs, `make check-sequence-wrap` and `make model` were not repeated
-  on the patched copy.
+- The ECO stage's fault check damages the ECO block's final database, because copies damaged from
+  the edit's own routed database, which holds the same layout, came out of the router with open nets,
+  for a reason not found (records 018 and 019).
+- The ECO's mutant draw has the same four survivors as release 1.1. On the patched copy the proofs of
+  `make check-mutants` give the same verdicts and `make check-sequence-wrap` catches survivor 90
+  there too (record 019); survivor 23 stays open, as above.
 - The one-cycle pause when halt 0 reaches the core as a record forms is reached only by chance
   timing, and a one-cycle halt from a restart or from halt 0 is never seen in STATUS at the bench's
   clocks. Halt written 0 and back to 1 within one configuration round trip may never reach the core,
@@ -140,6 +141,8 @@ make handoff     # the release 1.2 views in build/handoff/; HANDOFF_BLOCK=1.1 fo
 make handoff-check integration-figures   # read the views back, and regenerate doc/integration_figures.rst
 make check-mutants                       # the equivalence proofs of the surviving mutants
 make check-sequence-wrap                 # 2^30 records on the RTL and on survivor 90 (about 76 minutes)
+make eco1-check-mutants                  # the same proofs on the ECO's patched copy
+make check-sequence-wrap DESIGN_JSON=eco/design.json BENCH_DIR=build/eco1/bench WRAP_ROOT=build/eco1/src/
 ```
 
 The test command is `make ci`, which `.ci/run` calls. `build/` may be a link to a folder elsewhere.
