@@ -35,8 +35,7 @@ endif
 BLOCK_1.1 := HANDOFF_BLOCK=1.1 CHECK_DEF=build/flow/final.def SCAN_NETLIST=build/flow/final.v
 BLOCK_ECO1 := HANDOFF_BLOCK=eco1 LAYOUT_DIR=build/eco1/flow CHECK_DEF=build/eco1/flow/final.def \
   CHECK_SYNTH=build/eco1/flow/synth.v SCAN_NETLIST=build/eco1/flow/final.v XPROP_NETLIST=build/eco1/flow/synth.v \
-  DESIGN_JSON=eco/design.json BENCH_DIR=build/eco1/bench CHECKS_DIR=build/eco1/checks \
-  ECO_FAULT_DB=build/eco1/flow/final.odb
+  DESIGN_JSON=eco/design.json BENCH_DIR=build/eco1/bench CHECKS_DIR=build/eco1/checks
 
 include tools/flow.mk
 include tools/eco1.mk
@@ -85,9 +84,8 @@ SIGNOFF_CHECKS := check-floorplan check-scan check-xprop rules-report rules-repo
   bench-four-state bench-starts bench-minimum-resets bench-power-order eco-fault handoff-check \
   handoff-check-faults
 
-# Both blocks run every own check. The ECO stage's fault check damages the ECO block's final database: the
-# damaged copies made from the edit's own routed database came out of the router with 12 open nets, while
-# the same layout read from the final database routes clean (records 018 and 019).
+# Both blocks run every own check, the ECO stage's fault check on the routed database that the ECO stage
+# starts from, as in the released flow (records 019 and 020).
 SIGNOFF_ECO1_CHECKS := $(SIGNOFF_CHECKS)
 
 # The two blocks are judged side by side, each into a log of its own that is shown when both are done.

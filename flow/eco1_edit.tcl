@@ -7,6 +7,11 @@
 # The answer bits of the ring frame and the FIFO's pop take the new terms through one added gate each.
 
 set started [clock seconds]
+# The libraries come first: they set the units in which the layer resistances and capacitances below are
+# read. Without them the values were stored a thousand and a trillion times off, and the router then tore
+# up far more wiring than the edit touched (record 020).
+set corners {slow fast}
+source $::env(FLOW_DIR)/corners.tcl
 read_db $::env(ECO_START)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
