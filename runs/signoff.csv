@@ -34,8 +34,8 @@ marlow_mcc_eco1,exceptions,14
 marlow_mcc_eco1,hold_slack_ns,0.007938
 marlow_mcc_eco1,max_delays_ns,1
 marlow_mcc_eco1,period_ns,1.111
-marlow_mcc_eco1,power_mw,68.9048
-marlow_mcc_eco1,setup_slack_ns,0.115799
+marlow_mcc_eco1,power_mw,68.9033
+marlow_mcc_eco1,setup_slack_ns,0.116106
 marlow_mcc_eco1,synth_cells,40441
 marlow_mcc_eco1,timed_endpoints,50378
-marlow_mcc_eco1,wire_length_um,391426
+marlow_mcc_eco1,wire_length_um,390993
