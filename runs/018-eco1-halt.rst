@@ -80,7 +80,8 @@ scripts on each block, and wrote the ECO block's rows of ``runs/signoff.csv``::
    goals: cells_added 23 (at most 250), cells_moved 0, cells_removed 0, cells_resized 0, nets_rerouted 798
 
 The sign-off counts 798 nets routed again where the edit destroyed 59, because the router moved the
-wires of neighbours around the new pins. On the ECO block the floorplan check, scan shift through all
+wires of neighbours around the new pins. (Record 020 found why it moved so many: the edit had stored the
+layer resistances and capacitances in the wrong units. With that fixed the count is 64.) On the ECO block the floorplan check, scan shift through all
 8 chains, the four-state reset checks, the rules report and its bad copy, the clock report (core
 insertion 282.8 ps SS, skew 21.1 ps), 12 of 12 testbench runs in four states, ``bench-starts`` 5 of 5,
 ``bench-minimum-resets`` 5 of 5, ``bench-power-order`` 4 legal of 4 and 4 late caught,

@@ -1,5 +1,10 @@
-Release 1.2 at commit 0e50fa7
-=============================
+Release 1.2 candidate at commit 0e50fa7
+=======================================
+
+This candidate passed its release run, but it is not release 1.2: record 020 found why the ECO block's
+damaged copies routed open (the edit stored its layer resistances and capacitances in the wrong
+units), fixed the edit, and made release 1.2 from the fixed ECO block. The figures below are those of
+this candidate.
 
 Release 1.2 is ECO 1 (halt on the first violation, record 018) on the layout of release 1.1. Since
 record 018 it gained the design review's directed cases in the ``ring`` and ``reset_crossing`` runs
@@ -43,8 +48,8 @@ The ECO block's final database holds the same layout as the edit's (their DEFs a
 the header line, and the ECO repair stage changed nothing), yet only the edit's own database makes the
 router rip up far beyond the damaged nets. Removing the filler first did not change it, and neither did
 reading the edit's database with the constraints or the layer resistances loaded and writing it again.
-The cause was not found. The check now damages the ECO block's final database (``ECO_FAULT_DB``), and
-``make signoff`` runs every own check on both blocks.
+The cause was not found here (record 020 found it). The check now damages the ECO block's final
+database (``ECO_FAULT_DB``), and ``make signoff`` runs every own check on both blocks.
 
 Release run
 -----------
@@ -135,7 +140,8 @@ Not done
 --------
 
 - Why the ECO edit's own routed database makes the router rip up far around a resized cell is not
-  known; the fault check works around it by damaging the final database.
+  known here; the fault check works around it by damaging the final database. (Record 020 found the
+  cause and fixed the edit.)
 - The open items of record 018 on the testbench stand: the one-cycle pause from halt 0 is reached only
   by chance timing, and a one-cycle halt from a restart or from halt 0 is never seen in STATUS at the
   bench's clocks.

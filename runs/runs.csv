@@ -34,3 +34,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 018-eco1-halt,97b51d0,signoff,115.8,0,7.9,0,0,7884,50022
 019-release-1.2,0e50fa7,signoff,115.4,0,7.9,0,0,7880,49999
 019-release-1.2-eco1,0e50fa7,signoff,115.8,0,7.9,0,0,7884,50022
+020-release-1.2,a64a6de,signoff,115.4,0,7.9,0,0,7880,49999
+020-release-1.2-eco1,a64a6de,signoff,116.1,0,7.9,0,0,7884,50022

@@ -9,7 +9,7 @@ flat level, `marlow_mcc`, on ASAP7 at 900 MHz, with eight SRAM macros, and is pl
 
 <img src="doc/layout.png" width="240" alt="Routed layout of marlow_mcc">
 
-The picture is the ECO 1 block of record 018, drawn from its GDS: the eight macros as outlines over the
+The picture is the ECO 1 block of record 020, drawn from its GDS: the eight macros as outlines over the
 dimmed routing (the store table on the west edge, the FIFO and order-table register files beside it,
 the log in the south-east corner), the graph matrix outlined in the south centre, and the 23 cells
 that ECO 1 added as red spots in the ring node.
@@ -23,16 +23,20 @@ and testbench, `flow/eco1_edit.tcl` adds 23 cells to the routed database of rele
 `signoff/marlow_mcc_eco1.toml` judges the result with the same limits and the release's pins, outline
 and placement frozen (record 018).
 
-Release 1.2 is commit 0e50fa7 (record 019). A fresh clone of it ran `make release`, with only PATH set,
-and exited 0 in 75 minutes: both routed DEFs rebuilt byte for byte (MD5 2d182672 for release 1.1,
-46801338 for the ECO block), SIGNOFF PASS for `signoff/marlow_mcc.toml` (29 passed) and for
+Release 1.2 is commit a64a6de (record 020). A fresh clone of it ran `make release`, with only PATH set,
+and exited 0 in 70 minutes: both routed DEFs rebuilt byte for byte (MD5 2d182672 for release 1.1,
+4536df86 for the ECO block), SIGNOFF PASS for `signoff/marlow_mcc.toml` (29 passed) and for
 `signoff/marlow_mcc_eco1.toml` (30 passed, frozen and goals among them) under the release bars, and
-every project script passed on both blocks, the ECO stage's fault check included. A second fresh clone
-passed the landing check, `.ci/run` with only PATH set (ci: 7 passed, 0 failed, 14 minutes). Run on the
-patched copy outside the release run: the formal mutant proofs of `make check-mutants` (`make
-eco1-check-mutants`, all four verdicts as on release 1.1) and `make check-sequence-wrap` (the patched
-RTL passes 2^30 + 16 records, and survivor 90 is caught on the first record with bit 30 set). `make
-model` was not run again, because its models read no RTL and cover nothing that the ECO changes.
+every project script passed on both blocks, the ECO stage's fault check included. Record 020 also fixed
+the edit, which had stored the layer resistances and capacitances in the wrong units, so that the router
+rewired 780 released nets around it; the ECO now changes the wires of 41 (the sign-off counts 64 nets
+routed again, against 798 for the candidate of record 019). A second fresh clone passed the landing
+check, `.ci/run` with only PATH set (ci: 7 passed, 0 failed, 13 minutes). Run on the patched copy
+outside the release run: the formal mutant proofs of `make check-mutants` (`make eco1-check-mutants`,
+all four verdicts as on release 1.1) and `make check-sequence-wrap` (the patched RTL passes 2^30 + 16
+records, and survivor 90 is caught on the first record with bit 30 set), both in record 019 on the same
+RTL. `make model` was not run again, because its models read no RTL and cover nothing that the ECO
+changes.
 
 ## Release 1.1
 
@@ -43,17 +47,17 @@ byte (MD5 2d182672), `make signoff` judges it by `signoff/marlow_mcc.toml` besid
 
 ## Targets and results
 
-Both columns give the release run of record 019 at commit 0e50fa7, from a clean checkout: the release
+Both columns give the release run of record 020 at commit a64a6de, from a clean checkout: the release
 1.1 column its sign-off of the released layout (routed DEF MD5 2d182672, the same figures as records
-016 to 018), the release 1.2 column its sign-off of the ECO block (routed DEF MD5 46801338), with the
+016 to 019), the release 1.2 column its sign-off of the ECO block (routed DEF MD5 4536df86), with the
 project's own scripts on each layout.
 
 | Target | Required | Release 1.1 | Release 1.2 (ECO 1) | Source |
 |---|---|---|---|---|
-| Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | setup slack +115.4 ps | +115.8 ps | sign-off slack |
+| Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | setup slack +115.4 ps | +116.1 ps | sign-off slack |
 | Trace and ring clocks | 625 MHz, 100 MHz | met in both modes | met in both modes | sign-off slack |
 | Hold, every mode and corner | 8 ps uncertainty, FF too | +7.9 ps worst (FF) | +7.9 ps | sign-off slack |
-| Scan shift mode | 100 MHz on every clock | setup +481.4 ps, hold +7.9 ps | +333.0 ps, +7.9 ps | sign-off slack |
+| Scan shift mode | 100 MHz on every clock | setup +481.4 ps, hold +7.9 ps | +358.1 ps, +7.9 ps | sign-off slack |
 | Throughput | 1 event per core cycle | 1.000 | 1.000 | testbench `workload` |
 | FIFO head to violation record | at most 11 core cycles | 8 | 8 | testbench `workload` |
 | Events checked after the halting one | a fixed bound | none (no halt) | at most 7, 7 from a full FIFO | testbench, specification |
@@ -63,7 +67,7 @@ project's own scripts on each layout.
 | Outline | about 2:3, long side vertical, 48% start | 129.2 x 193.9 um core, 1.501, 47.96% | the same | floorplan check |
 | Die area | at most 26,500 um2 | 25,743 um2 (131.3 x 196.0 um) | the same | sign-off goals |
 | Placed cells | about 50,000 | 49,999 | 50,022 | sign-off placement |
-| ECO cells | at most 250 added, none moved or removed | | 23 added, 0 moved, removed or resized | sign-off frozen, goals |
+| ECO cells | at most 250 added, none moved or removed | | 23 added, 0 moved, removed or resized; 64 nets routed again | sign-off frozen, goals |
 | Static IR drop | 3% per rail | 2.31% (16.2 mV) | 2.31% | sign-off ir |
 | Clock trunks on M6 and M7 | at least 90% | 97.5% | 97.5% | rules report |
 | Padding on 4+ signal-pin cells | every listed cell | 32,783 of 32,783 | 32,798 of 32,798 | rules report |
@@ -79,12 +83,12 @@ Release 1.2's register fields: `CONTROL.halt` (bit 2, RW) and `STATUS.core_halte
 
 Closed: both sign-off configurations pass, the released block's (29 passed) and the ECO block's (30
 passed, with the frozen pins, pin order, outline and placement unchanged against the released routed DEF
-and the ECO goals met), in the release run of record 019 from a clean checkout. The project's own
+and the ECO goals met), in the release run of record 020 from a clean checkout. The project's own
 scripts pass on both blocks: the floorplan and scan targets, the scan shift through all eight chains,
 the four-state reset runs of the RTL and the synthesized netlist, every testbench run in four states,
 the reset runs from chosen two-state starts, at the minimum lengths and in both power-up orders, the
-rules and clock reports, and the read-back of every hand-off view, the register map of each block as of
-its release. `signoff/pending` is empty.
+rules and clock reports, the ECO stage's fault check, and the read-back of every hand-off view, the
+register map of each block as of its release. `signoff/pending` is empty.
 
 The ECO's design review (E1 to E19 in `doc/design_review.rst`) found no error in the change and nine
 places where the text was silent or inexact; the specification now answers them and each has a
@@ -113,9 +117,6 @@ Open, and written down in the specification and the run records:
   lengths; the presence handshake's reliance on the core reset length is argued, not simulated; the
   ECO stage does not bound the SLVT share of the cells it adds; and the Liberty views read up to 22 ps
   worse than flat timing on output ports, because a view cannot credit the shared clock path.
-- The ECO stage's fault check damages the ECO block's final database, because copies damaged from
-  the edit's own routed database, which holds the same layout, came out of the router with open nets,
-  for a reason not found (records 018 and 019).
 - The ECO's mutant draw has the same four survivors as release 1.1. On the patched copy the proofs of
   `make check-mutants` give the same verdicts and `make check-sequence-wrap` catches survivor 90
   there too (record 019); survivor 23 stays open, as above.
