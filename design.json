@@ -18,6 +18,7 @@
     "rtl/checker_pipeline.sv",
     "rtl/violation_log.sv",
     "rtl/ring_core_side.sv",
+    "rtl/revision_tie.sv",
     "rtl/ring_node.sv",
     "rtl/marlow_mcc.sv"
   ],

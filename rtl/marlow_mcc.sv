@@ -36,6 +36,7 @@ module marlow_mcc #(
   logic         cfg_enable;
   logic         cfg_tso;
   logic         cfg_restart;
+  logic         core_halted;
 
   logic         record_valid;
   logic [127:0] record_data;
@@ -87,7 +88,7 @@ module marlow_mcc #(
     .trace_data  (trace_data),
     .clk_core    (clk_core),
     .core_reset  (core_reset),
-    .pop_enable  (cfg_enable),
+    .pop_enable  (cfg_enable && !core_halted),
     .out_valid   (record_valid),
     .out_data    (record_data),
     .core_clear  (core_clear),
@@ -147,8 +148,10 @@ module marlow_mcc #(
     .node_id        (ring_node_id),
     .clk_core       (clk_core),
     .core_reset     (core_reset),
+    .core_clear     (core_clear),
     .scan_en        (scan_en),
     .cfg_enable     (cfg_enable),
+    .core_halted    (core_halted),
     .cfg_tso        (cfg_tso),
     .cfg_restart    (cfg_restart),
     .ev_valid       (ev_valid),

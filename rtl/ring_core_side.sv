@@ -4,23 +4,27 @@
 // a core reset it stays disabled until the first configuration transfer, which
 // restarts the checker, and it announces itself to the ring side again only
 // after the ring side has seen it go down. While either side is in reset, our
-// half of all three handshakes stays at its reset values.
+// half of all three handshakes stays at its reset values. With halt on, the
+// first violation record halts the checker's intake until a restart or until
+// halt is turned off.
 module ring_core_side (
   input  logic           clk_core,
   input  logic           core_reset,
+  input  logic           core_clear,
   input  logic           scan_en,
   input  logic           ring_reset,
   input  logic           cfg_request,
-  input  logic [2:0]     cfg_word,
+  input  logic [3:0]     cfg_word,
   output logic           cfg_acknowledge,
   output logic           snapshot_request,
-  output logic [289:0]   snapshot_word,
+  output logic [290:0]   snapshot_word,
   input  logic           snapshot_acknowledge,
   output logic           core_running,
   input  logic           running_echo,
   output logic           cfg_enable,
   output logic           cfg_tso,
   output logic           cfg_restart,
+  output logic           core_halted,
   input  logic           ev_valid,
   input  logic           ev_unchecked,
   input  logic [3:0]     ev_class,
@@ -34,7 +38,8 @@ module ring_core_side (
 
   logic                       cfg_request_seen;
   logic                       cfg_transfer;
-  logic [2:0]                 cfg_capture;
+  logic [3:0]                 cfg_capture;
+  logic                       cfg_halt;
   logic                       cfg_apply;
   logic                       first_transfer;
   logic                       restart_now;
@@ -97,6 +102,7 @@ module ring_core_side (
     if (core_reset) begin
       first_transfer <= 1'b1;
       cfg_enable <= 1'b0;
+      cfg_halt <= 1'b0;
       cfg_tso <= 1'b0;
       cfg_restart <= 1'b0;
     end else begin
@@ -104,10 +110,23 @@ module ring_core_side (
       cfg_restart <= restart_now;
       if (cfg_apply) begin
         cfg_enable <= cfg_capture[0];
+        cfg_halt <= cfg_capture[3];
       end
       if (restart_now) begin
         cfg_tso <= cfg_capture[1];
       end
+    end
+  end
+
+  // Halted state
+  // Set by the first violation record that forms while halt is on, whether the
+  // log takes it or drops it, and cleared by any restart or by halt off. The
+  // top level stops taking records from the FIFO while it is set.
+  always_ff @(posedge clk_core) begin
+    if (core_reset || core_clear || cfg_restart) begin
+      core_halted <= 1'b0;
+    end else begin
+      core_halted <= cfg_halt && (core_halted || (ev_valid && ev_class != 4'd0));
     end
   end
 
@@ -192,7 +211,7 @@ module ring_core_side (
   );
 
   always_ff @(posedge snapshot_clock) begin
-    snapshot_word <= {cfg_tso, cfg_enable, counter};
+    snapshot_word <= {core_halted, cfg_tso, cfg_enable, counter};
   end
 
 endmodule

@@ -1,8 +1,9 @@
 // Register ring node. Every frame leaves one ring cycle after it arrives, and a
 // request addressed to this node leaves as its own response, so the node never
 // holds a frame. The ring side keeps CONTROL and SCRATCH, sends the checker's
-// configuration to the core side and reads counters from shadows that the core
-// side refreshes continuously. The forwarding register has no reset, so a node
+// configuration (enable, mode, halt and the restart flag) to the core side and
+// reads counters and status from shadows that the core side refreshes
+// continuously. The forwarding register has no reset, so a node
 // in reset still passes every frame on and answers none.
 module ring_node #(
   parameter int WINDOW = 73
@@ -16,8 +17,10 @@ module ring_node #(
   input  logic [5:0]  node_id,
   input  logic        clk_core,
   input  logic        core_reset,
+  input  logic        core_clear,
   input  logic        scan_en,
   output logic        cfg_enable,
+  output logic        core_halted,
   output logic        cfg_tso,
   output logic        cfg_restart,
   input  logic        ev_valid,
@@ -38,7 +41,9 @@ module ring_node #(
   localparam logic [7:0] REG_FIRST_COUNTER = 8'h10;
   localparam int COUNTERS = 9;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D43_0000 | 32'(WINDOW);
+  localparam logic [3:0] REVISION = 4'd1;
+
+  logic [3:0]          revision;
 
   logic [1:0]          frame_kind;
   logic [5:0]          frame_node;
@@ -52,6 +57,7 @@ module ring_node #(
 
   logic                control_enable;
   logic                control_mode;
+  logic                control_halt;
   logic                control_write;
   logic                enable_rising;
   logic [31:0]         scratch;
@@ -61,17 +67,17 @@ module ring_node #(
   logic                restart_sending;
 
   logic                cfg_request;
-  logic [2:0]          cfg_word;
+  logic [3:0]          cfg_word;
   logic                cfg_acknowledge;
   logic                cfg_acknowledge_seen;
   logic                cfg_launch;
 
   logic                snapshot_request;
-  logic [289:0]        snapshot_word;
+  logic [290:0]        snapshot_word;
   logic                snapshot_request_seen;
   logic                snapshot_acknowledge;
   logic                snapshot_take;
-  logic [289:0]        shadow;
+  logic [290:0]        shadow;
   logic                shadow_clock;
   logic                shadows_valid;
 
@@ -94,14 +100,21 @@ module ring_node #(
   assign enable_rising = control_write && frame_data[0] && !control_enable;
 
   // Register read
-  assign status = {28'd0, shadow[289] && shadows_valid, shadow[288] && shadows_valid, restart_waiting || restart_sending, shadows_valid};
+  revision_tie #(
+    .WIDTH (4),
+    .VALUE (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
+  assign status = {27'd0, shadow[290] && shadows_valid, shadow[289] && shadows_valid, shadow[288] && shadows_valid, restart_waiting || restart_sending, shadows_valid};
 
   always_comb begin
     read_value = 32'd0;
     if (frame_register == REG_ID) begin
-      read_value = ID_VALUE;
+      read_value = {16'h4D43, 4'd0, revision, 8'(WINDOW)};
     end else if (frame_register == REG_CONTROL) begin
-      read_value = {30'd0, control_mode, control_enable};
+      read_value = {29'd0, control_halt, control_mode, control_enable};
     end else if (frame_register == REG_STATUS) begin
       read_value = status;
     end else if (frame_register == REG_SCRATCH) begin
@@ -117,7 +130,7 @@ module ring_node #(
 
   always_comb begin
     if (control_write) begin
-      written_value = {30'd0, frame_data[1:0]};
+      written_value = {29'd0, frame_data[2:0]};
     end else if (scratch_write) begin
       written_value = frame_data;
     end else begin
@@ -142,9 +155,11 @@ module ring_node #(
     if (ring_reset) begin
       control_enable <= 1'b0;
       control_mode <= 1'b0;
+      control_halt <= 1'b0;
     end else if (control_write) begin
       control_enable <= frame_data[0];
       control_mode <= frame_data[1];
+      control_halt <= frame_data[2];
     end
   end
 
@@ -194,7 +209,7 @@ module ring_node #(
       cfg_word <= '0;
     end else if (cfg_launch) begin
       cfg_request <= !cfg_request;
-      cfg_word <= {restart_waiting, control_mode, control_enable};
+      cfg_word <= {control_halt, restart_waiting, control_mode, control_enable};
     end
   end
 
@@ -244,6 +259,7 @@ module ring_node #(
   ring_core_side u_core_side (
     .clk_core             (clk_core),
     .core_reset           (core_reset),
+    .core_clear           (core_clear),
     .scan_en              (scan_en),
     .ring_reset           (ring_reset),
     .cfg_request          (cfg_request),
@@ -255,6 +271,7 @@ module ring_node #(
     .core_running         (core_running),
     .running_echo         (running_echo),
     .cfg_enable           (cfg_enable),
+    .core_halted          (core_halted),
     .cfg_tso              (cfg_tso),
     .cfg_restart          (cfg_restart),
     .ev_valid             (ev_valid),
