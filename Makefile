@@ -5,53 +5,23 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 SIGNOFF_CONFIG := signoff/marlow_mcc.toml
-SIGNOFF_ECO1_CONFIG := signoff/marlow_mcc_eco1.toml
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 
-# Blocks
-# Release 1.1 is the released layout, and release 1.2 is ECO 1 on it. The hand-off views are the ECO
-# block's unless HANDOFF_BLOCK = 1.1 asks for the released block's.
-HANDOFF_BLOCK ?= eco1
-ifeq ($(HANDOFF_BLOCK),eco1)
-HANDOFF_LAYOUT := build/eco1/flow
-HANDOFF_DIR := build/handoff
-SIGNOFF_REPORT := build/signoff/marlow_mcc_eco1/report.json
-HANDOFF_DESIGN_JSON := eco/design.json
-HANDOFF_BENCH_DIR := build/eco1/bench
-REGISTER_MAP_RELEASE :=
-else ifeq ($(HANDOFF_BLOCK),1.1)
-HANDOFF_LAYOUT := build/flow
-HANDOFF_DIR := build/handoff-1.1
-SIGNOFF_REPORT := build/signoff/marlow_mcc/report.json
-HANDOFF_DESIGN_JSON := design.json
-HANDOFF_BENCH_DIR := build/bench
-REGISTER_MAP_RELEASE := 1.1
-else
-$(error HANDOFF_BLOCK is eco1 or 1.1, not $(HANDOFF_BLOCK))
-endif
-
-# The own checks' settings for each block
-BLOCK_1.1 := HANDOFF_BLOCK=1.1 CHECK_DEF=build/flow/final.def SCAN_NETLIST=build/flow/final.v
-BLOCK_ECO1 := HANDOFF_BLOCK=eco1 LAYOUT_DIR=build/eco1/flow CHECK_DEF=build/eco1/flow/final.def \
-  CHECK_SYNTH=build/eco1/flow/synth.v SCAN_NETLIST=build/eco1/flow/final.v XPROP_NETLIST=build/eco1/flow/synth.v \
-  DESIGN_JSON=eco/design.json BENCH_DIR=build/eco1/bench CHECKS_DIR=build/eco1/checks
-
 include tools/flow.mk
-include tools/eco1.mk
 include tools/sim.mk
 include tb/sequence_wrap.mk
 include tools/checks.mk
 include model/model.mk
 include tools/handoff.mk
 
-.PHONY: all ci ci-function ci-eco1-function ci-early signoff signoff-run signoff-run-eco1 release model clean
+.PHONY: all ci ci-function ci-early signoff signoff-run release model clean
 
-all: gds eco1 handoff
+all: gds handoff
 
 # Landing check
 # Each step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := ci-function ci-eco1-function place equivalence ci-early check-floorplan check-floorplan-faults
+CI_STEPS := ci-function place equivalence ci-early check-floorplan check-floorplan-faults
 
 ci:
 	@passed=0; failed=0; \
@@ -66,50 +36,56 @@ ci:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
 
-ci-eco1-function: eco1-src
-	signoff run $(SIGNOFF_ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/ci-eco1-function
-
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
 
 # Full sign-off from a clean checkout
-# Both blocks are built and judged, the released one and ECO 1 on it, each by its own configuration.
-# The sign-off command judges the routed block, and our own scripts cover what it does not measure:
-# floorplan and scan targets, scan shift, four-state reset, yield rules and the clock tree's figures,
-# every testbench run in four states, the reset runs from chosen two-state starts, at the minimum
-# lengths and in both power-up orders, the ECO stage's fault check,
-# and the read-back of every hand-off view.
+# The sign-off command judges the routed block, with release 1.2's routed DEF rebuilt from its commit as the
+# start of its frozen outline and pins. Our own scripts cover what it does not measure: floorplan and scan
+# targets, scan shift, four-state reset, yield rules and the clock tree's figures, the spare cells, every
+# testbench run in four states, the reset runs from chosen two-state starts, at the minimum lengths and in
+# both power-up orders, the ECO stage's fault check, and the read-back of every hand-off view.
 SIGNOFF_CHECKS := check-floorplan check-scan check-xprop rules-report rules-report-fault clock-report \
-  bench-four-state bench-starts bench-minimum-resets bench-power-order eco-fault handoff-check \
-  handoff-check-faults
+  spare-report spare-report-faults bench-four-state bench-starts bench-minimum-resets bench-power-order \
+  eco-fault handoff-check handoff-check-faults
 
-# Both blocks run every own check, the ECO stage's fault check on the routed database that the ECO stage
-# starts from, as in the released flow (records 019 and 020).
-SIGNOFF_ECO1_CHECKS := $(SIGNOFF_CHECKS)
-
-# The two blocks are judged side by side, each into a log of its own that is shown when both are done.
-signoff: gds eco1
+signoff: gds release12-def
 	@status=0; \
-	$(MAKE) --no-print-directory handoff HANDOFF_BLOCK=1.1 || status=1; \
-	$(MAKE) --no-print-directory handoff HANDOFF_BLOCK=eco1 || status=1; \
-	{ block=0; $(MAKE) --no-print-directory signoff-run || block=1; \
-	  $(MAKE) -k --no-print-directory $(BLOCK_1.1) $(SIGNOFF_CHECKS) || block=1; \
-	  exit $$block; } > build/signoff-1.1.log 2>&1 & released=$$!; \
-	{ block=0; $(MAKE) --no-print-directory signoff-run-eco1 || block=1; \
-	  $(MAKE) -k --no-print-directory $(BLOCK_ECO1) $(SIGNOFF_ECO1_CHECKS) || block=1; \
-	  exit $$block; } > build/signoff-eco1.log 2>&1 & eco=$$!; \
-	wait $$released || status=1; \
-	wait $$eco || status=1; \
-	echo "== release 1.1 block"; cat build/signoff-1.1.log; \
-	echo "== ECO 1 block"; cat build/signoff-eco1.log; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) -k --no-print-directory LAYOUT_DIR=build/flow CHECK_DEF=build/flow/final.def \
+	  SCAN_NETLIST=build/flow/final.v $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
-signoff-run:
+signoff-run: release12-def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-run-eco1: eco1-src
-	signoff run $(SIGNOFF_ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+# Release 1.2's routed DEF, rebuilt by make from its commit: the start of release 2.0's [frozen] check.
+# The commit's own files are unpacked into a folder of their own and built there with its own Makefile,
+# from an empty environment, so that nothing of this checkout's settings reaches that build. The DEF
+# must equal the released one byte for byte (record 020).
+
+RELEASE12_COMMIT := a64a6defeb5bf11b1206c972d9c1c4c113e6514b
+RELEASE12_MD5 := 4536df868a47725e71e10916acbcc4f4
+RELEASE12_DIR := build/release-1.2
+RELEASE12_DEF := $(RELEASE12_DIR)/final.def
+
+.PHONY: release12-def
+release12-def: $(RELEASE12_DEF)
+
+$(RELEASE12_DEF):
+	rm -rf $(RELEASE12_DIR)
+	mkdir -p $(RELEASE12_DIR)/src
+	git archive $(RELEASE12_COMMIT) | tar -x -C $(RELEASE12_DIR)/src
+	env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) -C $(RELEASE12_DIR)/src eco1-finish \
+	  > $(RELEASE12_DIR)/build.log 2>&1 || { tail -30 $(RELEASE12_DIR)/build.log; exit 1; }
+	echo "$(RELEASE12_MD5)  $(RELEASE12_DIR)/src/build/eco1/flow/final.def" | md5sum -c
+	cp $(RELEASE12_DIR)/src/build/eco1/flow/final.def $@
+
+# The pin places that every release keeps, from release 1.2's routed DEF
+.PHONY: pin-places
+pin-places: $(RELEASE12_DEF)
+	python3 scripts/pin_places.py $< flow/pin_places.tcl
 
 # Release: the same run with the release bars, under which nothing may stay open
 release:

@@ -31,6 +31,14 @@ synth = "build/flow/synth.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# Release 2.0 takes release 1.2's place on the chip
+# Placement, clock trees and routing are new, and the outline, pins and pin order are those of release
+# 1.2's routed DEF, which make rebuilds from its commit.
+[frozen]
+start = "build/release-1.2/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 2.0 is laid out anew in the slot that the chip gives release 1.2, whose outline and pins it must keep"
+
 # Ports that the specification's budgets leave out
 # Clock and reset pins are driven like every other input. Scan ports carry no budget in the functional
 # mode, and the functional ports keep their budgets while shift mode runs every clock at 10 ns.
