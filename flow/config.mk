@@ -21,6 +21,9 @@ export DONT_USE_CELLS = DFFHQx4_* SDF* ICG* DFFL* DHL* DLL*
 export CORE_UTILIZATION = 48
 export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN = 1.08
+# The outline that these settings gave release 1.0 (record 014), which every later release keeps
+export CORE_WIDTH = 129.168
+export CORE_HEIGHT = 193.860
 export PLACE_SITE = asap7sc7p5t
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -38,6 +41,9 @@ export IO_PLACER_V = M5
 # Placement
 export PLACE_DENSITY = 0.60
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+# Spare groups: no standard cell further than this from one, in um, before legalization moves them
+export SPARE_RADIUS = 17
+export SPARE_VT = R
 
 # Clock tree
 # The trees use LVT buffers, which reach the far corner within the insertion limit and do not count
@@ -48,8 +54,10 @@ export CTS_MAX_SKEW = 40
 export CTS_SINK_SLEW = 60
 export MIN_CLK_ROUTING_LAYER = M6
 export MAX_CLK_ROUTING_LAYER = M7
-export SETUP_SLACK_MARGIN = 40
-export HOLD_SLACK_MARGIN = 10
+# Repair aims past release 1.2's sign-off slacks (setup +116.1 ps at SS, hold +7.9 ps at FF), so that the
+# block laid out anew with its spares gives none of that margin away (record 021).
+export SETUP_SLACK_MARGIN = 130
+export HOLD_SLACK_MARGIN = 15
 export SCAN_HOLD_MARGIN = 20
 
 # Routing

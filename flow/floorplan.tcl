@@ -8,8 +8,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 check_setup
 
 # Outline
-# The core is sized for the starting utilization over the synthesized cells and the macros, with its long
-# side vertical. Width and height are rounded up to whole sites and rows.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -24,27 +22,21 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT_RATIO)
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
-foreach library [[ord::get_db] getLibs] {
-  if {[set found [$library findSite $::env(PLACE_SITE)]] ne "NULL"} {
-    set site $found
-  }
-}
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $aspect / $row_height) * $row_height}]
+# The block keeps the outline of release 1.0, which the chip has placed, so the core is given as the
+# starting utilization and aspect ratio sized it then. The first line shows what the present cells would ask.
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
 puts [format "Outline: cells %.1f um2, macros %.1f um2, %.0f%% utilization gives %.1f um2" \
   $cell_area $macro_area [expr {100 * $utilization}] $core_area]
-puts [format "Outline: core %.3f x %.3f um (%.1f um2, height/width %.3f), die %.3f x %.3f um" \
+puts [format "Outline: core %.3f x %.3f um (%.1f um2, height/width %.3f, %.2f%% utilization), die %.3f x %.3f um" \
   $core_width $core_height [expr {$core_width * $core_height}] [expr {$core_height / $core_width}] \
-  $die_width $die_height]
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $die_width $die_height]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \

@@ -1,4 +1,4 @@
-# Placement: a first global placement, scan stitching, timing-driven global placement, repair and
+# Placement: a first global placement, spare cells, scan stitching, timing-driven global placement, repair and
 # detailed placement
 
 source $::env(FLOW_DIR)/libraries.tcl
@@ -14,9 +14,10 @@ unset_case_analysis [get_ports scan_en]
 
 source $::env(FLOW_DIR)/padding.tcl
 
-# First placement, for the chains
+# First placement, for the spares and the chains
 global_placement -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+source $::env(FLOW_DIR)/spares.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
 source $::env(FLOW_DIR)/pins.tcl
 
@@ -24,6 +25,14 @@ source $::env(FLOW_DIR)/pins.tcl
 global_placement -skip_initial_place -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 write_db $::env(RESULTS_DIR)/place_global.odb
+
+# The spares go back to the legalizer, and the revision tie cells get their twins
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+source $::env(FLOW_DIR)/revision_twins.tcl
 
 # Repair and legalization
 estimate_parasitics -placement
