@@ -1,0 +1,85 @@
+# Bad copy of a DEF with spares for the spare report, run as: openroad -exit tests/faults/spare_faults.tcl
+# FAULT names the fault (input_open or group_removed), FAULT_DEF the good DEF and FAULT_OUT the copy to write.
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeregfile_128x64 fakeram7_2048x39 fakeram_256x64} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(FAULT_DEF)
+set block [ord::get_db_block]
+
+switch $::env(FAULT) {
+  input_open {
+    # The first input of the first spare NAND2 is cut from its group's tie net.
+    set names {}
+    foreach inst [$block getInsts] {
+      if {[string match spare_??_nand2* [$inst getName]]} {
+        lappend names [$inst getName]
+      }
+    }
+    set names [lsort $names]
+    if {[llength $names] == 0} {
+      error "no spare NAND2 in $::env(FAULT_DEF)"
+    }
+    set inst [$block findInst [lindex $names 0]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        puts "Fault: [$inst getName]/[[$iterm getMTerm] getName] cut from [[$iterm getNet] getName]"
+        $iterm disconnect
+        break
+      }
+    }
+  }
+  group_removed {
+    # The last group goes, tie net and all. Its flop's scan neighbours are joined, so the chain stays
+    # whole and only the count of groups and cells can show what is missing.
+    set last ""
+    foreach inst [$block getInsts] {
+      if {[regexp {^spare_(\d\d)_} [$inst getName] -> group] && [string compare $group $last] > 0} {
+        set last $group
+      }
+    }
+    if {$last eq ""} {
+      error "no spare group in $::env(FAULT_DEF)"
+    }
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match spare_${last}_* [$inst getName]]} {
+        continue
+      }
+      set scan_in [$inst findITerm SI]
+      set scan_out [$inst findITerm QN]
+      if {$scan_in ne "NULL" && $scan_out ne "NULL" && [$scan_in getNet] ne "NULL" && [$scan_out getNet] ne "NULL"} {
+        set before [$scan_in getNet]
+        set after [$scan_out getNet]
+        foreach iterm [$after getITerms] {
+          if {$iterm ne $scan_out} {
+            $iterm disconnect
+            $iterm connect $before
+          }
+        }
+        foreach bterm [$after getBTerms] {
+          $bterm disconnect
+          $bterm connect $before
+        }
+        odb::dbNet_destroy $after
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+    set tie [$block findNet spare_${last}_tie]
+    if {$tie ne "NULL"} {
+      odb::dbNet_destroy $tie
+    }
+    puts "Fault: group spare_$last removed, $removed cells"
+  }
+  default {
+    error "unknown fault $::env(FAULT)"
+  }
+}
+
+write_def $::env(FAULT_OUT)
