@@ -74,7 +74,7 @@ check-xprop: check-xprop-rtl check-xprop-gates
 
 check-xprop-rtl: scripts/xprop_tb.sv $(DESIGN_JSON) $(CHECK_RTL)
 	@mkdir -p $(CHECKS_DIR)/xprop
-	@printf '%s\n' --timescale 1ns/1ps tb/cells/icg_model.sv $(CHECK_RTL) scripts/xprop_tb.sv > $(CHECKS_DIR)/xprop/rtl.f
+	@printf '%s\n' --timescale 1ns/1ps tb/cells/icg_model.sv tb/cells/tie_model.sv $(CHECK_RTL) scripts/xprop_tb.sv > $(CHECKS_DIR)/xprop/rtl.f
 	@poppy sim -f $(CHECKS_DIR)/xprop/rtl.f --top xprop_tb --seed $(CHECKS_SEED) --threads 1 \
 	  --build-threads $(CHECKS_THREADS) --cache $(CHECKS_DIR)/xprop/cache_rtl > $(CHECKS_DIR)/xprop/rtl.log 2>&1; \
 	  status=$$?; grep -E '^(ERROR|NOTE|XPROP)' $(CHECKS_DIR)/xprop/rtl.log | head -n 30; \
@@ -107,3 +107,40 @@ check-mutants:
 	  tools/eqcheck/mutant.sh tests/cases/mutants/$$name.patch $$top $$clock $$reset $$expect $${files//,/ } || status=1; \
 	done; \
 	exit $$status
+
+# Spare cells
+# The DEF is named, not made, so that a report never starts a rebuild of the layout.
+SPARE_DEF ?= $(LAYOUT_DIR)/final.def
+SPARE_REPORT ?= $(LAYOUT_DIR)/spares.rpt
+SPARE_RUN = PLATFORM_DIR=$(KIT_DIR) FLOW_DIR=$(CURDIR)/flow openroad -exit -no_init -threads $(CHECKS_THREADS) \
+  scripts/spare_report.tcl
+
+# Each bad copy must fail the check named beside it, which the good DEF passes.
+SPARE_FAULTS := input_open:connections group_removed:groups
+
+.PHONY: spare-report spare-report-faults
+spare-report:
+	@test -f $(SPARE_DEF) || { echo "spare-report: $(SPARE_DEF) does not exist"; exit 1; }
+	@mkdir -p $(dir $(SPARE_REPORT))
+	@SPARE_DEF=$(SPARE_DEF) SPARE_REPORT=$(SPARE_REPORT) $(SPARE_RUN) > $(SPARE_REPORT:.rpt=.log) 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|Spare report|Error)' $(SPARE_REPORT:.rpt=.log); exit $$status
+
+spare-report-faults:
+	@test -f $(SPARE_DEF) || { echo "spare-report-faults: $(SPARE_DEF) does not exist"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/spare_faults && rm -f $(CHECKS_DIR)/spare_faults/*.rpt
+	@faults=$(CHECKS_DIR)/spare_faults; \
+	SPARE_DEF=$(SPARE_DEF) SPARE_REPORT=$$faults/good.rpt $(SPARE_RUN) > $$faults/good.log 2>&1; \
+	for entry in $(SPARE_FAULTS); do \
+	  fault=$${entry%%:*}; check=$${entry#*:}; \
+	  grep -q "^PASS  $$check " $$faults/good.rpt || { echo "$$fault: the good DEF fails $$check already"; exit 1; }; \
+	  FAULT=$$fault FAULT_DEF=$(SPARE_DEF) FAULT_OUT=$$faults/$$fault.def PLATFORM_DIR=$(KIT_DIR) \
+	    openroad -exit -no_init -threads $(CHECKS_THREADS) tests/faults/spare_faults.tcl \
+	    > $$faults/$$fault.make.log 2>&1 || { echo "$$fault: the bad copy was not made"; exit 1; }; \
+	  SPARE_DEF=$$faults/$$fault.def SPARE_REPORT=$$faults/$$fault.rpt $(SPARE_RUN) > $$faults/$$fault.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL  $$check " $$faults/$$fault.rpt; then \
+	    echo "$$fault: caught, $$(tail -n 1 $$faults/$$fault.rpt)"; grep "^FAIL  $$check " $$faults/$$fault.rpt; \
+	  else \
+	    echo "$$fault: NOT caught by $$check (exit $$status), see $$faults/$$fault.log"; exit 1; \
+	  fi; \
+	done

@@ -54,9 +54,9 @@ $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.stamp
 	grep -E 'FLOW-04[0-6]' $(FLOW_BUILD)/synth.log || true
 
 # Floorplan
-FLOORPLAN_SCRIPTS := floorplan libraries macros clock_source pins scan_swap pdn
+FLOORPLAN_SCRIPTS := floorplan libraries macros clock_source pins pin_places scan_swap pdn
 FLOORPLAN_SETTINGS := DESIGN_NAME CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE MIN_ROUTING_LAYER \
-  MAX_ROUTING_LAYER STORE_CHANNEL REGFILE_CHANNEL REGFILE_STACK_GAP CHANNEL_MOUTH MACRO_ROWS_HALO_X \
+  MAX_ROUTING_LAYER CORE_WIDTH CORE_HEIGHT STORE_CHANNEL REGFILE_CHANNEL REGFILE_STACK_GAP CHANNEL_MOUTH MACRO_ROWS_HALO_X \
   MACRO_ROWS_HALO_Y TAP_CELL_NAME TAP_DISTANCE IO_PLACER_H IO_PLACER_V
 $(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/synth.v FORCE
 	$(call stamp,$(FLOW_BUILD)/synth.v $(SDC_FILE) $(FLOORPLAN_SCRIPTS:%=flow/%.tcl),$(FLOORPLAN_SETTINGS))
@@ -66,8 +66,9 @@ $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.stamp
 	grep -E '^(Outline|Macro|Power grid|Scan)' $(FLOW_BUILD)/floorplan.log
 
 # Placement
-PLACE_SCRIPTS := place libraries padding clock_source scan_stitch pins
-PLACE_SETTINGS := PLACE_DENSITY CELL_PAD_IN_SITES_GLOBAL_PLACEMENT DONT_USE_CELLS NUM_CORES IO_PLACER_H IO_PLACER_V
+PLACE_SCRIPTS := place libraries padding clock_source spare_units spares revision_twins scan_stitch pins pin_places
+PLACE_SETTINGS := PLACE_DENSITY CELL_PAD_IN_SITES_GLOBAL_PLACEMENT DONT_USE_CELLS NUM_CORES IO_PLACER_H IO_PLACER_V \
+  SPARE_RADIUS SPARE_VT CLOCK_PORTS
 $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/floorplan.odb FORCE
 	$(call stamp,$(FLOW_BUILD)/floorplan.stamp $(SDC_FILE) $(PLACE_SCRIPTS:%=flow/%.tcl),$(PLACE_SETTINGS))
 

@@ -15,7 +15,7 @@ BENCH_INC := $(call design_list,d["bench"]["inc"])
 BENCH_TESTS := $(call design_list,a.split("=")[1] for a in d["bench"]["plusargs"])
 
 # The kit's clock gate cell is modelled by our own cell model outside sign-off
-BENCH_CELLS := tb/cells/icg_model.sv
+BENCH_CELLS := tb/cells/icg_model.sv tb/cells/tie_model.sv
 
 .PHONY: bench bench-verilator bench-poppy bench-gates
 
