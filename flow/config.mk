@@ -58,7 +58,7 @@ export MAX_CLK_ROUTING_LAYER = M7
 # block laid out anew with its spares gives none of that margin away (record 021).
 export SETUP_SLACK_MARGIN = 130
 export HOLD_SLACK_MARGIN = 15
-export SCAN_HOLD_MARGIN = 20
+export SCAN_HOLD_MARGIN = 30
 
 # Routing
 # Chip nets that cross the block own every fourth M7 track, at these positions from the die's origin in um.

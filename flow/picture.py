@@ -1,5 +1,5 @@
 # Layout picture, run as: klayout -zz -r flow/picture.py -rd gds_file=GDS -rd def_file=DEF
-#   -rd platform=DIR -rd png_file=PNG [-rd marked=FILE]
+#   -rd platform=DIR -rd png_file=PNG [-rd marked=FILE] [-rd marked_label=TEXT] [-rd marked_groups=REGEX]
 
 import glob
 import os
@@ -10,6 +10,8 @@ import klayout.db as db
 import klayout.lay as lay
 
 marked = globals().get("marked", "")
+marked_label = globals().get("marked_label", "") or "marked cell"
+marked_groups = globals().get("marked_groups", "")
 
 
 # KLayout exits with status 0 from sys.exit with a message, so a failure prints and exits with 1.
@@ -104,7 +106,14 @@ if marked:
     missing = [name for name in names if name not in boxes]
     if missing:
         fail(f"{len(missing)} marked instances not in the DEF, first {missing[0]}")
-    spots = [boxes[name].center() for name in names]
+    # Instances whose names match marked_groups are drawn as one spot for each group, at their mean place.
+    members = {}
+    for name in names:
+        found = re.match(marked_groups, name) if marked_groups else None
+        members.setdefault(found.group(1) if found else name, []).append(boxes[name].center())
+    for centres in members.values():
+        spots.append(db.DPoint(sum(point.x for point in centres) / len(centres),
+                               sum(point.y for point in centres) / len(centres)))
 
 # View
 view = lay.LayoutView()
@@ -153,14 +162,14 @@ overlay(die_layer).insert(die)
 # Legend
 entries = [(macro_layer, "SRAM macro"), (graph_layer, "graph cell")]
 if spots:
-    entries.append((spot_layer, "ECO cell"))
+    entries.append((spot_layer, marked_label))
 legend_x = die.left
 legend_y = die.bottom - 10
 for number, text in entries:
     swatch = db.DBox(legend_x, legend_y, legend_x + 4.5, legend_y + 4.5)
     overlay(number).insert(db.DPolygon.ellipse(swatch, 24) if number == spot_layer else swatch)
     overlay(legend_layer).insert(db.DText(text, db.DTrans(db.DVector(legend_x + 7, legend_y)), 3.8, -1))
-    legend_x += 50
+    legend_x += 14 + 2.9 * len(text)
 
 # Layer styles, lowest first
 # Routing and cells are pale so that the macros and the matrix stand out. M8 and M9 carry only the

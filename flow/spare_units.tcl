@@ -1,12 +1,14 @@
 # Units that get spare groups of their own, by the names of their registers
 # The placement stage and the spare report read the same list. Each unit is found by the instances whose
-# names match one of its patterns, and its place is the mean of theirs.
+# names match one of its patterns, and its place is the mean of theirs. A unit's full groups carry the
+# flops that clocks lists, or where it lists none, two on the clock that most flops around them have.
 
 set spare_units {
   ring_node {
     patterns {u_ring_node.* u_ring_node.u_core_side.cfg_* u_ring_node.u_core_side.snapshot_*}
     exclude {u_ring_node.u_core_side.g_counter*}
     groups 4
+    clocks {clk_ring clk_ring clk_core}
   }
   pipeline_control {
     patterns {u_checker_pipeline.decode.t_* u_checker_pipeline.decode.slot_count* u_checker_pipeline.orders.?_slot*
@@ -25,6 +27,7 @@ set spare_units {
       u_trace_fifo.*_alive*}
     exclude {}
     groups 2
+    clocks {clk_trace clk_trace clk_core}
   }
   order_forwarding {
     patterns {u_checker_pipeline.orders.?_tag* u_checker_pipeline.orders.state_group*}

@@ -16,23 +16,15 @@ set core [$block getCoreArea]
 set vt $::env(SPARE_VT)
 set radius [expr {$::env(SPARE_RADIUS) * $dbu}]
 
-set full_group {
-  SDFHx1 SDFHx1 NAND2xp5 NAND2xp5 NAND2xp5 NAND2xp5 NOR2xp33 NOR2xp33 INVx1 INVx1
+set full_gates {
+  NAND2xp5 NAND2xp5 NAND2xp5 NAND2xp5 NOR2xp33 NOR2xp33 INVx1 INVx1
   {AOI22xp5 OAI22xp5} {AO21x1 OA21x2} AO22x1 BUFx2 TIELOx1 TIEHIx1
 }
-set small_group {SDFHx1 NAND2xp5 NAND2xp5 NOR2xp33 INVx1 {OAI22xp5 AOI22xp5} {AO21x1 OA21x2} TIELOx1}
+set small_gates {NAND2xp5 NAND2xp5 NOR2xp33 INVx1 {OAI22xp5 AOI22xp5} {AO21x1 OA21x2} TIELOx1}
 
 proc center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc clamp_to_core {x y} {
-  global core dbu
-  set margin [expr {4 * $dbu}]
-  set x [expr {max([$core xMin] + $margin, min([$core xMax] - $margin, $x))}]
-  set y [expr {max([$core yMin] + $margin, min([$core yMax] - $margin, $y))}]
-  list [expr {int($x)}] [expr {int($y)}]
 }
 
 # Flops and their clocks
@@ -94,6 +86,40 @@ proc cluster_centres {insts count} {
   return $centres
 }
 
+# A site that falls on a macro or within 3 um of one moves out across the nearest edge, since the rows stop
+# there and legalization would carry the group 10 to 15 um.
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set margin [expr {3 * $dbu}]
+    lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+proc legal_site {x y} {
+  global keepouts core dbu
+  foreach box $keepouts {
+    lassign $box left bottom right top
+    if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} {
+      continue
+    }
+    set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+      [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+    foreach move [lsort -real -index 0 $moves] {
+      lassign $move distance new_x new_y
+      if {$new_x > [$core xMin] && $new_x < [$core xMax] && $new_y > [$core yMin] && $new_y < [$core yMax]} {
+        set x $new_x
+        set y $new_y
+        break
+      }
+    }
+  }
+  set margin [expr {4 * $dbu}]
+  list [expr {int(max([$core xMin] + $margin, min([$core xMax] - $margin, $x)))}] \
+    [expr {int(max([$core yMin] + $margin, min([$core yMax] - $margin, $y)))}]
+}
+
 set sites {}
 set pull [expr {20.0 * $dbu}]
 dict for {unit setting} $spare_units {
@@ -109,7 +135,7 @@ dict for {unit setting} $spare_units {
       set x [expr {$mean_x + ($x - $mean_x) * $pull / $distance}]
       set y [expr {$mean_y + ($y - $mean_y) * $pull / $distance}]
     }
-    lappend sites [list full $unit {*}[clamp_to_core $x $y]]
+    lappend sites [list full $unit {*}[legal_site $x $y]]
   }
   puts [format "Spares: unit %s, %d instances, mean place (%.1f, %.1f) um" $unit [llength $members] \
     [expr {$mean_x / $dbu}] [expr {$mean_y / $dbu}]]
@@ -126,6 +152,8 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [center $inst] x y
+  set x [expr {int($x)}]
+  set y [expr {int($y)}]
   set key [list [expr {$x / $bin}] [expr {$y / $bin}]]
   if {![dict exists $bins $key]} {
     dict set bins $key [list $x $y]
@@ -134,8 +162,7 @@ foreach inst [$block getInsts] {
 # The clock trees' roots are built later beside the clock pins, so each clock pin counts as a cell too.
 foreach port $::env(CLOCK_PORTS) {
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  lassign [clamp_to_core [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
-  dict set bins [list port $port] [list $x $y]
+  dict set bins [list port $port] [legal_site [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 set nearest [dict create]
 dict for {key place} $bins {
@@ -167,15 +194,15 @@ while 1 {
     break
   }
   lassign [dict get $bins $far_key] x y
-  lappend sites [list small cover {*}[clamp_to_core $x $y]]
+  lappend sites [list small cover {*}[legal_site $x $y]]
   cover_from $x $y
 }
 
 # Groups
 # The cells of a group stand in one line at its site, held there through the timing-driven placement,
-# which would otherwise pull them up to 40 um away, and legalization then settles them around it. A group's first flop takes the domain that most flops within 15 um
-# have. Its second flop takes the runner-up where that holds a quarter of them, so that the ring node and
-# the FIFO also get spare flops on their slower clocks.
+# which would otherwise pull them up to 40 um away, and legalization then settles them around it. Where
+# the unit names no clocks, a group's first flop takes the domain that most flops within 15 um have, and
+# the second flop of a full group takes the runner-up where that holds a quarter of them.
 proc nearby_domains {x y} {
   global flop_domain dbu
   set votes [dict create clk_core 0 clk_trace 0 clk_ring 0]
@@ -200,8 +227,17 @@ set group 0
 foreach site $sites {
   lassign $site kind unit x y
   set name [format spare_%02d $group]
-  set cells [expr {$kind eq "full" ? $full_group : $small_group}]
-  set clocks [nearby_domains $x $y]
+  if {$kind eq "small"} {
+    set clocks [lrange [nearby_domains $x $y] 0 0]
+    set gates $small_gates
+  } elseif {[dict exists $spare_units $unit clocks]} {
+    set clocks [dict get $spare_units $unit clocks]
+    set gates $full_gates
+  } else {
+    set clocks [nearby_domains $x $y]
+    set gates $full_gates
+  }
+  set cells [concat [lrepeat [llength $clocks] SDFHx1] $gates]
   set flop 0
   set flop_clocks {}
   set tie_net [odb::dbNet_create $block ${name}_tie]
@@ -243,14 +279,14 @@ foreach site $sites {
     $inst setPlacementStatus FIRM
     set offset [expr {$offset + [$master getWidth] + 2 * 54}]
     if {[string match SDFH* $type]} {
-      set flop [expr {min($flop + 1, 1)}]
+      incr flop
     } else {
       $inst setDoNotTouch 1
     }
   }
   $tie_net setDoNotTouch 1
   puts [format "Spares: group %s, %s at (%.1f, %.1f) um for %s, flops on %s" $name $kind \
-    [expr {$x / $dbu}] [expr {$y / $dbu}] $unit [join [lsort -unique $flop_clocks] " and "]]
+    [expr {$x / $dbu}] [expr {$y / $dbu}] $unit [join $flop_clocks ", "]]
   incr group
 }
 
