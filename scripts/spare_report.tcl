@@ -148,8 +148,24 @@ if {$farthest_cell eq ""} {
 
 # Spares near each unit
 # A group counts for a unit when its place is within the reach of the unit's place. Where ECO 1 was made,
-# a unit needs room for another fix of its size (7 flops and 16 gates).
-set unit_minimum {ring_node {7 16} pipeline_control {7 16} log {7 16}}
+# a unit needs room for another fix of its size, counted as ECO 1's gates come out when they are built from
+# spares: 7 flops, 3 NAND2, 4 NOR2, 12 inverting cells (inverters, or NAND2 and NOR2 beyond those needs with
+# their inputs joined), 2 AO21 (or AO22 with one input high) and 1 OAI22. The ring node needs its 7 flops
+# on each of its two clocks.
+set unit_needs {
+  ring_node {clk_ring 7 clk_core 7}
+  pipeline_control {any 7}
+  log {any 7}
+}
+proc spare_kind {inst} {
+  set master [[$inst getMaster] getName]
+  foreach {pattern kind} {SDF* flop NAND2* nand2 NOR2* nor2 INV* inv AO21* ao21 AO22* ao22 OAI22* oai22} {
+    if {[string match $pattern $master]} {
+      return $kind
+    }
+  }
+  return other
+}
 set unit_spares [dict create]
 lappend lines "" [format "Units: place in um, and spares of the groups within %.0f um" $spare_unit_reach]
 dict for {unit setting} $spare_units {
@@ -168,29 +184,60 @@ dict for {unit setting} $spare_units {
   set unit_x [expr {$sum_x / [llength $members]}]
   set unit_y [expr {$sum_y / [llength $members]}]
   set near {}
-  set flops 0
-  set gates 0
+  set kinds [dict create flop 0 nand2 0 nor2 0 inv 0 ao21 0 ao22 0 oai22 0 other 0]
+  set clocks [dict create any 0 clk_core 0 clk_trace 0 clk_ring 0]
   dict for {group place} $places {
     lassign $place group_x group_y
-    if {hypot($group_x - $unit_x, $group_y - $unit_y) <= $spare_unit_reach} {
-      lappend near $group
-      incr flops [dict get $group_flops $group]
-      incr gates [dict get $group_gates $group]
+    if {hypot($group_x - $unit_x, $group_y - $unit_y) > $spare_unit_reach} {
+      continue
+    }
+    lappend near $group
+    foreach inst [dict get $groups $group] {
+      if {[is_tie $inst]} {
+        continue
+      }
+      set kind [spare_kind $inst]
+      dict incr kinds $kind
+      if {$kind eq "flop"} {
+        dict incr clocks any
+        set clock [clock_source [$inst findITerm CLK]]
+        if {[dict exists $clocks $clock]} {
+          dict incr clocks $clock
+        }
+      }
     }
   }
-  dict set unit_spares $unit [list $flops $gates]
-  lappend lines [format "  %-17s %4d cells at (%5.1f, %5.1f)  %2d flops %3d gates  groups %s" $unit \
-    [llength $members] $unit_x $unit_y $flops $gates [join $near " "]]
+  dict set unit_spares $unit [list $kinds $clocks]
+  lappend lines [format "  %-17s %4d cells at (%5.1f, %5.1f)  groups %s" $unit [llength $members] $unit_x $unit_y \
+    [join $near " "]]
+  lappend lines [format "  %-17s flops %d (clk_core %d, clk_trace %d, clk_ring %d), %s" "" [dict get $clocks any] \
+    [dict get $clocks clk_core] [dict get $clocks clk_trace] [dict get $clocks clk_ring] \
+    [join [lmap kind {nand2 nor2 inv ao21 ao22 oai22 other} {string cat $kind " " [dict get $kinds $kind]}] ", "]]
 }
-dict for {unit minimum} $unit_minimum {
-  lassign $minimum flop_minimum gate_minimum
+dict for {unit needs} $unit_needs {
   if {![dict exists $unit_spares $unit]} {
     verdict 0 $unit "not found in the spare units"
     continue
   }
-  lassign [dict get $unit_spares $unit] flops gates
-  verdict [expr {$flops >= $flop_minimum && $gates >= $gate_minimum}] $unit \
-    "$flops flops and $gates gates within $spare_unit_reach um, at least $flop_minimum and $gate_minimum"
+  lassign [dict get $unit_spares $unit] kinds clocks
+  set short {}
+  dict for {clock need} $needs {
+    if {[dict get $clocks $clock] < $need} {
+      lappend short "[dict get $clocks $clock] flops on $clock"
+    }
+  }
+  set nand2 [dict get $kinds nand2]
+  set nor2 [dict get $kinds nor2]
+  set inverting [expr {[dict get $kinds inv] + max(0, $nand2 - 3) + max(0, $nor2 - 4)}]
+  set ao21 [expr {[dict get $kinds ao21] + [dict get $kinds ao22]}]
+  foreach {have need what} [list $nand2 3 NAND2 $nor2 4 NOR2 $inverting 12 "inverting cells" $ao21 2 "AO21 or AO22" \
+    [dict get $kinds oai22] 1 OAI22] {
+    if {$have < $need} {
+      lappend short "$have $what"
+    }
+  }
+  verdict [expr {[llength $short] == 0}] $unit [expr {[llength $short] == 0 ? \
+    "room for a fix of ECO 1's size within $spare_unit_reach um" : "short of [join $short {, }] within $spare_unit_reach um"}]
 }
 
 # Spare pins
