@@ -255,12 +255,17 @@ clock-report: $(LAYOUT_DIR)/final.def
 	  status=$$?; cat $(LAYOUT_DIR)/clock.rpt 2>/dev/null || tail -20 $(LAYOUT_DIR)/clock.log; exit $$status
 
 # Layout picture
-# PICTURE_MARKED may name a file of instances, one a line, that are drawn as red spots (the cells of an ECO).
+# The spare cells are marked as red spots, one for each group.
 PICTURE_GDS ?= $(FLOW_BUILD)/final.gds
 PICTURE_DEF ?= $(FLOW_BUILD)/final.def
-PICTURE_MARKED ?=
+PICTURE_MARKED ?= $(FLOW_BUILD)/spare_cells.txt
+PICTURE_LABEL ?= spare group
+PICTURE_GROUPS ?= ^(spare_[0-9]+)_
 PICTURE_PNG ?= doc/layout.png
 .PHONY: picture
 picture: $(PICTURE_GDS) $(PICTURE_DEF)
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } inside && $$2 ~ /^spare_/ { print $$2 }' \
+	  $(PICTURE_DEF) > $(FLOW_BUILD)/spare_cells.txt
 	$(KLAYOUT_EXE) -zz -r flow/picture.py -rd gds_file=$(PICTURE_GDS) -rd def_file=$(PICTURE_DEF) \
-	  -rd platform=$(PLATFORM_DIR) -rd marked=$(PICTURE_MARKED) -rd png_file=$(PICTURE_PNG)
+	  -rd platform=$(PLATFORM_DIR) -rd marked=$(PICTURE_MARKED) -rd marked_label='$(PICTURE_LABEL)' \
+	  -rd marked_groups='$(PICTURE_GROUPS)' -rd png_file=$(PICTURE_PNG)
