@@ -42,11 +42,12 @@ ci-early: place
 # Full sign-off from a clean checkout
 # The sign-off command judges the routed block, with release 1.2's routed DEF rebuilt from its commit as the
 # start of its frozen outline and pins. Our own scripts cover what it does not measure: floorplan and scan
-# targets, scan shift, four-state reset, yield rules and the clock tree's figures, the spare cells, every
-# testbench run in four states, the reset runs from chosen two-state starts, at the minimum lengths and in
-# both power-up orders, the ECO stage's fault check, and the read-back of every hand-off view.
+# targets, scan shift, four-state reset, yield rules and the clock tree's figures, the spare cells, the
+# power grid against release 1.2's, every testbench run in four states, the reset runs from chosen
+# two-state starts, at the minimum lengths and in both power-up orders, the ECO stage's fault check, and
+# the read-back of every hand-off view.
 SIGNOFF_CHECKS := check-floorplan check-scan check-xprop rules-report rules-report-fault clock-report \
-  spare-report spare-report-faults bench-four-state bench-starts bench-minimum-resets bench-power-order \
+  spare-report spare-report-faults grid-compare grid-compare-fault bench-four-state bench-starts bench-minimum-resets bench-power-order \
   eco-fault handoff-check handoff-check-faults
 
 signoff: gds release12-def
@@ -81,6 +82,20 @@ $(RELEASE12_DEF):
 	  > $(RELEASE12_DIR)/build.log 2>&1 || { tail -30 $(RELEASE12_DIR)/build.log; exit 1; }
 	echo "$(RELEASE12_MD5)  $(RELEASE12_DIR)/src/build/eco1/flow/final.def" | md5sum -c
 	cp $(RELEASE12_DIR)/src/build/eco1/flow/final.def $@
+
+# Power grid against release 1.2
+# The special wiring and the supply pins must equal release 1.2's line for line, and a copy with one M9
+# strap moved must fail.
+.PHONY: grid-compare grid-compare-fault
+grid-compare: $(RELEASE12_DEF)
+	python3 scripts/compare_grid.py compare $(RELEASE12_DEF) $(LAYOUT_DIR)/final.def
+
+grid-compare-fault: $(RELEASE12_DEF)
+	mkdir -p $(LAYOUT_DIR)/fault
+	python3 scripts/compare_grid.py fault $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/fault/grid.def
+	if python3 scripts/compare_grid.py compare $(RELEASE12_DEF) $(LAYOUT_DIR)/fault/grid.def; then \
+	  echo "The grid comparison passed a moved strap"; exit 1; fi
+	echo "The grid comparison failed on the moved strap, as it must"
 
 # The pin places that every release keeps, from release 1.2's routed DEF
 .PHONY: pin-places

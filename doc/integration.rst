@@ -16,36 +16,61 @@ behaviour seen at the ports are specified in *Marlow-MCC Interface*, and the
 checking rules, clocking and resets in *Marlow-MCC Specification*.
 
 
-Changes in release 1.2
+Changes in release 2.0
 ======================
 
-Release 1.2 adds halt on the first violation by ECO 1 on the layout of
-release 1.1, which integration may already have placed. The outline, the pins
-and their order, the power grid, the reserved M7 tracks and every cell of
-release 1.1 stay where they were. The ECO adds 23 cells and routes the nets
-around them again. What integration sees change is listed below.
+Release 2.0 is the function of release 1.2 laid out anew in the same slot on
+the chip, with spare cells for metal-only fixes and a revision field in ``ID``.
+The die, the core, every pin with its shape and order, the power grid and the
+reserved M7 tracks are exactly those of release 1.2, so the block drops into
+the place that integration has for it. Placement, clock trees and routing are
+new. What integration sees change is listed below.
 
 ==========================  ==============================================================
-Item                        Change in release 1.2
+Item                        Change in release 2.0
 ==========================  ==============================================================
-Ring registers              ``CONTROL.halt`` (bit 2, RW, reset 0) and
-                            ``STATUS.core_halted`` (bit 4, RO), see *Marlow-MCC
-                            Interface*, Registers. ``ID`` is unchanged.
-Trace stream                while the checker is halted ``trace_ready`` falls once
-                            the FIFO is full, as it does while the checker is disabled
-Scan chains                 chain 5 (``clk_core``) is 1,936 flops long, 4 more, and
-                            chain 7 (``clk_ring``) 393, 3 more. The others are as in
-                            release 1.1.
-Timing views                rebuilt from the ECO block (Liberty, netlist, SPEF, SDC).
-                            The port budgets and constraints are unchanged.
-Ports, outline, pins        unchanged, so the LEF abstract is the same apart from the
-                            obstructions of the new cells' wiring
-Power and reserved tracks   unchanged
+Ring registers              ``ID`` reads 0x4D43_0149, with the revision (1) in bits
+                            11:8, see *Marlow-MCC Interface*, Registers. ``CONTROL.halt``
+                            and ``STATUS.core_halted`` are as in release 1.2.
+Netlist                     new, from a new synthesis of the RTL with halt, plus the
+                            spare cells and the revision's tie cells
+Timing views                rebuilt (Liberty, netlist, SPEF, SDC). The port budgets
+                            and constraints are unchanged.
+Spare cells                 50 groups, 538 cells, placed by the flow after the first
+                            global placement (see below)
+Scan chains                 chains 0 to 5 (``clk_core``) hold 1,952 to 1,962 flops,
+                            chain 6 (``clk_trace``) 171 and chain 7 (``clk_ring``) 401,
+                            the spare flops among them
+Outline, pins, power grid   unchanged, checked against release 1.2's routed DEF by the
+                            sign-off's frozen check and the own grid comparison
 ==========================  ==============================================================
 
-``make handoff`` builds the views of release 1.2 in ``build/handoff``, and
-``make handoff HANDOFF_BLOCK=1.1`` those of release 1.1 in
-``build/handoff-1.1``.
+``make handoff`` builds the views of release 2.0 in ``build/handoff``. The
+views of releases 1.1 and 1.2 are built from their commits (19eaf12 and
+a64a6de) with the same command.
+
+
+Metal-only fixes
+================
+
+Release 2.0's base layers carry spare cells so that a later fix needs new
+masks for metal and vias only. The spares sit in 50 groups, full groups at
+the ring node, the pipeline control and counters, the log, the FIFO control
+and the order table's forwarding, and small groups everywhere else, so that
+every standard cell has a group within 20 um. A full group holds two or three
+scan flops, NAND2, NOR2, inverters, an AOI22 or OAI22, an AO21 or OA21, an AO22,
+a buffer and a high and a low tie cell. Every spare input is tied low through
+its group's tie cell, and the spare flops sit in the scan chains, on the root
+net of their clock. *Marlow-MCC Specification*, Spare cells and revision, gives
+the plan and how each missing gate is built from spares.
+
+A fix is written as an edit file for ``make metal1`` (``flow/metal_eco.tcl``),
+which moves spare inputs from their tie nets onto the function, connects the
+spare outputs, routes the touched nets again with the reserved M7 tracks kept
+clear, and times both modes at both corners. No cell is added, moved, removed
+or resized, and the fix's sign-off configuration holds the base layers, the
+pins and the outline frozen against release 2.0's routed DEF. Each such release
+steps ``ID``'s revision field by moving its bits' nets between their tie cells.
 
 
 Outline and pins
