@@ -112,8 +112,11 @@ check-mutants:
 # The DEF is named, not made, so that a report never starts a rebuild of the layout.
 SPARE_DEF ?= $(LAYOUT_DIR)/final.def
 SPARE_REPORT ?= $(LAYOUT_DIR)/spares.rpt
-SPARE_RUN = PLATFORM_DIR=$(KIT_DIR) FLOW_DIR=$(CURDIR)/flow openroad -exit -no_init -threads $(CHECKS_THREADS) \
-  scripts/spare_report.tcl
+# Release 2.0's plan has 50 groups and 538 spare cells, the revision twins among them.
+SPARE_MIN_GROUPS ?= 50
+SPARE_MIN_CELLS ?= 538
+SPARE_RUN = PLATFORM_DIR=$(KIT_DIR) FLOW_DIR=$(CURDIR)/flow SPARE_MIN_GROUPS=$(SPARE_MIN_GROUPS) \
+  SPARE_MIN_CELLS=$(SPARE_MIN_CELLS) openroad -exit -no_init -threads $(CHECKS_THREADS) scripts/spare_report.tcl
 
 # Each bad copy must fail the check named beside it, which the good DEF passes.
 SPARE_FAULTS := input_open:connections group_removed:groups
