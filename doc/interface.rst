@@ -124,19 +124,16 @@ changes. A write to a ``RO`` or ``fixed`` field is ignored, and the
 acknowledge carries the register's current value. Unlisted addresses read 0
 and ignore writes in the same way. The reset value is what a read returns
 right after the register's own reset, which is the ring reset for ``CONTROL``,
-``STATUS`` and ``SCRATCH`` and the core reset for the counters. ``ID`` holds
-``0x4D43_0000`` plus ``WINDOW``, which is 73.
+``STATUS`` and ``SCRATCH`` and the core reset for the counters.
 
-Release 1.2 adds two fields, marked 1.2 in the Since column of the field
-tables. In release 1.1 their bits are reserved, so they read 0 and ignore
-writes like the bits around them. Fields with no entry there are in every
-release. ``ID`` is the same in both, so the host tells a 1.2 block by writing
-``CONTROL.halt`` as 1 and reading it back.
+The Since column of the field tables names the release that added a field, and
+a field with no entry there is in every release. Before its release a field's
+bits are reserved, so they read 0 and ignore writes like the bits around them.
 
 =========  ==============  ======  ============  ================================================
 Address    Name            Access  Reset         Content
 =========  ==============  ======  ============  ================================================
-0x00       ID              fixed   0x4D43_0049   block type and window size
+0x00       ID              fixed   0x4D43_0149   block type, revision and window size
 0x01       CONTROL         RW      0x0000_0000   checker enable, mode and halt
 0x02       STATUS          RO      0x0000_0000   handshake and core state
 0x03       SCRATCH         RW      0x0000_0000   32 bits for ring tests, no effect on the block
@@ -151,8 +148,32 @@ Address    Name            Access  Reset         Content
 0x18       CLASS5          RO      0x0000_0000   trace error records
 =========  ==============  ======  ============  ================================================
 
-``CONTROL`` and ``STATUS`` have fields of their own. Every other register is
-one field of 32 bits.
+``ID``, ``CONTROL`` and ``STATUS`` have fields of their own. Every other
+register is one field of 32 bits.
+
+ID:
+
+=====  ================  ======  ======  =====  ==========================================================
+Bits   Name              Access  Reset   Since  Meaning
+=====  ================  ======  ======  =====  ==========================================================
+7:0    window            fixed   0x49           ``WINDOW``, the events that the graph window holds (73)
+11:8   revision          fixed   0x1     2.0    the layout's revision, stepped by each later release
+15:12                    fixed   0              read 0, writes ignored
+31:16  block_type        fixed   0x4D43         Marlow-MCC, "MC" in ASCII
+=====  ================  ======  ======  =====  ==========================================================
+
+``ID`` reads 0x4D43_0049 in releases 1.0 to 1.2 and 0x4D43_0149 in release
+2.0, so the revision tells release 2.0 from the earlier ones. Releases 1.0 and
+1.1 have no halt, so a host that reads revision 0 writes ``CONTROL.halt`` as 1
+and reads it back to tell a 1.2 block:
+
+=========  ============  =================================  ==================================
+Release    ID            ``CONTROL.halt`` written 1 reads   ``STATUS.core_halted``
+=========  ============  =================================  ==================================
+1.0, 1.1   0x4D43_0049   0                                  reserved, reads 0
+1.2        0x4D43_0049   1                                  present
+2.0        0x4D43_0149   1                                  present
+=========  ============  =================================  ==================================
 
 CONTROL:
 
@@ -187,11 +208,10 @@ to them. A field counts as reached when the run has read it at its reset value
 after a reset, and, for ``RW``, written each of its bits as 0 and as 1 and read
 it back. For ``RO`` a write must have been ignored and the field seen at more
 than one value, and for ``fixed`` a write must have been ignored and every
-answer must show the value. A release 1.1 block is held to the tables without
-the 1.2 fields (``scripts/register_map.py check --release 1.1``), so there bits
-2 of CONTROL and 4 of STATUS are checked as fixed at 0. ``make handoff`` writes
-the same tables as a plain list of fields,
-``build/handoff/marlow_mcc_registers.csv``.
+answer must show the value. The run checks ``ID.revision`` at 1, the value of
+release 2.0, and its ``+revision=N`` option holds a copy of the RTL with a
+stepped revision to N. ``make handoff`` writes the same tables as a plain list
+of fields, ``build/handoff/marlow_mcc_registers.csv``.
 
 
 Counters
@@ -232,12 +252,13 @@ core cycle, so halt also reaches the core side within 200 ns of the write.
 Halt on the first violation
 ===========================
 
-Release 1.2 lets the host stop the checker at the first violation, so that the
-trace network backs up and the emulator stops close to the failing events. The
-host reads the counters and the log and then lets the checker go on or
-restarts it. Release 1.1 has no halt. There ``CONTROL`` bit 2 and ``STATUS``
-bit 4 read 0, and the checker never stops on its own. Release 1.2 adds the halt
-by an ECO on the released layout, with the same ports.
+The host can stop the checker at the first violation, so that the trace
+network backs up and the emulator stops close to the failing events. The host
+reads the counters and the log and then lets the checker go on or restarts it.
+Releases 1.0 and 1.1 have no halt. There ``CONTROL`` bit 2 and ``STATUS`` bit 4
+read 0, and the checker never stops on its own. Release 1.2 added the halt by
+an ECO on the layout of release 1.1, with the same ports, and release 2.0 has it
+in its RTL.
 
 With halt at 1 in the core side, the first violation record that forms halts
 the checker. Any class counts, and so does a record that the log drops. Records
@@ -318,8 +339,9 @@ reset ends                              Violation stream: nothing is offered unt
                                         registers at their reset values.
 A violation record and halt 0 reaching  If the record forms in the last core cycle before the core
 the core side together                  side applies halt 0, the checker halts for exactly one core
-                                        cycle and then takes the next record, and a snapshot taken in
-                                        that cycle shows ``STATUS.core_halted`` at 1. If it forms in
+                                        cycle and then takes the next record. No snapshot is taken in
+                                        that cycle (specification, Halt on the first violation), so
+                                        ``STATUS.core_halted`` never shows it. If the record forms in
                                         the cycle halt 0 is applied or later, the checker does not
                                         halt. The host cannot choose between the two, and no event is
                                         lost in either.
@@ -327,9 +349,8 @@ A violation record and a restart in     The record is delivered and counted (unl
 one cycle, with halt at 1               core reset, which clears the log and the counters), and the
                                         checker is not halted after the restart. The next violation
                                         halts it. A record in the apply cycle of a restart transfer
-                                        halts the checker for the restart cycle alone, and a
-                                        snapshot taken in that cycle shows the halt in
-                                        ``STATUS.core_halted``.
+                                        halts the checker for the restart cycle alone, which
+                                        ``STATUS.core_halted`` never shows for the same reason.
 Restart within 7 core cycles after the  Records that have not formed by the restart cycle are lost
 halting record                          and not counted. When a restart from the configuration has
                                         its restart cycle right after the halting record, the last
