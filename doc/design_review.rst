@@ -424,3 +424,166 @@ that the text had missed now has a directed test.
      - note
      - Timed in the ECO block's sign-off.
      - sign-off ``slack``, ``make eco1-report`` (record 018)
+
+
+Release 2.0: spare cells and revision
+=====================================
+
+The spare plan of release 2.0 was reviewed before the layout was final, by one
+reviewer who got only the requirements, the specification's floorplan, scan,
+register and spare sections, and the spare report and group list of a trial
+layout. The reviewer worked four cases through the plan: an ECO of ECO 1's size
+in the ring node, a fix that needs a flop on ``clk_ring`` or behind a clock
+gate, a fix beside the graph matrix, and the revision step. Findings R1 to R23
+follow. Six were errors, and each of them changed the flow, the spare report
+or the text before the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The text built NOR3 as a NAND2 of a NOR2 and an inverter, which is OR3.
+     - error (specification)
+     - NOR3 is a NOR2 whose first input is an inverted NOR2.
+     - Spare cells and revision, Groups
+   * - R2
+     - The target of 16 gates counted ECO 1 before its gates are built from
+       spares, where it takes 22 cells, 12 of them inverting.
+     - minor (check)
+     - The report counts ECO 1 as built: 7 flops, 3 NAND2, 4 NOR2, 12 inverting
+       cells (NAND2 and NOR2 with joined inputs count), 2 AO21 or AO22, 1 OAI22.
+     - ``make spare-report``
+   * - R3
+     - Which group holds which of the alternating masters was not listed.
+     - minor (report)
+     - The report lists each group's masters and counts AO21, AO22 and OAI22
+       near each unit.
+     - ``make spare-report``
+   * - R4
+     - The ring node passed with 13 flops of any clock, and only 4 spare flops
+       in the block were on ``clk_ring``.
+     - error (flow)
+     - Each ring-node group carries two ``clk_ring`` flops and one ``clk_core``
+       flop, each FIFO group two ``clk_trace`` flops, and the report needs 7
+       flops on each ring-node clock.
+     - ``make spare-report`` (8 on ``clk_ring``, 9 on ``clk_core``)
+   * - R5
+     - A group can count for more than one unit.
+     - note
+     - The text says the targets hold for one fix at a time.
+     - Spare cells and revision, Placement
+   * - R6
+     - A full group lay 29.8 um from its unit's mean, against the 20 um of the
+       text, because the unit moves after the first placement.
+     - error (specification)
+     - The text now places groups from the first placement's mean, and the
+       report judges the 30 um reach on the routed DEF.
+     - ``make spare-report``
+   * - R7
+     - The slack and route detour of a fix were not addressed.
+     - note
+     - The metal-only stage times both modes at both corners and reruns the
+       rules report on the reserved M7 tracks.
+     - ``make metal1`` (record 021)
+   * - R8
+     - Spare flops have no reset.
+     - minor (specification)
+     - A reset value takes a gate on ``D`` from the domain's synchronized reset.
+     - Spare cells and revision, Connections
+   * - R9
+     - A register behind a clock gate has no spare equivalent.
+     - minor (specification)
+     - Hold mux from an OAI22 and two inverters, given in the text.
+     - Spare cells and revision, Connections
+   * - R10
+     - A fix that adds a crossing needs two flops on one clock close together.
+     - minor (flow)
+     - The ring-node and FIFO groups have two flops on their slow clock, and
+       the crossing goes into the fix's sign-off configuration.
+     - ``make spare-report``
+   * - R11
+     - Over the graph matrix only small groups are near, with no AO22, buffer
+       or high tie.
+     - note
+     - A constant 1 comes from any unused NAND2, NOR2 or inverter, as the text
+       now says. The matrix's closure path is not a metal-fix target.
+     - Spare cells and revision, Groups
+   * - R12
+     - Three cover sites fell on a macro or in its halo, and legalization moved
+       those groups 11 to 15 um.
+     - error (flow)
+     - A site within 3 um of a macro moves out across the nearest edge. The
+       largest move is now 12.6 um, for a group beside the store table, and the
+       median 3.0 um.
+     - ``make spare-report`` (coverage)
+   * - R13
+     - The register text gave release 1.2's ID.
+     - error (specification)
+     - ``ID`` has a field table, and each release's value.
+     - ``ring``, ``make register-map-check``
+   * - R14
+     - What follows revision 15 was not said.
+     - minor (specification)
+     - The field counts 14 releases after 2.0, and a 16th needs a wider field.
+     - Spare cells and revision, Revision
+   * - R15
+     - A revision twin taken for a fix's logic would flip with the next step,
+       and a step that does not disconnect the old tie cell shorts the bit.
+     - minor (specification)
+     - Twins are reserved for the revision, and a step disconnects the old cell
+       first. The report checks each twin's value and place.
+     - ``make spare-report``, ``make metal1``
+   * - R16
+     - A revision step needs an RTL patch, or the proofs expect the old ID.
+     - note
+     - The metal-only stage's trial has ``eco/metal1_revision.patch``, and its
+       sign-off compares the layout with the patched copy's synthesis.
+     - ``make metal1-signoff``
+   * - R17
+     - "Outputs open" conflicted with the spare flops' chain links, and the
+       chain lengths predated the spares.
+     - minor (specification)
+     - Each flop pin is listed, spares come before stitching, and the scan
+       section gives the new chain lengths.
+     - ``make check-scan``, ``make check-floorplan``
+   * - R18
+     - Unused spare gates cannot be tested.
+     - note
+     - Left out of any fault count, as the text says.
+     - Spare cells and revision, Connections
+   * - R19
+     - Whether the spares count in the size, utilization and power figures was
+       not said.
+     - minor (specification)
+     - The planned size and starting utilization leave them out. The clock and
+       power figures include them.
+     - README, record 021
+   * - R20
+     - Spare flops sit up to 295 um of wire from the clock entry.
+     - note
+     - Insertion delay and skew are judged with them as sinks.
+     - sign-off ``clocks``, ``make clock-report``
+   * - R21
+     - How the equivalence proofs see spare flops was not said.
+     - minor (specification)
+     - With ``scan_en`` at 0 they are unobservable, and the proofs pass with
+       them in.
+     - ``make equivalence``, sign-off ``equiv`` and ``rtl``
+   * - R22
+     - Spare flops are not dont-touch, and the base layers must rebuild exactly.
+     - note
+     - No flow step removes a flop. The flow has no random step, and the frozen
+       check of the metal-only stage compares every cell and its place.
+     - ``make metal1-signoff`` (frozen ``base_layers``)
+   * - R23
+     - The report's thresholds and what counts as a wrong connection were not
+       given.
+     - minor (specification)
+     - Given in the text.
+     - Spare cells and revision, Placement

@@ -17,8 +17,10 @@ clock through a two-clock FIFO. The core side takes one event per core cycle,
 and each violation leaves as a 64-bit record on a second valid/ready stream.
 Configuration and counters are reached over the chip's register ring. From
 release 1.2 the host can also have the checker stop taking events at the first
-violation (see Halt on the first violation). The ports, the ring registers and
-the handshakes are given in *Marlow-MCC Interface*.
+violation (see Halt on the first violation). The ring's ``ID`` register gives
+the block type, the layout's revision (see Revision) and ``WINDOW``, so that a
+host can tell the block and its release apart. The ports, the ring registers
+and the handshakes are given in *Marlow-MCC Interface*.
 
 The graph window holds the last ``WINDOW`` events (73 in this block, 48 to 80 legal,
 and not only powers of two). It bounds the span of a cycle that can be found,
@@ -350,8 +352,9 @@ With ``CONTROL.halt`` set, the checker stops taking trace records at the first
 violation. The FIFO then fills, ``trace_ready`` falls and the trace network
 backs up, so the emulator stops close to the failing events while the host
 reads the counters and the log. The host then lets the checker go on or
-restarts it. Release 1.1 has no halt, and release 1.2 adds it by an ECO on the
-released layout (see RTL freeze).
+restarts it. Releases 1.0 and 1.1 have no halt. Release 1.2 added it by an ECO
+on the layout of release 1.1, and release 2.0 has it in the RTL (see RTL
+freeze).
 
 The core side keeps a halted state, ``core_halted``, next to its copy of
 ``CONTROL.halt`` (``cfg_halt``, see Configuration crossing). At the end of a
@@ -375,9 +378,7 @@ cycle 7. The events taken in cycles 1 to 7 form their records, if any, in
 cycles 8 to 14, and the event at the head in cycle 8 stays there. Records that
 formed before ``cfg_halt`` rose do not count. The counter snapshot carries
 ``core_halted`` to ``STATUS`` bit 4, and snapshots go on while the checker is
-halted. A snapshot samples the state in the core cycle in which it is launched,
-so a state that lasts a single cycle (see the cases below) can show as bit 4 at
-1 in one snapshot while the checker goes on taking records.
+halted.
 
 The state is 0 from the cycle after a restart cycle (see Restarts and unchecked
 loads), and from the cycle after ``cfg_halt`` falls. A restart from the
@@ -395,13 +396,16 @@ Where the halt meets other requests:
 * A record that forms in the last cycle with ``cfg_halt`` at 1, while the
   checker is not yet halted, sets the state for exactly one cycle. Intake
   pauses for that cycle and then goes on with the next record, and nothing is
-  lost. A record in the first cycle with ``cfg_halt`` at 0 sets nothing.
+  lost. A record in the first cycle with ``cfg_halt`` at 0 sets nothing. When
+  halt 0 arrives by a transfer, the last cycle with ``cfg_halt`` at 1 is its
+  apply cycle A, and the state is in A+1, where no snapshot is launched.
 * A record that forms in a restart cycle does not set the state, because the
   restart wins. The record itself is delivered and counted like any record
   formed before a restart. A record in the apply cycle A of a restart
   transfer, with ``cfg_halt`` already 1 and the checker not halted, sets the
   state for cycle A+1 alone. Intake then pauses in A+1, the restart cycle, and
-  goes on in A+2.
+  goes on in A+2. No snapshot is launched in A+1, so ``STATUS`` never shows
+  this state either.
 * A restart whose restart cycle comes 1 to 7 cycles after the halting record
   cuts the drain short. The records that form up to that cycle are counted and
   delivered, and the events then in D to G are dropped without a record, so
@@ -428,6 +432,33 @@ Where the halt meets other requests:
   for ``STATUS.core_halted`` to read 0 is safe only after a read that showed
   it at 1, both with ``STATUS`` bit 0 at 1, because an older snapshot can
   predate the halt.
+
+A snapshot samples the state in the core cycle in which it is launched, and
+only some cycles can launch one. The core side launches a snapshot in the cycle
+in which the acknowledge of the last one leaves its synchronizer, and the ring
+side acknowledges at a ``clk_ring`` edge, so a snapshot is launched in the
+cycle that starts at the second core edge after a ring edge. A configuration
+transfer's request leaves its synchronizer at the same point after its launch
+edge, in the cycle before the transfer's apply cycle A. Ring edges are 10 ns
+apart, which is nine core cycles, so every snapshot is launched in A-1 or at
+least seven cycles away from it, and none in A to A+6, whatever the phase
+between the clocks. A state that a transfer's apply cycle sets and the same
+transfer ends, as in the one-cycle cases from a restart and from halt 0 above,
+therefore never shows in ``STATUS``, and neither does any halted state that
+starts in A or A+1 and ends by A+6. For example, with a record in A of a
+transfer that carries halt 0, intake pauses in A+1 while ``STATUS`` reads bit 4
+at 0 throughout. A snapshot launched in A-1 can show a state from a record in
+A-2 or earlier.
+
+The first snapshot after a reset of either domain waits for the presence
+handshake instead. After a ring reset it is launched at the fourth core edge
+after the ring edge at which the ring's synchronized reset ends, seven or eight
+cycles before the apply cycle of the first transfer after the reset. After a
+core reset it can fall in any cycle, and so can the first transfer, but the
+reset has cleared ``cfg_halt``, so that transfer's apply cycle sets no state. A
+one-cycle state from a flush is timed by the trace reset instead of the ring
+clock, so it can show as bit 4 at 1 in one snapshot while the checker goes on
+taking records.
 
 
 Order table and store table
@@ -573,10 +604,10 @@ within 1.0 ns and three core cycles (about 4.3 ns) and applies no word captured
 after that, so a transfer in flight is either applied from a stable word or
 dropped, with about 5.7 ns to spare.
 
-Release 1.1 has no halt. Its configuration word is bits 2:0 of this one, and
-``CONTROL`` bit 2 and ``STATUS`` bit 4 read 0 there. Release 1.2 adds the
-halt bit to the word, ``cfg_halt`` and ``core_halted`` to the core side and the
-halted state to the snapshot.
+Releases 1.0 and 1.1 have no halt. Their configuration word is bits 2:0 of this
+one, and ``CONTROL`` bit 2 and ``STATUS`` bit 4 read 0 there. Release 1.2 added
+the halt bit to the word, ``cfg_halt`` and ``core_halted`` to the core side and
+the halted state to the snapshot.
 
 
 Counter snapshot
@@ -794,9 +825,9 @@ the ones we recommend to chip integration, and each has at least 4.5 ns of
 margin over its minimum. Most testbench runs use the set lengths, and
 ``resets_together`` also runs at the minimum lengths. Resets may overlap in any
 order that keeps the rule. Each one still meets its own length, and the FIFO
-handshake completes after the later one ends. The halt of release 1.2 adds no
-handshake of its own and travels in the configuration transfer, so the lengths
-are the same in both releases.
+handshake completes after the later one ends. The halt adds no handshake of its
+own and travels in the configuration transfer, so it did not change the
+lengths.
 
 
 Modes, scan and clock gating
@@ -871,7 +902,13 @@ makes the die 131.3 by 196.0 um, 25,743 um2 against the outline goal of
 26,500 um2. The first synthesis at W = 64, with those cells barred, gave
 5,994 um2 and a core of 128.3 by 192.5 um. Synthesis can move the count by
 a few hundred cells between neighbouring windows (W = 72 gave more than 73),
-so the outline is set again from each new synthesis.
+so up to release 1.1 the outline was set again from each new synthesis.
+
+The chip has placed the block since, so release 2.0 keeps release 1.2's die,
+core, pins, pin order and power grid exactly. The flow gives the core as
+129.168 by 193.860 um and places each pin where release 1.2's routed DEF has
+it. Release 2.0's own synthesis would ask for a core 0.1% smaller, which the
+starting utilization of 47.9% reflects.
 
 ::
 
@@ -937,6 +974,158 @@ M4 power pins reach them through stacks. Over the rows an M8 strap of one net
 would block the stacks of the other net's rails nearby and cut whole rails off,
 so the rows are fed from M9 directly. The M9 straps are the block's supply
 pins.
+
+
+Spare cells and revision
+========================
+
+Release 2.0 carries spare cells in its base layers, so that a later fix can be
+made in metal alone, and a revision field in ``ID`` that such a fix can step.
+Neither serves the function of release 2.0, and the requirement that every
+cell serves the function is met again once a fix uses them. The spares have
+their inputs tied and their gate outputs open, and they are neither padding
+nor fill: a fix takes one by moving its inputs from the tie net onto the
+function's nets and connecting its output.
+
+Groups
+------
+
+The flow adds the spares in groups after the first global placement, before
+the scan chains are stitched, so that it can place them where the logic has
+settled. A group is one of two kinds:
+
+=======  =====  =============================================================
+Kind     Cells  Content
+=======  =====  =============================================================
+Full     16-17  2 or 3 ``SDFHx1``, 4 ``NAND2xp5``, 2 ``NOR2xp33``,
+                2 ``INVx1``, ``AOI22xp5`` or ``OAI22xp5``, ``AO21x1`` or
+                ``OA21x2``, ``AO22x1``, ``BUFx2``, ``TIELOx1``, ``TIEHIx1``
+Small    8      ``SDFHx1``, 2 ``NAND2xp5``, ``NOR2xp33``, ``INVx1``,
+                ``OAI22xp5`` or ``AOI22xp5``, ``AO21x1`` or ``OA21x2``,
+                ``TIELOx1``
+=======  =====  =============================================================
+
+The mix follows ECO 1 of release 1.2, which took seven scan flops and sixteen
+gates (NAND2, NOR2, NOR3, AND2, OR2, AO21, AO31, OAI22 and inverters). A gate
+that the groups lack is built from those they have:
+
+* AND2 and OR2 are a NAND2 or NOR2 followed by an inverter.
+* NOR3 is a NOR2 whose first input is the OR of two signals, an inverted NOR2.
+* AO31 is an AO21 whose AND input comes from a NAND2 and an inverter.
+* A 2:1 mux is an ``AO22x1`` with an inverter on the select, since the library
+  has no mux in these thresholds. An ``AO22x1`` with one input held high also
+  stands in for an AO21.
+* Every spare flop has only an inverted output, so a fix that needs the true
+  output adds an inverter, and a NAND2 or NOR2 with its inputs joined serves as
+  one.
+* A constant 1 comes from the ``TIEHIx1`` of a full group, or from the output
+  of any unused NAND2, NOR2 or inverter, whose inputs are tied low.
+
+Built that way ECO 1 takes 7 flops, 3 NAND2, 4 NOR2, 12 inverting cells, 2
+AO21 and 1 OAI22. The alternatives of a kind (``AOI22xp5`` or ``OAI22xp5``,
+``AO21x1`` or ``OA21x2``) alternate from group to group, and the spare report
+lists each group's masters. All spares are RVT, like most of the block.
+
+Placement
+---------
+
+Full groups go where fixes are most likely. Each unit below is found by the
+names of its registers, and its groups sit at k-means clusters of those
+registers as the first placement leaves them, each held within 20 um of the
+unit's mean place there.
+
+============================================  ======  ==============================
+Unit                                          Groups  Flops of each group
+============================================  ======  ==============================
+Ring node, ring and core sides                4       2 on ``clk_ring``, 1 on
+                                                      ``clk_core``
+Pipeline control (stage valid bits, slots,    4       2, by the flops around them
+sequence) and the event counters
+Violation log and its stream                  4       2, by the flops around them
+FIFO pointers and their synchronizers         2       2 on ``clk_trace``, 1 on
+                                                      ``clk_core``
+Order table tag compare and forwarding        2       2, by the flops around them
+============================================  ======  ==============================
+
+Small groups then cover the rest of the rows. The standard cells are binned on
+a 2 um grid, with the three clock pins added because the tree roots are built
+beside them later. While some bin lies more than 17 um from every group, a
+small group goes on the farthest one. Most small groups land over the graph
+matrix, where fixes are least likely, and the 3 um left below the 20 um target
+covers the legalization that follows. A site that falls on a macro or within
+3 um of one moves out across the nearest edge first, because the rows stop
+there. The groups are held in place through the timing-driven placement, which
+would otherwise pull them up to 40 um away, and legalization then settles them
+with the padding rule like every other cell. The flow has no random step, so
+the same inputs at the same thread count give the same groups.
+
+The spare report checks the routed DEF against these targets:
+
+* every standard cell has a group within 20 um,
+* within 30 um of the mean place of the ring node, the pipeline control and the
+  log, room for a fix of ECO 1's size as counted above, with the ring node's 7
+  flops on each of ``clk_ring`` and ``clk_core``. A group can count for more
+  than one unit, so the targets hold for one fix at a time, not for two at once,
+* every spare input is on its group's tie net, or on the scan chain, ``scan_en``
+  and a clock for a flop's scan and clock pins, and no spare output drives a
+  load but the next scan input,
+* each revision bit has its twin of the other value within 5 um, and the group
+  and cell counts are release 2.0's (no group removed).
+
+Connections
+-----------
+
+Each group's ``TIELOx1`` drives one net that ties every spare input of the
+group. A spare flop has ``D`` on that net, ``SE`` on ``scan_en``, ``SI`` and
+``QN`` in its scan chain and ``CLK`` on the root net of a clock. Spare gates
+and tie cells are held from repair and removal (dont-touch). The flops are not,
+because the tree builder must be free to place them in its clusters, and no
+flow step removes a flop. The padding rule holds for spares as for every other
+cell, by the master's pin count.
+
+A spare flop is a sink of its clock's tree, balanced with the other registers,
+so it can be used with no clock change. Within a unit that names no clocks, the
+first flop of a group takes the domain that most flops within 15 um have, and
+the second flop of a full group takes the runner-up where that holds at least
+a quarter of them. The flops have no reset and no enable:
+
+* a register with a reset value takes a gate on ``D`` from the domain's
+  synchronized reset, which acts because every clock runs during reset,
+* a register that the RTL would put behind a clock gate becomes a hold mux,
+  an ``OAI22xp5`` whose input pairs are the enable with ``QN`` and the
+  inverted enable with the inverted data (two inverters and the OAI22),
+  clocked every cycle,
+* a fix that adds a clock-domain crossing takes the two flops on one clock of
+  a ring-node or FIFO group as its synchronizer, and lists the crossing in the
+  fix's sign-off configuration like every other one.
+
+Spare flops are stitched into the scan chains with every other flop, so a spare
+flop that a fix uses is scan-tested from then on. In the functional mode each
+captures 0. The unused spare gates cannot be tested and are left out of any
+fault count. The equivalence proofs hold ``scan_en`` at 0, where a spare flop's
+output reaches only the next scan input, so the spare flops are unobservable
+there and the proofs of the placed and final netlists pass with them in.
+
+The spares add about 1% to the placed cells. The planned size of about 50,000
+placed cells is judged without them, and the starting utilization of 47.9% is
+the synthesized cells' alone. The spare flops are clocked every cycle, and the
+clock insertion delay, skew and power figures include them.
+
+Revision
+--------
+
+The revision field is ``ID`` bits 11:8. Each bit comes from a kit tie cell of
+its own behind the ``revision_tie`` wrapper, which synthesis keeps as a cell,
+and the flow places a tie cell of the other value beside each one once the
+timing-driven placement has settled it (``spare_revision_0`` to
+``spare_revision_3``). A metal-only release steps the revision by moving each
+changed bit's net from one tie cell to the other, and disconnecting the first,
+so that the net never has two drivers. Both cells stay, so a bit can change
+again in a later step. The twins are kept for the revision and are never taken
+for a fix's logic. Releases 1.0 to 1.2 read 0 in these bits and release 2.0
+reads 1. Each later release adds one, whether it changes metal alone or every
+layer, so the field counts 14 more releases (2 to 15), and a release after 15
+needs a wider field in new base layers.
 
 
 Clock tree
@@ -1092,13 +1281,13 @@ is left out.
 
 
 Four mutants of the sign-off draw at WINDOW = 73 survive, inside its bars
-(28 of 30 and 18 of 20 caught, record 016). Two of them are proved to change no
-output, and no test can catch those. ``make check-mutants`` runs each proof as a
-sequential equivalence check of the mutated module against the original, from
-the module's own reset and under any inputs, and it also runs a wrong mutation
-of the capture register, which the check must refuse. One is caught by a long
-run that the sign-off's 40-second limit on the testbench leaves out, and one is
-neither caught nor proved.
+(28 of 30 and 18 of 20 caught, record 016, and the same on the RTL of release
+2.0). Two of them are proved to change no output, and no test can catch those.
+``make check-mutants`` runs each proof as a sequential equivalence check of the
+mutated module against the original, from the module's own reset and under any
+inputs, and it also runs a wrong mutation of the capture register, which the
+check must refuse. One is caught by a long run that the sign-off's 40-second
+limit on the testbench leaves out, and one is neither caught nor proved.
 
 ==============================================  ========  =================================================
 Mutant                                          Answer    Why the sign-off's runs do not catch it
@@ -1106,7 +1295,7 @@ Mutant                                          Answer    Why the sign-off's run
 configuration word captured on every core       proved    ``cfg_capture`` is read only in the cycle after a
 cycle (105)                                     equal     transfer, and both versions load it on that edge
 log macro model writes whenever ``we_in`` is    proved    the log raises the macro's write enable only
-high, whatever ``ce_in`` (10)                   equal     together with its chip enable
+high, whatever ``ce_in`` (11)                   equal     together with its chip enable
 ``sequence_count[30]`` stuck at 0 (90)          caught    needs 2^30 events after a restart, which take
                                                 by a      75 minutes in the simulator
                                                 long run
@@ -1114,7 +1303,7 @@ slot 44's record written while E is empty (23)  none      rewrites what the slot
                                                           restart, when no checked load can name the slot
 ==============================================  ========  =================================================
 
-The request toggle held through a ring reset (9) survived the earlier draws and
+The request toggle held through a ring reset (10) survived the earlier draws and
 is now caught by the ``reset_crossing`` run. With the toggle left at 1, the core
 side reads it as a new transfer as soon as it stops holding its half of the
 handshake after the reset, and takes the ring side's word, which the reset has
@@ -1156,9 +1345,10 @@ to carry its position as the sequence number and EVENTS to count every record.
 It runs the RTL, which must pass, and the mutant, which must fail on the record
 of event 2^30.
 
-The runs of the ECO's testbench below check the halt of release 1.2, each
-against the rule in Halt on the first violation. The release 1.1 block is held
-to the register map without the 1.2 fields.
+The testbench runs below check the halt, each against the rule in Halt on the
+first violation, and the ``ID`` fields. Every run reads ``ID`` after reset and
+holds its revision to 1, or to the value of ``+revision=N`` for a copy of the
+RTL with a stepped revision.
 
 =============================  ==================  ============================================
 Case                           Run                 Checked
@@ -1172,8 +1362,9 @@ first forbidden outcome        ``litmus_sc``,      bursts stop at their first fo
                                ``litmus_tso``      and resume, against the model
 dropped record                 ``log``             a record that the full log drops halts, and
                                                    the log drains while halted
-register fields                ``ring``            ``CONTROL.halt`` and ``STATUS.core_halted``
-                                                   reach the register-map check
+register fields                ``ring``            ``ID``'s fields, ``CONTROL.halt`` and
+                                                   ``STATUS.core_halted`` reach the
+                                                   register-map check
 halt during a transfer         ``ring``            halt written 1 to 6 ring cycles after an
                                                    enable
 restart cycle                  ``ring``            a record in A, A+1 and A+2 of a restart, the
@@ -1186,14 +1377,23 @@ resets while halted            ``ring``            restart, trace, core and ring
 ring reset at a transfer       ``reset_crossing``  a transfer carrying halt 1 or 0 in flight,
                                                    and halt written 1 to 6 ring cycles after
                                                    the reset
-one-cycle halt in STATUS       ``ring``            placed with a trace reset, and never after
-                                                   the release
+halt 0 at a record             ``ring``            a record in A-2 to A+1 of a transfer that
+                                                   carries halt 0, placed from the core edges
+                                                   between its launch edge and the release's,
+                                                   with the one-cycle pause in A+1 for a record
+                                                   in A and none for A+1
+one-cycle halt in STATUS       ``ring``            shown once with a trace reset, and STATUS
+                                                   read at every ring edge around the one-cycle
+                                                   state from a restart and from halt 0, where
+                                                   bit 4 never reads 1 after the release
 every run                      all                 STATUS bits 4 to 2 read 0 while bit 0 is 0
 =============================  ==================  ============================================
 
-A one-cycle halt from a restart or from halt 0 is not seen in STATUS by any
-run. At the bench's clock periods the snapshot never launches in that cycle.
-The one-cycle pause from halt 0 itself is reached only by chance timing.
+The one-cycle trials of the ``ring`` run place the second transfer three
+launches after the release, so that ``STATUS`` shows the release first. Their
+restart trials have trace errors at the halting record and the six positions
+after it only, and their halt 0 trials have no halt after it, so any later
+``STATUS`` read of bit 4 at 1 can come only from the state at the transfer.
 
 RTL freeze
 ==========
