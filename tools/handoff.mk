@@ -11,7 +11,6 @@ SIGNOFF_REPORT ?= build/signoff/$(DESIGN_NAME)/report.json
 HANDOFF_DESIGN_JSON ?= design.json
 HANDOFF_BENCH_DIR ?= build/bench
 RING_LOG ?= $(HANDOFF_BENCH_DIR)/verilator/logs/ring.log
-REGISTER_MAP_RELEASE ?=
 
 # The routed database, DEF, netlist and GDS that the views are made from are HANDOFF_LAYOUT's final.*, and
 # the sign-off report must name that DEF among its inputs.
@@ -62,8 +61,7 @@ handoff: $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.gds
 	cp $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	cp $(HANDOFF_LAYOUT)/final.v $(HANDOFF_DIR)/$(DESIGN_NAME).v
 	cp $(HANDOFF_LAYOUT)/rules.rpt $(HANDOFF_DIR)/$(DESIGN_NAME)_rules.rpt
-	python3 scripts/register_map.py table $(if $(REGISTER_MAP_RELEASE),--release $(REGISTER_MAP_RELEASE)) \
-	  doc/interface.rst $(HANDOFF_DIR)/$(DESIGN_NAME)_registers.csv
+	python3 scripts/register_map.py table doc/interface.rst $(HANDOFF_DIR)/$(DESIGN_NAME)_registers.csv
 	cp doc/integration.rst doc/integration_figures.rst doc/interface.rst $(HANDOFF_DIR)/doc/
 	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/doc
 
@@ -173,8 +171,7 @@ register-map-check:
 
 register-map-judge:
 	@mkdir -p $(HANDOFF_CHECK)
-	@python3 scripts/register_map.py check $(if $(REGISTER_MAP_RELEASE),--release $(REGISTER_MAP_RELEASE)) \
-	  $(REGISTER_MAP) $(RING_LOG) > $(HANDOFF_CHECK)/register_map.log 2>&1; \
+	@python3 scripts/register_map.py check $(REGISTER_MAP) $(RING_LOG) > $(HANDOFF_CHECK)/register_map.log 2>&1; \
 	  status=$$?; cat $(HANDOFF_CHECK)/register_map.log; \
 	  if [ $$status -ne 0 ]; then echo "register-map-check: FAIL"; exit 1; fi
 
