@@ -1408,8 +1408,13 @@ in reset, which the failing four-state ``resets_together`` run called for
 From here on an RTL change needs a reason from a report, a review or a
 failing test, and coverage is part of the landing check.
 
-The RTL of release 1.1 stays frozen, so make still rebuilds the released
-database from it. The halt on the first violation is ECO 1, which makes
-release 1.2. Its change to the RTL and the testbench is kept as a patch that
-make applies to a copy of the RTL and testbench, and the ECO is built on the
-released routed database.
+The RTL of release 1.1 stayed frozen through release 1.2, whose halt on the
+first violation was ECO 1: a patch that make applied to a copy of the RTL and
+testbench, built on the released routed database. Both releases still build
+from their commits (19eaf12 and a64a6de).
+
+Release 2.0 takes that patch into the RTL and testbench for good and adds the
+revision field of ``ID``, which is the reason for the present freeze, at the
+commit that folded them in (09b2999). A metal-only fix on release 2.0 keeps
+this RTL as it is and carries its change as a patch in ``eco/``, applied by
+make to a copy, as ECO 1 did.
