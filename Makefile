@@ -9,6 +9,7 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 
 include tools/flow.mk
+include tools/metal_eco.mk
 include tools/sim.mk
 include tb/sequence_wrap.mk
 include tools/checks.mk
