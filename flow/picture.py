@@ -169,7 +169,7 @@ for number, text in entries:
     swatch = db.DBox(legend_x, legend_y, legend_x + 4.5, legend_y + 4.5)
     overlay(number).insert(db.DPolygon.ellipse(swatch, 24) if number == spot_layer else swatch)
     overlay(legend_layer).insert(db.DText(text, db.DTrans(db.DVector(legend_x + 7, legend_y)), 3.8, -1))
-    legend_x += 14 + 2.9 * len(text)
+    legend_x += 50
 
 # Layer styles, lowest first
 # Routing and cells are pale so that the macros and the matrix stand out. M8 and M9 carry only the
