@@ -259,7 +259,7 @@ clock-report: $(LAYOUT_DIR)/final.def
 PICTURE_GDS ?= $(FLOW_BUILD)/final.gds
 PICTURE_DEF ?= $(FLOW_BUILD)/final.def
 PICTURE_MARKED ?= $(FLOW_BUILD)/spare_cells.txt
-PICTURE_LABEL ?= spare group
+PICTURE_LABEL ?= spares
 PICTURE_GROUPS ?= ^(spare_[0-9]+)_
 PICTURE_PNG ?= doc/layout.png
 .PHONY: picture
