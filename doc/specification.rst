@@ -846,8 +846,9 @@ Chain      Clock          Ports
 =========  =============  ====================================
 
 The chains are stitched by location after the first placement, each core
-chain from one of six strips running west to east. At W = 73 the core chains
-hold 1,932 to 1,939 flops each, the trace chain 167 and the ring chain 390. The
+chain from one of six strips running west to east. In release 2.0 the core
+chains hold 1,952 to 1,962 flops each, the trace chain 171 and the ring chain
+401, the spare flops among them. The
 scan flop has only an inverted output, so every link inverts the shifted data.
 A synchronizer's first stage is always followed in the chain by its own second
 stage, and no chain begins or ends on one. The scan ports stand in the RTL with
