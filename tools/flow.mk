@@ -173,8 +173,7 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp
 # On the first it must mend the buffers and lift every hold slack to a margin of 12 ps, which makes it
 # add hold buffers across the block. On the second, where those cells and their nets are held with
 # dont-touch, it must fail.
-# ECO_FAULT_DB is the database that the copies are made from: the routing stage's, or for the ECO block the
-# final database (the edit's own routed database gave copies that the router left open, record 019).
+# ECO_FAULT_DB is the database that the copies are made from, the routing stage's unless named.
 ECO_FAULT_DIR = $(LAYOUT_DIR)/eco_fault
 ECO_FAULT_DB ?= $(LAYOUT_DIR)/route.odb
 ECO_FAULT_HOLD_MARGIN := 12
