@@ -519,8 +519,8 @@ or the text before the final layout.
        those groups 11 to 15 um.
      - error (flow)
      - A site within 3 um of a macro moves out across the nearest edge. The
-       largest move is now 12.6 um, for a group beside the store table, and the
-       median 3.0 um.
+       largest move is now 12.6 um, for a group sited in the 4 um channel
+       between the store table and the register files, and the median 3.0 um.
      - ``make spare-report`` (coverage)
    * - R13
      - The register text gave release 1.2's ID.
