@@ -36,3 +36,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 019-release-1.2-eco1,0e50fa7,signoff,115.8,0,7.9,0,0,7884,50022
 020-release-1.2,a64a6de,signoff,115.4,0,7.9,0,0,7880,49999
 020-release-1.2-eco1,a64a6de,signoff,116.1,0,7.9,0,0,7884,50022
+021-release-2.0,e1bf911,signoff,174.4,0,11.1,0,0,8211,52758
+021-release-2.0-nospare,e1bf911,signoff,191.0,0,10.5,0,0,8098,52247
+021-release-2.0-metal1,e1bf911,signoff,174.4,0,11.1,0,0,8211,52758
