@@ -37,8 +37,10 @@ scan shift, the four-state reset runs, every testbench run in four states, the s
 power-order runs, the rules and clock reports, the spare report and the grid comparison with their bad
 copies, the ECO stage's fault check and the read-back of every hand-off view. The run took 83 minutes and
 exited 0. A second fresh clone passed the landing check, `.ci/run` with only PATH set (ci: 6 passed, 0
-failed, 17 minutes). The metal-only trial is not part of the release run: its sign-off passed in the
-working checkout (record 021).
+failed, 17 minutes). Not part of the release run, and run in the working checkout (record 021): the
+metal-only trial and its sign-off, and `make check-sequence-wrap` (88 minutes). `make model` was not run,
+because its models read no RTL. Both clones lay outside the folder that holds the locked limits, so their
+runs listed the lock check as not applicable; it passed in the working checkout's sign-off.
 
 Releases 1.1 and 1.2 are commits 19eaf12 and a64a6de. Each builds from its own checkout
 (`git worktree add ../r12 a64a6de && make -C ../r12 release` for 1.2, whose `make handoff` builds its
