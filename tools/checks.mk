@@ -109,40 +109,51 @@ check-mutants:
 	exit $$status
 
 # Spare cells
-# The DEF is named, not made, so that a report never starts a rebuild of the layout.
-SPARE_DEF ?= $(LAYOUT_DIR)/final.def
-SPARE_REPORT ?= $(LAYOUT_DIR)/spares.rpt
+# The DEF is named, not made, so that a report never starts a rebuild of the layout. A DEF named as
+# CHECK_DEF on the command line is the one reported, otherwise the layout folder's routed DEF, and the
+# report is written beside it.
+SPARE_DEF ?= $(if $(filter command line,$(origin CHECK_DEF)),$(CHECK_DEF),$(LAYOUT_DIR)/final.def)
+SPARE_REPORT ?= $(dir $(SPARE_DEF))spares.rpt
 # Release 2.0's plan has 50 groups and 538 spare cells, the revision twins among them.
 SPARE_MIN_GROUPS ?= 50
 SPARE_MIN_CELLS ?= 538
+# Release 2.0's room for a fix near each unit is a bar on 2.0 and a report on a release whose fix used spares.
+SPARE_ROOM ?= bar
 SPARE_RUN = PLATFORM_DIR=$(KIT_DIR) FLOW_DIR=$(CURDIR)/flow SPARE_MIN_GROUPS=$(SPARE_MIN_GROUPS) \
-  SPARE_MIN_CELLS=$(SPARE_MIN_CELLS) openroad -exit -no_init -threads $(CHECKS_THREADS) scripts/spare_report.tcl
+  SPARE_MIN_CELLS=$(SPARE_MIN_CELLS) SPARE_ROOM=$(SPARE_ROOM) openroad -exit -no_init -threads $(CHECKS_THREADS) scripts/spare_report.tcl
 
-# Each bad copy must fail the check named beside it, which the good DEF passes.
-SPARE_FAULTS := input_open:connections group_removed:groups
+# Each bad copy must fail the check named beside it, which the DEF it is made from passes. The faults of
+# used spares need a fix that used some, so they are made from release 2.1's routed DEF whichever DEF is
+# reported.
+SPARE_USED_DEF ?= build/release-2.1/flow/final.def
+SPARE_FAULTS := input_open:connections:$(SPARE_DEF) group_removed:groups:$(SPARE_DEF) \
+  used_input_tied:used:$(SPARE_USED_DEF) used_clock_cut:used:$(SPARE_USED_DEF)
 
 .PHONY: spare-report spare-report-faults
 spare-report:
 	@test -f $(SPARE_DEF) || { echo "spare-report: $(SPARE_DEF) does not exist"; exit 1; }
 	@mkdir -p $(dir $(SPARE_REPORT))
 	@SPARE_DEF=$(SPARE_DEF) SPARE_REPORT=$(SPARE_REPORT) $(SPARE_RUN) > $(SPARE_REPORT:.rpt=.log) 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|Spare report|Error)' $(SPARE_REPORT:.rpt=.log); exit $$status
+	  status=$$?; grep -E '^(PASS|FAIL|NOTE|Spare report|Error)' $(SPARE_REPORT:.rpt=.log); exit $$status
 
 spare-report-faults:
-	@test -f $(SPARE_DEF) || { echo "spare-report-faults: $(SPARE_DEF) does not exist"; exit 1; }
+	@for def in $(SPARE_DEF) $(SPARE_USED_DEF); do \
+	  test -f $$def || { echo "spare-report-faults: $$def does not exist"; exit 1; }; done
 	@mkdir -p $(CHECKS_DIR)/spare_faults && rm -f $(CHECKS_DIR)/spare_faults/*.rpt
 	@faults=$(CHECKS_DIR)/spare_faults; \
-	SPARE_DEF=$(SPARE_DEF) SPARE_REPORT=$$faults/good.rpt $(SPARE_RUN) > $$faults/good.log 2>&1; \
 	for entry in $(SPARE_FAULTS); do \
-	  fault=$${entry%%:*}; check=$${entry#*:}; \
-	  grep -q "^PASS  $$check " $$faults/good.rpt || { echo "$$fault: the good DEF fails $$check already"; exit 1; }; \
-	  FAULT=$$fault FAULT_DEF=$(SPARE_DEF) FAULT_OUT=$$faults/$$fault.def PLATFORM_DIR=$(KIT_DIR) \
+	  IFS=: read -r fault check def <<< "$$entry"; \
+	  good=$$faults/good_$$(echo $$def | tr -c 'A-Za-z0-9.\n' '_').rpt; \
+	  if [ ! -f $$good ]; then SPARE_DEF=$$def SPARE_REPORT=$$good $(SPARE_RUN) > $${good%.rpt}.log 2>&1; fi; \
+	  grep -q "^PASS  $$check " $$good || { echo "$$fault: $$def fails $$check already"; exit 1; }; \
+	  FAULT=$$fault FAULT_DEF=$$def FAULT_OUT=$$faults/$$fault.def PLATFORM_DIR=$(KIT_DIR) \
 	    openroad -exit -no_init -threads $(CHECKS_THREADS) tests/faults/spare_faults.tcl \
 	    > $$faults/$$fault.make.log 2>&1 || { echo "$$fault: the bad copy was not made"; exit 1; }; \
 	  SPARE_DEF=$$faults/$$fault.def SPARE_REPORT=$$faults/$$fault.rpt $(SPARE_RUN) > $$faults/$$fault.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 1 ] && grep -q "^FAIL  $$check " $$faults/$$fault.rpt; then \
-	    echo "$$fault: caught, $$(tail -n 1 $$faults/$$fault.rpt)"; grep "^FAIL  $$check " $$faults/$$fault.rpt; \
+	    echo "$$fault: caught in a copy of $$def, $$(tail -n 1 $$faults/$$fault.rpt)"; \
+	    grep "^Fault" $$faults/$$fault.make.log; grep "^FAIL  $$check " $$faults/$$fault.rpt; \
 	  else \
 	    echo "$$fault: NOT caught by $$check (exit $$status), see $$faults/$$fault.log"; exit 1; \
 	  fi; \

@@ -1,16 +1,18 @@
 # Hand-off views of the routed block, their read-back checks and the figures of the integration notes.
-# Included from the project's root Makefile after flow.mk. The views go to build/handoff, the checks'
-# reports to build/handoff/check.
+# Included from the project's root Makefile after flow.mk and metal_eco.mk. The views are release 2.1's
+# unless HANDOFF_LAYOUT names another layout; they go to build/handoff, the checks' reports to
+# build/handoff/check.
 
 HANDOFF_DIR ?= build/handoff
-HANDOFF_LAYOUT ?= $(FLOW_BUILD)
+HANDOFF_LAYOUT ?= $(R21_FLOW)
 HANDOFF_CHECK := $(HANDOFF_DIR)/check
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
-SIGNOFF_REPORT ?= build/signoff/$(DESIGN_NAME)/report.json
-HANDOFF_DESIGN_JSON ?= design.json
-HANDOFF_BENCH_DIR ?= build/bench
-RING_LOG ?= $(HANDOFF_BENCH_DIR)/verilator/logs/ring.log
+SIGNOFF_REPORT ?= build/signoff/marlow_mcc_2_1/report.json
+HANDOFF_DESIGN_JSON ?= $(R21_DESIGN)
+HANDOFF_BENCH_DIR ?= $(R21_DIR)/bench
+REGISTER_MAP_RUN ?= bench-poppy-ring
+RING_LOG ?= $(HANDOFF_BENCH_DIR)/poppy/logs/ring.log
 
 # The routed database, DEF, netlist and GDS that the views are made from are HANDOFF_LAYOUT's final.*, and
 # the sign-off report must name that DEF among its inputs.
@@ -164,14 +166,18 @@ handoff-check-gds:
 	    echo "handoff-check-gds: FAIL, see $(HANDOFF_CHECK)/gds.log"; exit 1; fi
 
 # Ring register map against the ring run's answers
+# The map gives the current release's values of fixed fields. An earlier release's own values are named
+# in REGISTER_MAP_FIXED (release 2.0: ID.revision=0x1).
 REGISTER_MAP ?= doc/interface.rst
+REGISTER_MAP_FIXED ?=
 register-map-check:
-	@$(MAKE) --no-print-directory bench-verilator-ring DESIGN_JSON=$(HANDOFF_DESIGN_JSON) BENCH_DIR=$(HANDOFF_BENCH_DIR)
+	@$(MAKE) --no-print-directory $(REGISTER_MAP_RUN) DESIGN_JSON=$(HANDOFF_DESIGN_JSON) BENCH_DIR=$(HANDOFF_BENCH_DIR)
 	@$(MAKE) --no-print-directory register-map-judge
 
 register-map-judge:
 	@mkdir -p $(HANDOFF_CHECK)
-	@python3 scripts/register_map.py check $(REGISTER_MAP) $(RING_LOG) > $(HANDOFF_CHECK)/register_map.log 2>&1; \
+	@python3 scripts/register_map.py check $(REGISTER_MAP) $(RING_LOG) $(addprefix --fixed ,$(REGISTER_MAP_FIXED)) \
+	  > $(HANDOFF_CHECK)/register_map.log 2>&1; \
 	  status=$$?; cat $(HANDOFF_CHECK)/register_map.log; \
 	  if [ $$status -ne 0 ]; then echo "register-map-check: FAIL"; exit 1; fi
 

@@ -1,73 +1,82 @@
-# Metal-only ECO trial on the release's routed block: the patched copy of the RTL and testbench, its
-# synthesis with gatesyn, the metal edit with laypnr, the GDS and the trial's sign-off.
-# Included from the project's root Makefile after flow.mk. Everything is written under build/metal1.
+# Release 2.1: a metal-only fix on release 2.0's routed block. The patched copy of the RTL and testbench,
+# its synthesis with gatesyn, the metal edit with laypnr, the GDS and the release's sign-off.
+# Included from the project's root Makefile after flow.mk. Everything is written under build/release-2.1.
 
-METAL1_DIR := build/metal1
-METAL1_SRC := $(METAL1_DIR)/src
-METAL1_FLOW := $(METAL1_DIR)/flow
-METAL1_PATCH := eco/metal1_revision.patch
-METAL1_EDITS := eco/metal1_edits.tcl
-METAL1_CONFIG := signoff/marlow_mcc_metal1.toml
-METAL1_COPIED := $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/cells/*.sv tests/cases/*.svh))
-METAL1_VERILOG := $(addprefix $(CURDIR)/$(METAL1_SRC)/,$(sort $(wildcard rtl/*.sv)))
+R21_DIR := build/release-2.1
+R21_SRC := $(R21_DIR)/src
+R21_FLOW := $(R21_DIR)/flow
+R21_PATCH := eco/release21_resume.patch
+R21_EDITS := eco/release21_edits.tcl
+R21_DESIGN := eco/release21_design.json
+R21_CONFIG := signoff/marlow_mcc_2_1.toml
+R21_COPIED := $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/cells/*.sv tests/cases/*.svh))
+R21_VERILOG := $(addprefix $(CURDIR)/$(R21_SRC)/,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: metal1 metal1-src metal1-synth metal1-edit metal1-signoff
+# Release 2.0's routed DEF, which the edit starts from (record 021)
+RELEASE20_MD5 := 95da6ace4f068dc1018e971b88caa762
 
-metal1: $(METAL1_FLOW)/final.gds
-metal1-src: $(METAL1_SRC)/patched
-metal1-synth: $(METAL1_FLOW)/synth.v
-metal1-edit: $(METAL1_FLOW)/final.def
+.PHONY: release21 release21-src release21-synth release21-edit release21-signoff release20-def-check
+
+release21: $(R21_FLOW)/final.gds
+release21-src: $(R21_SRC)/patched
+release21-synth: $(R21_FLOW)/synth.v
+release21-edit: $(R21_FLOW)/final.def
 
 # Patched copy
-# The release's files are copied and the patch is applied to the copy, so the release's own files stay as
-# they are.
-$(METAL1_DIR)/src.stamp: FORCE
-	$(call stamp,$(METAL1_PATCH) $(METAL1_COPIED),)
+# The release's files are copied and the patch is applied to the copy, so that HEAD's RTL stays release
+# 2.0's, whose base layers the fix keeps.
+$(R21_DIR)/src.stamp: FORCE
+	$(call stamp,$(R21_PATCH) $(R21_COPIED),)
 
-$(METAL1_SRC)/patched: $(METAL1_DIR)/src.stamp
-	rm -rf $(METAL1_SRC)
-	mkdir -p $(METAL1_SRC)
-	cp --parents $(METAL1_COPIED) $(METAL1_SRC)/
-	patch -d $(METAL1_SRC) -p1 --no-backup-if-mismatch --quiet < $(METAL1_PATCH)
+$(R21_SRC)/patched: $(R21_DIR)/src.stamp
+	rm -rf $(R21_SRC)
+	mkdir -p $(R21_SRC)
+	cp --parents $(R21_COPIED) $(R21_SRC)/
+	patch -d $(R21_SRC) -p1 --no-backup-if-mismatch --quiet < $(R21_PATCH)
 	touch $@
 
 # Synthesis of the patched RTL, with the release's script and settings
-# The layout keeps the release's netlist. This netlist is what sign-off proves the edited layout equal to.
-$(METAL1_FLOW)/synth.stamp: $(METAL1_SRC)/patched $(FLOW_BUILD)/platform.done FORCE
-	$(call stamp,$(METAL1_VERILOG) $(SDC_FILE) /opt/signoff/sdc.tcl tools/synth.tcl $(FLOW_BUILD)/platform.stamp,$(SYNTH_SETTINGS))
+# The layout keeps release 2.0's netlist. This netlist is what sign-off proves the edited layout equal to.
+$(R21_FLOW)/synth.stamp: $(R21_SRC)/patched $(FLOW_BUILD)/platform.done FORCE
+	$(call stamp,$(R21_VERILOG) $(SDC_FILE) /opt/signoff/sdc.tcl tools/synth.tcl $(FLOW_BUILD)/platform.stamp,$(SYNTH_SETTINGS))
 
-$(METAL1_FLOW)/synth.v: $(METAL1_FLOW)/synth.stamp
-	rm -rf $(METAL1_FLOW)/stages
-	RESULTS_DIR=$(CURDIR)/$(METAL1_FLOW) VERILOG_FILES="$(METAL1_VERILOG)" \
-	  $(SYNTH_EXE) tools/synth.tcl > $(METAL1_FLOW)/synth.log 2>&1 || { tail -20 $(METAL1_FLOW)/synth.log; exit 1; }
-	grep -E 'FLOW-04[06]' $(METAL1_FLOW)/synth.log || true
+$(R21_FLOW)/synth.v: $(R21_FLOW)/synth.stamp
+	rm -rf $(R21_FLOW)/stages
+	RESULTS_DIR=$(CURDIR)/$(R21_FLOW) VERILOG_FILES="$(R21_VERILOG)" \
+	  $(SYNTH_EXE) tools/synth.tcl > $(R21_FLOW)/synth.log 2>&1 || { tail -20 $(R21_FLOW)/synth.log; exit 1; }
+	grep -E 'FLOW-04[06]' $(R21_FLOW)/synth.log || true
 
-# Metal edit of the release's routed database
-# The start is the release's final database as it stands. No rule here remakes it, so that this target
-# never starts a new layout of the release.
-METAL1_START := $(FLOW_BUILD)/final.odb
-METAL1_SETTINGS := NUM_CORES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_CLK_ROUTING_LAYER \
+# Release 2.0 as the edit's start
+# A flow change that moves release 2.0's layout must stop the edit, so its routed DEF is checked first.
+# No rule here remakes build/flow/final.odb, so that the edit never starts a new layout of release 2.0.
+release20-def-check:
+	echo "$(RELEASE20_MD5)  $(FLOW_BUILD)/final.def" | md5sum -c
+
+# Metal edit of release 2.0's routed database
+R21_START := $(FLOW_BUILD)/final.odb
+R21_SETTINGS := NUM_CORES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_CLK_ROUTING_LAYER \
   CLOCK_PORTS RESERVED_M7_OFFSET RESERVED_M7_PERIOD DETAILED_ROUTE_END_ITERATION
-$(METAL1_FLOW)/edit.stamp: $(METAL1_START) FORCE
-	$(call stamp,$(METAL1_START) $(METAL1_EDITS) flow/metal_eco.tcl flow/corners.tcl flow/route_keepouts.tcl \
-	  $(PRE_GLOBAL_ROUTE_TCL) $(SDC_FILE) $(SHIFT_SDC_FILE),$(METAL1_SETTINGS))
+$(R21_FLOW)/edit.stamp: $(R21_START) FORCE
+	$(call stamp,$(R21_START) $(R21_EDITS) flow/metal_eco.tcl flow/corners.tcl flow/route_keepouts.tcl \
+	  $(PRE_GLOBAL_ROUTE_TCL) $(SDC_FILE) $(SHIFT_SDC_FILE),$(R21_SETTINGS))
 
-$(METAL1_FLOW)/final.def: $(METAL1_FLOW)/edit.stamp
-	rm -f $(METAL1_FLOW)/metal_eco.rpt
-	RESULTS_DIR=$(CURDIR)/$(METAL1_FLOW) METAL_START=$(CURDIR)/$(METAL1_START) METAL_EDITS=$(CURDIR)/$(METAL1_EDITS) \
-	  $(PNR_EXE) -exit flow/metal_eco.tcl > $(METAL1_FLOW)/metal_eco.log 2>&1; status=$$?; \
-	  if [ -f $(METAL1_FLOW)/metal_eco.rpt ]; then sed '/^Run time/q' $(METAL1_FLOW)/metal_eco.rpt; \
-	  else tail -20 $(METAL1_FLOW)/metal_eco.log; fi; \
+$(R21_FLOW)/final.def: $(R21_FLOW)/edit.stamp
+	$(MAKE) --no-print-directory release20-def-check
+	rm -f $(R21_FLOW)/metal_eco.rpt
+	RESULTS_DIR=$(CURDIR)/$(R21_FLOW) METAL_START=$(CURDIR)/$(R21_START) METAL_EDITS=$(CURDIR)/$(R21_EDITS) \
+	  $(PNR_EXE) -exit flow/metal_eco.tcl > $(R21_FLOW)/metal_eco.log 2>&1; status=$$?; \
+	  if [ -f $(R21_FLOW)/metal_eco.rpt ]; then sed '/^Run time/q' $(R21_FLOW)/metal_eco.rpt; \
+	  else tail -20 $(R21_FLOW)/metal_eco.log; fi; \
 	  exit $$status
 
-$(METAL1_FLOW)/final.odb $(METAL1_FLOW)/final.v $(METAL1_FLOW)/final.spef: $(METAL1_FLOW)/final.def
+$(R21_FLOW)/final.odb $(R21_FLOW)/final.v $(R21_FLOW)/final.spef: $(R21_FLOW)/final.def
 
-$(METAL1_FLOW)/final.gds: $(METAL1_FLOW)/final.def flow/merge_gds.py
-	$(KLAYOUT_EXE) -zz -r flow/merge_gds.py -rd def_file=$(METAL1_FLOW)/final.def -rd gds_file=$@ \
-	  -rd platform=$(PLATFORM_DIR) -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(METAL1_FLOW)/gds.log 2>&1 \
-	  || { tail -20 $(METAL1_FLOW)/gds.log; rm -f $@; exit 1; }
-	grep '^GDS' $(METAL1_FLOW)/gds.log
+$(R21_FLOW)/final.gds: $(R21_FLOW)/final.def flow/merge_gds.py
+	$(KLAYOUT_EXE) -zz -r flow/merge_gds.py -rd def_file=$(R21_FLOW)/final.def -rd gds_file=$@ \
+	  -rd platform=$(PLATFORM_DIR) -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(R21_FLOW)/gds.log 2>&1 \
+	  || { tail -20 $(R21_FLOW)/gds.log; rm -f $@; exit 1; }
+	grep '^GDS' $(R21_FLOW)/gds.log
 
-# Sign-off of the trial, against the patched copy and its synthesis
-metal1-signoff: metal1 metal1-synth
-	signoff run $(METAL1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/marlow_mcc_metal1
+# Sign-off of release 2.1, against the patched copy and its synthesis
+release21-signoff: release21 release21-synth
+	signoff run $(R21_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/marlow_mcc_2_1
