@@ -226,6 +226,17 @@ proc untie {inst pin name} {
   reconnect $inst $pin $name
 }
 
+# A new signal net between spare cells
+proc new_net {name} {
+  if {[$::block findNet $name] ne "NULL"} {
+    error "net $name exists already"
+  }
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType SIGNAL
+  dict set ::touched $name 1
+  return $name
+}
+
 # Gives a net a spare cell's output as its driver, and leaves the old driver's output open
 proc drive {name inst pin} {
   if {[[[instance $inst] findITerm $pin] getNet] ne "NULL"} {
@@ -404,6 +415,11 @@ foreach {mode prefix} {func final shift final_shift} {
 }
 set limit_counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
   [sta::max_fanout_violation_count]]
+foreach mode {func shift} {
+  set_mode $mode
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $::env(RESULTS_DIR)/metal_eco_limits_$mode.rpt
+}
 
 # Paths through the rewired pins, setup at the slow corner and hold at the fast one
 set through {}

@@ -1,6 +1,6 @@
 include = "signoff/marlow_mcc.limits.toml"
-name = "marlow_mcc_metal1"
-design = "eco/metal1_design.json"
+name = "marlow_mcc_2_1"
+design = "eco/release21_design.json"
 
 [[mode]]
 name = "func"
@@ -28,22 +28,23 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
 [files]
-synth = "build/metal1/flow/synth.v"
-def = "build/metal1/flow/final.def"
-gds = "build/metal1/flow/final.gds"
+synth = "build/release-2.1/flow/synth.v"
+def = "build/release-2.1/flow/final.def"
+gds = "build/release-2.1/flow/final.gds"
 
-# Metal-only trial on the release's routed block
+# Release 2.1, a metal-only fix on release 2.0's routed block
 # The edit rewires spare cells and routes their nets again. Every cell, fill included, keeps its master
-# and place, so the base layers must match the release's routed DEF.
+# and place, so the base layers must match release 2.0's routed DEF.
 [frozen]
 start = "build/flow/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "the revision step and the register clone are made in metal alone on the release's layout, which chip integration has already placed"
+reason = "release 2.1 changes only metal and via masks of release 2.0, whose base masks exist and which chip integration has already placed"
 
 # The sign-off counts a cell as added when it gets its first connection and as removed when it loses its
 # last one. The revision step moves bits 0 and 1 onto their twin tie cells, which had no connection, and
 # leaves the two tie cells that drove them with none, so it shows as 2 added and 2 removed although no cell
-# of the base layers changes, which base_layers above checks.
+# of the base layers changes, which base_layers above checks. The spares that carry the resume flag had
+# their inputs on tie nets before, so they do not count.
 [[goal]]
 figure = "cells_added"
 max = 2
@@ -156,10 +157,11 @@ scheme = "reset"
 from = ["u_trace_fifo.core_alive", "u_trace_fifo.trace_alive"]
 reason = "each side of the FIFO clears while the other side is in reset; the levels cross through two-flop synchronizers"
 
+# The resume flag's cfg_word[4] and cfg_capture[4] are the spare flops that the edit takes for them
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.cfg_word"]
-to = ["u_ring_node.u_core_side.cfg_capture"]
+from = ["u_ring_node.cfg_word", "spare_03_sdfhx1_0"]
+to = ["u_ring_node.u_core_side.cfg_capture", "spare_03_sdfhx1_2"]
 reason = "configuration word held still from its request toggle until the synchronized acknowledge returns"
 
 [[crossing]]
