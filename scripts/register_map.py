@@ -252,6 +252,8 @@ def main():
     check = commands.add_parser("check", help="hold the ring run's answers to the map")
     check.add_argument("source")
     check.add_argument("run_log")
+    check.add_argument("--fixed", action="append", default=[], metavar="REGISTER.FIELD=VALUE",
+                       help="an earlier release's value of a fixed field, in place of the map's")
     arguments = parser.parse_args()
 
     try:
@@ -260,6 +262,12 @@ def main():
             write_table(fields, arguments.source, arguments.output)
             print(f"Register map: {len(fields)} fields written to {arguments.output}")
             return 0
+        for setting in arguments.fixed:
+            name, _, value = setting.partition("=")
+            matches = [field for field in fields if f"{field['register']}.{field['field']}" == name]
+            if len(matches) != 1 or matches[0]["access"] != "fixed":
+                raise ValueError(f"--fixed {setting}: no fixed field {name}")
+            matches[0]["reset"] = int(value, 0)
         events = read_run(arguments.run_log)
     except (OSError, ValueError) as error:
         print(f"REGISTER MAP FAIL: {error}")

@@ -1,5 +1,6 @@
 # Bad copy of a DEF with spares for the spare report, run as: openroad -exit tests/faults/spare_faults.tcl
-# FAULT names the fault (input_open or group_removed), FAULT_DEF the good DEF and FAULT_OUT the copy to write.
+# FAULT names the fault, FAULT_DEF the good DEF and FAULT_OUT the copy to write. The faults of used spares
+# need a DEF in which a fix used some.
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -76,6 +77,70 @@ switch $::env(FAULT) {
       odb::dbNet_destroy $tie
     }
     puts "Fault: group spare_$last removed, $removed cells"
+  }
+  used_input_tied {
+    # The first used spare gate gets its first taken input put back on its group's tie net, while its
+    # output still drives the fix.
+    set names {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set type [[$inst getMaster] getType]
+      if {[regexp {^spare_\d\d_} $name] && ![string match SDF* [[$inst getMaster] getName]]
+          && $type ni {CORE_TIEHIGH CORE_TIELOW}} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend names $name
+          }
+        }
+      }
+    }
+    set names [lsort $names]
+    if {[llength $names] == 0} {
+      error "no used spare gate in $::env(FAULT_DEF)"
+    }
+    set inst [$block findInst [lindex $names 0]]
+    regexp {^spare_(\d\d)_} [$inst getName] -> group
+    set tie [$block findNet spare_${group}_tie]
+    if {$tie eq "NULL"} {
+      error "no net spare_${group}_tie in $::env(FAULT_DEF)"
+    }
+    set moved 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $tie} {
+        puts "Fault: [$inst getName]/[[$iterm getMTerm] getName] moved from [[$iterm getNet] getName] to [$tie getName]"
+        $iterm disconnect
+        $iterm connect $tie
+        set moved 1
+        break
+      }
+    }
+    if {!$moved} {
+      error "[$inst getName] has no input off its tie net"
+    }
+  }
+  used_clock_cut {
+    # The first used spare flop gets its clock pin moved onto its own D net, as a swapped pair of pins
+    # in a fix would leave it.
+    set names {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[regexp {^spare_(\d\d)_sdf} $name -> group]} {
+        set data [[$inst findITerm D] getNet]
+        if {$data ne "NULL" && [$data getName] ne "spare_${group}_tie"} {
+          lappend names $name
+        }
+      }
+    }
+    set names [lsort $names]
+    if {[llength $names] == 0} {
+      error "no used spare flop in $::env(FAULT_DEF)"
+    }
+    set inst [$block findInst [lindex $names 0]]
+    set clock [$inst findITerm CLK]
+    set data [[$inst findITerm D] getNet]
+    puts "Fault: [$inst getName]/CLK moved from [[$clock getNet] getName] to [$data getName]"
+    $clock disconnect
+    $clock connect $data
   }
   default {
     error "unknown fault $::env(FAULT)"
