@@ -1,5 +1,6 @@
 # Layout picture, run as: klayout -zz -r flow/picture.py -rd gds_file=GDS -rd def_file=DEF
 #   -rd platform=DIR -rd png_file=PNG [-rd marked=FILE] [-rd marked_label=TEXT] [-rd marked_groups=REGEX]
+#   [-rd used=FILE] [-rd used_label=TEXT]
 
 import glob
 import os
@@ -12,6 +13,8 @@ import klayout.lay as lay
 marked = globals().get("marked", "")
 marked_label = globals().get("marked_label", "") or "marked cell"
 marked_groups = globals().get("marked_groups", "")
+used = globals().get("used", "")
+used_label = globals().get("used_label", "") or "used cell"
 
 
 # KLayout exits with status 0 from sys.exit with a message, so a failure prints and exits with 1.
@@ -115,6 +118,18 @@ if marked:
         spots.append(db.DPoint(sum(point.x for point in centres) / len(centres),
                                sum(point.y for point in centres) / len(centres)))
 
+# Used instances, one ring each at its own place
+used_boxes = []
+if used:
+    with open(used) as used_list:
+        names = [line.strip().replace("\\", "") for line in used_list if line.strip()]
+    if not names:
+        fail(f"{used} names no instance")
+    missing = [name for name in names if name not in boxes]
+    if missing:
+        fail(f"{len(missing)} used instances not in the DEF, first {missing[0]}")
+    used_boxes = [boxes[name] for name in names]
+
 # View
 view = lay.LayoutView()
 view.load_layout(gds_file, True)
@@ -130,7 +145,7 @@ top = layout.top_cell()
 # Overlay shapes
 # They go on spare layer numbers of the loaded copy and are drawn above the GDS layers. Text layers get
 # a frame width of 0, which stops KLayout from drawing a dot at each text origin.
-graph_layer, matrix_layer, macro_layer, spot_layer, die_layer = range(1001, 1006)
+graph_layer, matrix_layer, macro_layer, spot_layer, die_layer, used_layer = range(1001, 1007)
 matrix_text_layer, macro_text_layer, legend_layer = range(1011, 1014)
 
 
@@ -157,17 +172,26 @@ for box, label in macros:
 for centre in spots:
     overlay(spot_layer).insert(db.DPolygon.ellipse(db.DBox(centre, centre).enlarged(2.25, 2.25), 24))
 
+for box in used_boxes:
+    ring = db.DPolygon.ellipse(db.DBox(box.center(), box.center()).enlarged(1.6, 1.6), 24)
+    overlay(used_layer).insert(ring)
+
 overlay(die_layer).insert(die)
 
 # Legend
 entries = [(macro_layer, "SRAM macro"), (graph_layer, "graph cell")]
 if spots:
     entries.append((spot_layer, marked_label))
+if used_boxes:
+    entries.append((used_layer, used_label))
 legend_x = die.left
 legend_y = die.bottom - 10
-for number, text in entries:
+for index, (number, text) in enumerate(entries):
+    if index == 3:
+        legend_x = die.left
+        legend_y -= 8
     swatch = db.DBox(legend_x, legend_y, legend_x + 4.5, legend_y + 4.5)
-    overlay(number).insert(db.DPolygon.ellipse(swatch, 24) if number == spot_layer else swatch)
+    overlay(number).insert(db.DPolygon.ellipse(swatch, 24) if number in (spot_layer, used_layer) else swatch)
     overlay(legend_layer).insert(db.DText(text, db.DTrans(db.DVector(legend_x + 7, legend_y)), 3.8, -1))
     legend_x += 50
 
@@ -178,7 +202,8 @@ styles = ((19, 0xdcdcdc, 0xdcdcdc, 0, 1), (20, 0xd6dde8, 0xd6dde8, 0, 1), (30, 0
           (40, 0xcfd8e6, 0xcfd8e6, 0, 1), (50, 0xcfd8e6, 0xcfd8e6, 0, 1), (60, 0xc8d2e2, 0xc8d2e2, 0, 1),
           (70, 0xc8d2e2, 0xc8d2e2, 0, 1), (graph_layer, 0xf3c58a, 0xf3c58a, 0, 1),
           (matrix_layer, 0xb85400, 0xb85400, 1, 2), (macro_layer, 0x3f6fb8, 0x102a5a, 0, 1),
-          (spot_layer, 0xe0001a, 0x700010, 0, 1), (die_layer, 0x404040, 0x404040, 1, 2),
+          (spot_layer, 0xe0001a, 0x700010, 0, 1), (used_layer, 0x00a040, 0x004018, 0, 1),
+          (die_layer, 0x404040, 0x404040, 1, 2),
           (matrix_text_layer, 0xb85400, 0xb85400, 0, 0), (macro_text_layer, 0xffffff, 0xffffff, 0, 0),
           (legend_layer, 0x303030, 0x303030, 0, 0))
 for number, fill, frame, stipple, width in styles:
@@ -191,5 +216,5 @@ for number, fill, frame, stipple, width in styles:
     view.insert_layer(view.end_layers(), node)
 
 view.max_hier()
-view.zoom_box(db.DBox(die.left - 3, die.bottom - 14, die.right + 3, die.top + 3))
+view.zoom_box(db.DBox(die.left - 3, die.bottom - (22 if len(entries) > 3 else 14), die.right + 3, die.top + 3))
 view.save_image_with_options(png_file, 500, 740, 0, 2)
