@@ -587,3 +587,262 @@ or the text before the final layout.
      - minor (specification)
      - Given in the text.
      - Spare cells and revision, Placement
+
+
+Release 2.1: the resume flag
+============================
+
+Release 2.1 changes the configuration crossing and the halt in metal alone, so
+its fix plan was reviewed before the edit was final, by one reviewer who got
+only the requirements, the specification's sections Halt on the first
+violation, Configuration crossing and Spare cells and revision, and the fix
+plan. No RTL, netlist, spare report or layout was read, so the reviewer marked
+the findings that depend on them as questions, and they are answered here from
+the RTL patch (``eco/release21_resume.patch``), the edit and release 2.0's
+spare report. Findings R24 to R47 follow in the reviewer's order. Two of them
+were errors in the plan's outcomes and one in its cell list. The rest were gaps
+in the text, questions and risks.
+
+The directed run ``halt_resume`` runs on release 2.1's patched copy, and
+``make release20-resume-weakness`` runs its first case on release 2.0's RTL,
+where it must fail. ``make release21-signoff`` covers the equivalence of the
+edited layout with the patched copy's synthesis, the crossings and timing in
+every mode and corner. The equivalence check passed. The other runs named below
+are listed without an outcome where none has been recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R24
+     - Halt written 1, 0, 1 with a launch edge between the two writes. The
+       transfer carries halt 0 and the resume, and halt 1 follows one round
+       trip later, so the core runs with halt off for about 41 core cycles and
+       a violation then is logged but does not halt it. The plan said the
+       transfer carries halt 1. Writes on consecutive ring cycles meet this in
+       about one phase in 4.6, and writes five or more ring cycles apart always.
+     - error (plan)
+     - The window is stated in the specification (Going on after a halt) and
+       the interface's table. It is not closed by a write-one RESUME field in
+       ``CONTROL``, so the register map stays as it was. No event is lost and
+       the checker is armed again one round trip later.
+     - ``halt_resume`` (halt 0 then 1 at every phase, 1 to 6 ring cycles
+       apart, a violation 5 to 45 core cycles after A),
+       ``make release20-resume-weakness``
+   * - R25
+     - Two falls of halt on either side of a launch edge give two resumes
+       about one round trip apart, and the second releases a halt that the host
+       has not seen. Whether a pair of writes gives one or two depends on a
+       phase that the host cannot see.
+     - minor (specification)
+     - Configuration crossing states the rule per launch edge. The host writes
+       a second resume only after the read that confirms the first (Going on
+       after a halt, and the interface).
+     - ``halt_resume`` (two resumes at every phase, with a violation between
+       the apply cycles)
+   * - R26
+     - A resume while the checker is not halted is not "no effect". It
+       releases any halt that forms between the write and A+1. Ways in: a
+       resume written while the checker runs, a flush after the host read the
+       halt, a restart in one transfer with a fall in its launch cycle riding
+       the next, and a core reset while the ring-side flag waits.
+     - error (plan)
+     - The specification states that a resume releases whatever halted state
+       exists at the end of A+1, lists the four ways in, and gives the host's
+       rule (resume only after a ``STATUS`` read with bits 0 and 4 at 1, and
+       not after a restart or core reset of its own since). The flush race
+       stays and is stated.
+     - ``halt_resume`` (a trace reset before, in and after A+1, a core reset
+       with the flag waiting, a resume with a restart)
+   * - R27
+     - The host cannot tell that a resume has been applied. There is no
+       ``STATUS`` bit, and bit 4 at 1 reads the same in a stale snapshot and
+       after a new halt.
+     - minor (specification)
+     - No bit is added. The 200 ns read is derived once, in Going on after a
+       halt (92 ns to the core and 100 ns of shadow age), and given in the
+       interface.
+     - ``halt_resume`` (``STATUS`` polled after every resume)
+   * - R28
+     - Records in A and A+1. The plan's rule agrees with the equation, and the
+       cases arise only from the races of R26, because a halt that the host
+       has seen drained long before.
+     - minor (specification)
+     - Rule and reason stated in Going on after a halt.
+     - ``halt_resume`` (a record in A-1 to A+2, halted and not halted)
+   * - R29
+     - A resume and a restart in one transfer. Both act in A+1 and the
+       restart wins.
+     - note
+     - The plan was right. Stated in the specification and the interface.
+     - ``halt_resume`` (resume with a restart)
+   * - R30
+     - Enable written 0 while halted, then a resume. The state clears but
+       intake stays stopped, and only a restart lets the checker go on.
+     - minor (specification)
+     - Stated in both lists of Halt on the first violation and Going on after
+       a halt, and in the interface's table.
+     - ``halt_resume`` (resume while disabled)
+   * - R31
+     - A ring reset in mid-transfer. The transfer is applied or dropped, and
+       the defaults that follow end the halt and disable the checker either
+       way.
+     - note
+     - The plan was right. Stated, with bit 4 and the flag named (R36).
+     - ``halt_resume`` (a ring reset in each core cycle of a resume transfer),
+       ``reset_crossing``
+   * - R32
+     - A core reset in mid-transfer clears the halt, and the first transfer
+       after it is a restart, so its resume does nothing. The plan missed only
+       the waiting flag of R26.
+     - note
+     - Stated in Going on after a halt.
+     - ``halt_resume`` (a core reset at its minimum length in each core cycle
+       of a resume transfer)
+   * - R33
+     - Halt written from 1 to 0 and left there behaves as in release 2.0 in
+       both phases.
+     - note
+     - No change. Stated.
+     - ``halt_resume`` (halt 0 then 1 sweep)
+   * - R34
+     - ``cfg_word[4]`` must be held from the request toggle until the
+       acknowledge, and its reset must match the RTL.
+     - question
+     - The AO22 of ``cfg_word[4]`` takes release 2.0's own ``cfg_launch`` net
+       and its hold term ``!cfg_launch & !ring_reset``, which hold bits 3:0,
+       so bit 4 loads, holds and clears with them.
+     - ``make release21-signoff`` (equivalence), ``halt_resume`` (word held
+       while a transfer is in flight)
+   * - R35
+     - The restart flag was said to go out with every transfer, which read as
+       a flag that rides twice. For the resume that would give two resumes.
+     - minor (specification)
+     - Configuration crossing states for both flags that each moves into the
+       word at a launch edge and rides exactly one transfer.
+     - ``halt_resume`` (transfers carrying bit 4 counted against launch
+       intervals with a fall)
+   * - R36
+     - A resume from a word captured after a ring reset is impossible only if
+       ``cfg_resume`` comes from the same reset-gated ``cfg_apply`` as
+       ``cfg_halt`` and ``cfg_word[4]`` clears with the other bits.
+     - question
+     - Both hold. The RTL patch forms ``cfg_resume`` from ``cfg_apply``, the
+       edit's NOR2 reads that register, and ``cfg_word[4]`` clears through the
+       hold term of R34. The ring reset paragraph names bit 4 and the flag.
+     - ``make release21-signoff`` (equivalence), ``halt_resume`` (ring reset
+       sweep), ``reset_crossing``
+   * - R37
+     - The plan's cell list does not close. It had no gate for
+       ``control_write``, for the flag's ring reset, for ``!launch`` or for
+       the core side's inverted selects.
+     - error (plan)
+     - The edit reads release 2.0's nets that already carry
+       ``!control_write`` with the ring reset folded in, ``cfg_launch``,
+       ``!cfg_launch & !ring_reset``, ``cfg_transfer`` and its inverse, and
+       the violation record. With them the 14 spares close, and every input of
+       a used gate is on a net of the function. The cells and their functions
+       are tabled in Spare cells and revision.
+     - ``make release21-signoff`` (equivalence), ``make spare-report`` on
+       release 2.1's DEF (used cells wired whole). The four-state reset check
+       on release 2.1's netlist: not covered.
+   * - R38
+     - Whether spare_06 is a ring-node group on the right clock, which groups
+       hold the OAI22, AOI22 and OA21 masters, and how far apart they are.
+     - question and risk
+     - spare_06 is a full group with two flops, its first on ``clk_core``, and
+       counts for the ring node. spare_03 and spare_06 lie 19 and 18 um from
+       the ring node's mean place and 13 um apart, and they hold the OAI22 and
+       the AOI22. spare_35 holds the OA21 beside ``core_halted``'s old
+       next-state logic. The capture mux stays in spare_06.
+     - ``make spare-report`` on release 2.1's DEF, timing in
+       ``make release21-signoff``
+   * - R39
+     - The crossing's constraint and grouping may be matched by register
+       names, which the spare flops do not have, leaving the new path
+       untimed.
+     - risk
+     - The 1.0 ns bound covers every path between two clocks, not names. The
+       release's sign-off configuration names ``spare_03_sdfhx1_0`` and
+       ``spare_03_sdfhx1_2`` in the configuration word's crossing.
+     - ``make release21-signoff`` (crossings). A run with the crossing entry
+       removed: not covered.
+   * - R40
+     - The new paths are one gate long between leaf clusters of different
+       groups, so hold at the fast corner is at risk, and the OA21 adds to the
+       record to ``core_halted`` path.
+     - risk
+     - Timed after the edit. The edit's own report gives 169.4 ps of setup
+       slack at the slow corner and 12.4 ps of hold slack at the fast one in
+       the functional mode, with no slew, capacitance or fanout violation, and
+       no spare buffer was taken for hold. Release 2.0's slack of that path was not
+       quoted.
+     - ``make release21-signoff`` (timing in every mode and corner)
+   * - R41
+     - If ``core_halted`` sat behind a clock gate, an OA21 on ``D`` alone would
+       not clock the clear.
+     - question
+     - ``core_halted`` is on an ungated clock leaf, so the OA21 is the whole
+       change.
+     - ``make release21-signoff`` (equivalence, and the testbench on the
+       netlists)
+   * - R42
+     - After the fix the used flops carry data, the used gates may have tied
+       inputs, the proof needs the new registers mapped, and the spare
+       report's tie check fails for used cells.
+     - risk
+     - The used flops keep ``SI``, ``SE`` and their places in the chains. No
+       used gate has a tied input. The equivalence check maps the four
+       registers and passed. The spare report tells used spares from free ones
+       itself, checks the free ones as before and the used ones for being
+       wired whole, and must fail on bad copies of release 2.1's DEF. The project
+       has no test pattern generation, so fault counts are not given.
+     - ``make release21-signoff``, ``make spare-report``,
+       ``make spare-report-faults``, scan shift through every chain
+       (``make check-scan``) on release 2.1's netlist. Fault count: not
+       covered.
+   * - R43
+     - With 8 ``clk_ring`` flops near the ring node in release 2.0, the fix
+       leaves 6, short of ECO 1's 7.
+     - risk and minor (specification)
+     - Counted: 6 ``clk_ring`` and 7 ``clk_core`` flops remain within 30 um
+       of the ring node, with ECO 1's gates. The pipeline control and the log
+       lose nothing. The room from release 2.1 on is stated in Spare cells
+       and revision.
+     - ``make spare-report`` on release 2.1's DEF
+   * - R44
+     - Halt on the first violation lacks the new equation, the resume's
+       timing, its cases, the host's wait and the snapshot case.
+     - minor (specification)
+     - Equation, timing and cases added, in Halt on the first violation and
+       the new Going on after a halt. The snapshot paragraph names the
+       resume's one-cycle case.
+     - ``halt_resume``
+   * - R45
+     - Configuration crossing lacks the 5-bit word, the flag's rule, the time
+       of ``cfg_resume``, bit 4 under ring reset and the older word widths.
+     - minor (specification)
+     - Word tabled with a Since column, and the rest stated.
+     - ``halt_resume``, ``reset_crossing``
+   * - R46
+     - Spare cells and revision lacks the taken cells, which statements hold
+       for unused spares only, the report's check of used cells, the room and
+       revision 2.
+     - minor (specification)
+     - All added. ``ID`` reads 0x4D43_0249, with bit 0 on its low twin and bit
+       1 on its high twin.
+     - ``make spare-report`` on release 2.1's DEF, the ``ring`` run's ``ID``
+       read and ``make register-map-check``, ``make gds-compare`` (base
+       layers against release 2.0)
+   * - R47
+     - The rule that the host waits two round trips before writing halt 1
+       again must stay for releases 1.2 and 2.0, with the 4-bit word.
+     - minor (specification)
+     - Kept in Going on after a halt and the interface, for releases 1.2 and
+       2.0 only, with the word's history in Configuration crossing.
+     - ``make release20-resume-weakness``

@@ -17,9 +17,12 @@ clock through a two-clock FIFO. The core side takes one event per core cycle,
 and each violation leaves as a 64-bit record on a second valid/ready stream.
 Configuration and counters are reached over the chip's register ring. From
 release 1.2 the host can also have the checker stop taking events at the first
-violation (see Halt on the first violation). The ring's ``ID`` register gives
-the block type, the layout's revision (see Revision) and ``WINDOW``, so that a
-host can tell the block and its release apart. The ports, the ring registers
+violation (see Halt on the first violation). Release 2.1, the current release,
+is a fix of release 2.0 made in metal alone. It lets the host resume a halted
+checker while keeping halt set, by writing halt 0 and then 1 at any spacing.
+The ring's ``ID`` register gives the block type, the layout's revision (see
+Revision) and ``WINDOW``, so that a host can tell the block and its release
+apart. The ports, the ring registers
 and the handshakes are given in *Marlow-MCC Interface*.
 
 The graph window holds the last ``WINDOW`` events (73 in this block, 48 to 80 legal,
@@ -353,20 +356,22 @@ violation. The FIFO then fills, ``trace_ready`` falls and the trace network
 backs up, so the emulator stops close to the failing events while the host
 reads the counters and the log. The host then lets the checker go on or
 restarts it. Releases 1.0 and 1.1 have no halt. Release 1.2 added it by an ECO
-on the layout of release 1.1, and release 2.0 has it in the RTL (see RTL
-freeze).
+on the layout of release 1.1, release 2.0 has it in the RTL, and release 2.1
+adds the resume (see Going on after a halt and RTL freeze).
 
 The core side keeps a halted state, ``core_halted``, next to its copy of
 ``CONTROL.halt`` (``cfg_halt``, see Configuration crossing). At the end of a
 core cycle without a restart it becomes
 
-   ``core_halted = cfg_halt & (core_halted | record)``
+   ``core_halted = cfg_halt & ((core_halted & !cfg_resume) | record)``
 
 where ``record`` means that a violation record forms in V in that cycle, of
-any class and whether the log takes it or drops it. A restart in the cycle
-clears it instead. The FIFO's pop in F0 is enabled only while the checker is
-enabled and ``core_halted`` is 0, and nothing else in the pipeline or the log
-looks at it.
+any class and whether the log takes it or drops it, and ``cfg_resume`` is high
+for the one cycle in which a resume acts (see Going on after a halt). A restart
+in the cycle clears it instead. Releases 1.2 and 2.0 have no resume, and their
+equation is ``core_halted = cfg_halt & (core_halted | record)``. The FIFO's
+pop in F0 is enabled only while the checker is enabled and ``core_halted`` is
+0, and nothing else in the pipeline or the log looks at it.
 
 So when the halting record forms in cycle 7 of its event, no record is taken at
 F0 from the next core cycle on, which is the event's cycle 8. The events in F0
@@ -381,15 +386,18 @@ formed before ``cfg_halt`` rose do not count. The counter snapshot carries
 halted.
 
 The state is 0 from the cycle after a restart cycle (see Restarts and unchecked
-loads), and from the cycle after ``cfg_halt`` falls. A restart from the
-configuration or from a flush leaves ``cfg_halt`` as it is, so with halt still
-set the next violation after it halts the checker again. A core reset clears
-``cfg_halt``, and the first transfer after it brings ``CONTROL.halt`` back (see
-Each reset alone). Without a restart, the checker goes on with the next record
-in the FIFO, one cycle after ``cfg_halt`` falls. The window, the tables, the
-per-core state and the sequence numbers are kept, and the FIFO's read pointer
-moved only on the records taken, so no event is lost or checked twice. The
-counters, the log and the violation stream work as they do without a halt.
+loads), from the cycle after ``cfg_halt`` falls, and from the second cycle
+after the apply cycle of a transfer that carries a resume, unless a record
+forms in between with ``cfg_halt`` at 1. A restart from the configuration or
+from a flush leaves ``cfg_halt`` as it is, so with halt still set the next
+violation after it halts the checker again. A core reset clears ``cfg_halt``,
+and the first transfer after it brings ``CONTROL.halt`` back (see Each reset
+alone). Without a restart, the checker goes on with the next record in the
+FIFO, one cycle after ``cfg_halt`` falls or two cycles after a resume's apply
+cycle. The window, the tables, the per-core state and the sequence numbers are
+kept, and the FIFO's read pointer moved only on the records taken, so no event
+is lost or checked twice. The counters, the log and the violation stream work
+as they do without a halt.
 
 Where the halt meets other requests:
 
@@ -401,11 +409,11 @@ Where the halt meets other requests:
   apply cycle A, and the state is in A+1, where no snapshot is launched.
 * A record that forms in a restart cycle does not set the state, because the
   restart wins. The record itself is delivered and counted like any record
-  formed before a restart. A record in the apply cycle A of a restart
-  transfer, with ``cfg_halt`` already 1 and the checker not halted, sets the
-  state for cycle A+1 alone. Intake then pauses in A+1, the restart cycle, and
-  goes on in A+2. No snapshot is launched in A+1, so ``STATUS`` never shows
-  this state either.
+  formed before a restart. A record in the apply cycle A of a restart transfer,
+  with ``cfg_halt`` already 1 and the checker not halted, sets the state for
+  cycle A+1 alone. Intake then pauses in A+1, the restart cycle, and goes on in
+  A+2. No snapshot is launched in A+1, so ``STATUS`` never shows this state
+  either.
 * A restart whose restart cycle comes 1 to 7 cycles after the halting record
   cuts the drain short. The records that form up to that cycle are counted and
   delivered, and the events then in D to G are dropped without a record, so
@@ -419,19 +427,10 @@ Where the halt meets other requests:
   the events still in the pipeline, so the log drains as the host takes
   records.
 * With enable written to 0 while halted, intake stays stopped and the state
-  stays set until ``cfg_halt`` falls or a restart. Writing enable from 0 to 1
-  again restarts the checker, which clears it. A record from an event that
-  drains after the checker is disabled can also set the state, and the next
-  enable clears it the same way.
-* CONTROL writes that come while a transfer is in flight reach the core only as
-  the latest value, so halt written to 0 and back to 1 may never reach it, and
-  the checker then stays halted. The host that wants to go on with halt still
-  set writes halt 0 and then writes halt 1 no sooner than two round trips of
-  the configuration crossing later, when halt 0 has been applied. It may also
-  restart the checker instead, because a restart flag is never lost. Waiting
-  for ``STATUS.core_halted`` to read 0 is safe only after a read that showed
-  it at 1, both with ``STATUS`` bit 0 at 1, because an older snapshot can
-  predate the halt.
+  stays set until ``cfg_halt`` falls, a resume or a restart. Writing enable
+  from 0 to 1 again restarts the checker, which clears it. A record from an
+  event that drains after the checker is disabled can also set the state, and
+  the next enable clears it the same way.
 
 A snapshot samples the state in the core cycle in which it is launched, and
 only some cycles can launch one. The core side launches a snapshot in the cycle
@@ -444,11 +443,11 @@ apart, which is nine core cycles, so every snapshot is launched in A-1 or at
 least seven cycles away from it, and none in A to A+6, whatever the phase
 between the clocks. A state that a transfer's apply cycle sets and the same
 transfer ends, as in the one-cycle cases from a restart and from halt 0 above,
-therefore never shows in ``STATUS``, and neither does any halted state that
-starts in A or A+1 and ends by A+6. For example, with a record in A of a
-transfer that carries halt 0, intake pauses in A+1 while ``STATUS`` reads bit 4
-at 0 throughout. A snapshot launched in A-1 can show a state from a record in
-A-2 or earlier.
+therefore never shows in ``STATUS``, and neither does the one-cycle state of a
+resume (see Going on after a halt) or any halted state that starts in A or A+1
+and ends by A+6. For example, with a record in A of a transfer that carries
+halt 0, intake pauses in A+1 while ``STATUS`` reads bit 4 at 0 throughout. A
+snapshot launched in A-1 can show a state from a record in A-2 or earlier.
 
 The first snapshot after a reset of either domain waits for the presence
 handshake instead. After a ring reset it is launched at the fourth core edge
@@ -459,6 +458,119 @@ reset has cleared ``cfg_halt``, so that transfer's apply cycle sets no state. A
 one-cycle state from a flush is timed by the trace reset instead of the ring
 clock, so it can show as bit 4 at 1 in one snapshot while the checker goes on
 taking records.
+
+
+Going on after a halt
+---------------------
+
+In release 2.1 the host lets a halted checker go on, with halt still set, by
+writing ``CONTROL.halt`` as 0 and then as 1. The spacing of the two writes does
+not matter. Every CONTROL write that takes halt from 1 to 0 sets the ring
+side's resume flag, which rides exactly one configuration transfer to the core
+(see Configuration crossing). Take A as that transfer's apply cycle. At the end
+of A ``cfg_halt`` takes the transfer's halt, and in A+1 alone ``cfg_resume`` is
+high, so the halted state clears at the end of A+1. Intake goes on in A+2,
+which is the cycle in which it would go on after a transfer carrying halt 0 or
+a restart from the same transfer. As after halt 0, the window, the tables and
+the sequence numbers carry on, and no event is lost or checked twice. When the
+transfer carries halt 1, the halt stays armed and the next violation halts the
+checker again.
+
+For example, event 100 halts the checker and event 108 waits at the FIFO head.
+The host reads the counters and the log, writes halt 0 and writes halt 1 in the
+next ring cycle. The transfer carries halt 1 and the resume, event 108 is taken
+in A+2 with sequence number 108, and the next violation halts the checker
+again.
+
+The transfer that carries the resume carries ``CONTROL.halt`` as it stands at
+that transfer's launch edge. It carries halt 1 when the write of 1 reaches the
+node before the launch cycle. When a launch edge falls between the two writes,
+so that the write of 1 reaches the node in or after the launch cycle, the
+transfer carries halt 0 and the resume, and halt 1 follows with the next
+transfer one round trip later. ``cfg_halt`` is then 0 from A+1 until the cycle
+after the next transfer's apply cycle, about 41 core cycles. A violation in
+that window is counted and logged but does not halt the checker. Launches are
+4.6 ring cycles apart on average, so writes on consecutive ring cycles meet
+this case in about one phase in 4.6, and writes five or more ring cycles apart
+always meet it. Writes two round trips or more apart give a transfer with halt
+0 and then one with halt 1, as in release 2.0.
+
+No ``STATUS`` bit shows a resume that is still on its way, and a stale snapshot
+shows bit 4 at 1 just as a new halt does. A resume reaches the core within two
+round trips of its write (about 92 ns), and a shadow is at most about 100 ns
+old, so a ``STATUS`` read issued at least 200 ns (20 ring cycles) after the
+write of 0 shows the state after the resume. Bit 4 at 1 in that read, with
+bit 0 at 1, is a new halt, and ``VIOLATIONS`` has grown since the read that
+showed the first one. The host writes a further resume only after such a read.
+
+Releases 1.2 and 2.0 have no resume flag. There, CONTROL writes that come while
+a transfer is in flight reach the core only as the latest value, so halt
+written to 0 and back to 1 may never reach it, and the checker then stays
+halted. The host of those releases that wants to go on with halt still set
+writes halt 0 and then writes halt 1 no sooner than two round trips of the
+configuration crossing later, when halt 0 has been applied. It may also restart
+the checker instead, because a restart flag is never lost. Waiting for
+``STATUS.core_halted`` to read 0 is safe only after a read that showed it at 1,
+both with ``STATUS`` bit 0 at 1, because an older snapshot can predate the
+halt. That wait still works in release 2.1, where it is no longer needed.
+
+Where the resume meets other requests:
+
+* Several falls of halt whose writes reach the node before one launch cycle
+  ride that transfer as one resume. A fall in the launch cycle itself rides the
+  next transfer. So two resumes written on either side of a launch cycle reach
+  the core as two, about one round trip apart, and the second releases any
+  halt that formed in between, which the host has not seen. The host avoids
+  this by waiting for the read above before it writes a second resume.
+* Halt written from 1 to 0 and left there gives a transfer with halt 0 and the
+  resume, or, when the fall lands in a launch cycle, one with halt 1 and then
+  one with halt 0 and the resume. Either way the checker goes on with halt off,
+  as in release 2.0.
+* A resume and a restart in one transfer both act in A+1. The restart wins and
+  intake goes on in A+2 in a new window. The resume adds nothing.
+* For a halted checker the state at the end of A+1 is ``cfg_halt & record``.
+  A record up to A is therefore released by the resume, and a record that
+  forms in A+1 with the transfer's halt at 1 halts the checker again. A record
+  in A while the checker was not halted, with ``cfg_halt`` still 1 in A, sets
+  the state for A+1 alone, which the resume clears, so intake pauses for one
+  cycle. When the host resumes a halt that it has seen in ``STATUS``, no record
+  can form in A or A+1, because the halt showed only after a snapshot round
+  trip of about 45 core cycles and the pipeline drains in 7. These cases come
+  only from the races in the next item.
+* A resume releases whatever halted state exists at the end of A+1, including
+  one that formed after its write, which can be up to two round trips (about 83
+  core cycles) earlier. The record of that halt is counted and logged, nothing
+  is checked twice and the checker is not left halted, but the emulator is not
+  stopped near that violation. This happens when the host writes a resume while
+  the checker runs, when a flush restarts the halted checker after the host
+  read the halt and a new violation halts it again before A+1, when a
+  configuration restart rides one transfer while a fall written in its launch
+  cycle rides the next, and when a core reset comes while the resume flag waits
+  on the ring side, which only a ring reset clears. The flag then rides the
+  first transfer after the core reset, whose restart makes it void, or a later
+  one, which releases a halt that formed after the restart. The host therefore
+  writes a resume only after a ``STATUS`` read with bits 0 and 4 at 1, and not
+  after a restart or core reset that it caused since that read. A flush from
+  the trace network can't be seen in time, so that race stays.
+* With enable written to 0 while halted, a resume clears the state at the end
+  of A+1, but intake stays stopped because the FIFO's pop needs enable.
+  ``STATUS`` then shows enable 0 and the state 0. The next enable 1 restarts the
+  checker and clears the window, so a disabled checker never goes on without a
+  restart.
+* A ring reset clears the resume flag and bit 4 of the word with the rest, and
+  ``CONTROL.halt`` returns to 0. The transfer in flight is applied whole,
+  resume included, or dropped. A checker resumed by it with halt 1 runs until
+  the defaults arrive and disable it. The first transfer after the reset
+  carries halt 0 and no resume, and the state clears one cycle after it
+  without a restart, so a resume lost with a dropped transfer or with the flag
+  makes no difference to the end state.
+* A core reset clears ``core_halted`` and ``cfg_halt``, and the handshake reset
+  holds ``cfg_apply`` low, so ``cfg_resume`` is 0 from the second core edge of
+  the reset. The first transfer after the reset is a restart, so a resume in it
+  does nothing. A flag that still waits on the ring side is the case above.
+* A flush is a restart. Its ``core_clear`` cycles clear the state whatever
+  ``cfg_resume`` does in them, and ``cfg_halt`` keeps its value, so with halt
+  set the next violation after the flush halts the checker again.
 
 
 Order table and store table
@@ -570,14 +682,34 @@ Ring reset                  ring to core   level, the ring's synchronized reset
 Configuration crossing
 ----------------------
 
-The ring side sends a 4-bit configuration word to the core continuously, with
-enable in bit 0, mode in bit 1, the restart flag in bit 2 and halt in bit 3.
-Each transfer holds the data stable from the request toggle until the
-acknowledge returns, so one round trip takes about 46 ns (one ring cycle, three
-core cycles and three ring cycles, plus two crossing bounds). A ring write
-reaches the core within two round trips. Every write that takes
-``CONTROL.enable`` from 0 to 1 sets a restart-pending flag, which goes out with
-every transfer and clears when a transfer that carried it is acknowledged.
+The ring side sends a 5-bit configuration word to the core continuously.
+
+===  =======  ==========================================================  =====
+Bit  Name     Meaning                                                     Since
+===  =======  ==========================================================  =====
+0    enable   ``CONTROL.enable``                                          1.0
+1    mode     ``CONTROL.mode``, taken by the core only at a restart       1.0
+2    restart  restart flag, set by a write of enable from 0 to 1          1.0
+3    halt     ``CONTROL.halt``                                            1.2
+4    resume   resume flag, set by a write of halt from 1 to 0             2.1
+===  =======  ==========================================================  =====
+
+The ring side starts a transfer at every launch edge, which is the first ring
+edge at which the previous transfer's acknowledge is back. Each transfer holds
+the data stable from the request toggle until the acknowledge returns, so one
+round trip takes about 46 ns (one ring cycle, three core cycles and three ring
+cycles, plus two crossing bounds), or 4.6 ring cycles. A ring write reaches the
+core within two round trips.
+
+The two flags are kept on the ring side between launches. Every CONTROL write
+that takes ``CONTROL.enable`` from 0 to 1 sets the restart-pending flag, and
+in release 2.1 every CONTROL write that takes ``CONTROL.halt`` from 1 to 0 sets
+the resume flag. At a launch edge each flag moves into the word and clears, so
+it rides exactly one transfer. A write that reaches the node in the launch
+cycle itself sets its flag after the word has been sampled, so that flag waits
+for the next transfer. Several writes between two launch cycles give one flag.
+``STATUS.restart_pending`` reads 1 until the transfer that carried the restart
+flag has been acknowledged. The resume flag has no ``STATUS`` bit.
 
 The core side captures the word at the end of the first core cycle in which
 the request toggle has left its synchronizer, and the next cycle is the
@@ -589,25 +721,30 @@ the write. A transfer with the restart flag restarts the checker and samples
 the mode, and the mode changes only there. This means a quick disable and
 re-enable is never lost. For example, the host writes mode TSO, then enable 0,
 then enable 1 on three consecutive ring cycles. The core may never see enable
-at 0, but it receives the restart flag and restarts in TSO. After a core reset
-the core side stays disabled until the first transfer arrives, and treats that
-transfer as a restart.
+at 0, but it receives the restart flag and restarts in TSO. In the same way a
+transfer with the resume flag sets ``cfg_resume`` in the cycle after its apply
+cycle, the cycle in which ``cfg_restart`` from the same transfer is high, so a
+quick halt 0 and halt 1 is never lost (see Going on after a halt). After a core
+reset the core side stays disabled until the first transfer arrives, and treats
+that transfer as a restart.
 
 While disabled, the core takes nothing from the FIFO and the pipeline drains,
 so the events already inside it are still checked and reported. Enabling does
 not flush the FIFO.
 
 A ring reset is the one case in which the word changes before the acknowledge
-returns. It clears ``cfg_word`` at the first ring edge after the ring's
-synchronized reset rises, 10 ns after that rise. The core side sees the reset
-within 1.0 ns and three core cycles (about 4.3 ns) and applies no word captured
-after that, so a transfer in flight is either applied from a stable word or
-dropped, with about 5.7 ns to spare.
+returns. It clears ``cfg_word``, bit 4 included, and the restart and resume
+flags at the first ring edge after the ring's synchronized reset rises, 10 ns
+after that rise. The core side sees the reset within 1.0 ns and three core
+cycles (about 4.3 ns) and applies no word captured after that, so a transfer in
+flight is either applied from a stable word or dropped, with about 5.7 ns to
+spare.
 
 Releases 1.0 and 1.1 have no halt. Their configuration word is bits 2:0 of this
 one, and ``CONTROL`` bit 2 and ``STATUS`` bit 4 read 0 there. Release 1.2 added
 the halt bit to the word, ``cfg_halt`` and ``core_halted`` to the core side and
-the halted state to the snapshot.
+the halted state to the snapshot, and releases 1.2 and 2.0 send bits 3:0.
+Release 2.1 added the resume flag, bit 4 and ``cfg_resume``.
 
 
 Counter snapshot
@@ -715,11 +852,11 @@ released with it and ``cfg_halt`` keeps its value. The records waiting in the
 FIFO are lost with the flush, as they are without a halt.
 
 **Ring reset** returns ``CONTROL`` and ``SCRATCH`` to their defaults, clears
-the restart-pending flag and the shadows' valid bit, and restarts both
-handshakes. The default configuration has the checker disabled, so the core
-stops taking records when it receives it. The core side takes no transfer
-while it sees the ring in reset, so it may still apply the transfer in flight
-when the reset starts (see Configuration crossing), and it receives the
+the restart-pending flag, the resume flag and the shadows' valid bit, and
+restarts both handshakes. The default configuration has the checker disabled,
+so the core stops taking records when it receives it. The core side takes no
+transfer while it sees the ring in reset, so it may still apply the transfer in
+flight when the reset starts (see Configuration crossing), and it receives the
 defaults with the first transfer after the reset, within 6 ring cycles of the
 reset ending. That transfer leaves the ring side at the third ``clk_ring`` edge
 after ``rst_ring_n`` rises (two edges for the reset's synchronizer and one to
@@ -825,9 +962,9 @@ the ones we recommend to chip integration, and each has at least 4.5 ns of
 margin over its minimum. Most testbench runs use the set lengths, and
 ``resets_together`` also runs at the minimum lengths. Resets may overlap in any
 order that keeps the rule. Each one still meets its own length, and the FIFO
-handshake completes after the later one ends. The halt adds no handshake of its
-own and travels in the configuration transfer, so it did not change the
-lengths.
+handshake completes after the later one ends. The halt and the resume add no
+handshake of their own and travel in the configuration transfer, so they did
+not change the lengths.
 
 
 Modes, scan and clock gating
@@ -845,10 +982,10 @@ Chain      Clock          Ports
 7          ``clk_ring``   ``scan_in[7]``, ``scan_out[7]``
 =========  =============  ====================================
 
-The chains are stitched by location after the first placement, each core
-chain from one of six strips running west to east. In release 2.0 the core
-chains hold 1,952 to 1,962 flops each, the trace chain 171 and the ring chain
-401, the spare flops among them. The
+The chains are stitched by location after the first placement, each core chain
+from one of six strips running west to east. In release 2.0 the core chains
+hold 1,952 to 1,962 flops each, the trace chain 171 and the ring chain 401, the
+spare flops among them. Release 2.1 moves no cell and keeps these chains. The
 scan flop has only an inverted output, so every link inverts the shifted data.
 A synchronizer's first stage is always followed in the chain by its own second
 stage, and no chain begins or ends on one. The scan ports stand in the RTL with
@@ -983,10 +1120,11 @@ Spare cells and revision
 Release 2.0 carries spare cells in its base layers, so that a later fix can be
 made in metal alone, and a revision field in ``ID`` that such a fix can step.
 Neither serves the function of release 2.0, and the requirement that every
-cell serves the function is met again once a fix uses them. The spares have
-their inputs tied and their gate outputs open, and they are neither padding
+cell serves the function is met again once a fix uses them. An unused spare
+has its inputs tied and its gate output open, and spares are neither padding
 nor fill: a fix takes one by moving its inputs from the tie net onto the
-function's nets and connecting its output.
+function's nets and connecting its output. Release 2.1 is the first such fix.
+It takes 14 spares and two revision twins (see Cells taken by release 2.1).
 
 Groups
 ------
@@ -1064,12 +1202,17 @@ The spare report checks the routed DEF against these targets:
 
 * every standard cell has a group within 20 um,
 * within 30 um of the mean place of the ring node, the pipeline control and the
-  log, room for a fix of ECO 1's size as counted above, with the ring node's 7
-  flops on each of ``clk_ring`` and ``clk_core``. A group can count for more
-  than one unit, so the targets hold for one fix at a time, not for two at once,
-* every spare input is on its group's tie net, or on the scan chain, ``scan_en``
-  and a clock for a flop's scan and clock pins, and no spare output drives a
-  load but the next scan input,
+  log, room for a fix of ECO 1's size in free spares as counted above, with the
+  ring node's 7 flops on each of ``clk_ring`` and ``clk_core`` (release 2.0,
+  see Cells taken by release 2.1 for the room from release 2.1 on). A group can
+  count for more than one unit, so the targets hold for one fix at a time, not
+  for two at once,
+* every input of an unused spare is on its group's tie net, or on the scan
+  chain, ``scan_en`` and a clock for a flop's scan and clock pins, and no
+  output of an unused spare drives a load but the next scan input,
+* a used spare is wired whole: no input is left on a tie net or open while its
+  output drives the function, and a used flop keeps its clock and its place in
+  the scan chain,
 * each revision bit has its twin of the other value within 5 um, and the group
   and cell counts are release 2.0's (no group removed).
 
@@ -1102,15 +1245,81 @@ a quarter of them. The flops have no reset and no enable:
 
 Spare flops are stitched into the scan chains with every other flop, so a spare
 flop that a fix uses is scan-tested from then on. In the functional mode each
-captures 0. The unused spare gates cannot be tested and are left out of any
-fault count. The equivalence proofs hold ``scan_en`` at 0, where a spare flop's
-output reaches only the next scan input, so the spare flops are unobservable
-there and the proofs of the placed and final netlists pass with them in.
+unused spare flop captures 0. The unused spare gates cannot be tested and are
+left out of any fault count. The equivalence proofs hold ``scan_en`` at 0,
+where an unused spare flop's output reaches only the next scan input, so the
+unused spare flops are unobservable there and the proofs of the placed and
+final netlists pass with them in. A used spare flop is a register of the
+function, which the proof matches to its register in the RTL.
 
 The spares add about 1% to the placed cells. The planned size of about 50,000
 placed cells is judged without them, and the starting utilization of 47.9% is
 the synthesized cells' alone. The spare flops are clocked every cycle, and the
 clock insertion delay, skew and power figures include them.
+
+Cells taken by release 2.1
+--------------------------
+
+Release 2.1 builds the resume flag from spares of three groups: spare_03 and
+spare_06 near the ring node, and the small group spare_35 beside the old
+next-state logic of ``core_halted``, which lies in the pipeline control 48 um
+south of that register. It adds, moves, removes and resizes no cell.
+
+========================  ============  =============  ==============================================
+Cell                      Master        Clock          Function
+========================  ============  =============  ==============================================
+``spare_03_sdfhx1_1``     ``SDFHx1``    ``clk_ring``   resume flag (``resume_waiting``)
+``spare_03_sdfhx1_0``     ``SDFHx1``    ``clk_ring``   ``cfg_word[4]``
+``spare_03_nor2xp33_7``   ``NOR2xp33``                 ``control_halt & !frame_data[2]``
+``spare_03_invx1_9``      ``INVx1``                    inverse of the NOR2
+``spare_03_invx1_10``     ``INVx1``                    ``cfg_launch | ring_reset``
+``spare_03_oai22xp5_11``  ``OAI22xp5``                 next state of the resume flag
+``spare_06_invx1_9``      ``INVx1``                    resume flag, true form
+``spare_06_invx1_8``      ``INVx1``                    ``cfg_word[4]``, true form
+``spare_03_ao22x1_13``    ``AO22x1``                   next state of ``cfg_word[4]``, loaded at a
+                                                       launch and held otherwise
+``spare_03_sdfhx1_2``     ``SDFHx1``    ``clk_core``   ``cfg_capture[4]``
+``spare_06_sdfhx1_0``     ``SDFHx1``    ``clk_core``   ``cfg_resume``
+``spare_06_aoi22xp5_10``  ``AOI22xp5``                 next state of ``cfg_capture[4]``, loaded in a
+                                                       transfer cycle and held otherwise
+``spare_06_nor2xp33_6``   ``NOR2xp33``                 ``cfg_apply & cfg_capture[4]``
+``spare_35_oa21x2_6``     ``OA21x2``                   next state of ``core_halted``, release 2.0's
+                                                       ANDed with ``record | !cfg_resume``
+``spare_revision_0``      ``TIELOx1``                  ``ID`` bit 8 at 0
+``spare_revision_1``      ``TIEHIx1``                  ``ID`` bit 9 at 1
+========================  ============  =============  ==============================================
+
+The other terms come from nets of release 2.0: ``!control_write`` with the ring
+reset folded in, ``cfg_launch``, ``!cfg_launch & !ring_reset`` (the hold term
+of ``cfg_word``), ``cfg_transfer`` and its inverse, ``frame_data[2]`` and the
+violation record. The reset of the resume flag and of ``cfg_word[4]`` comes
+through the first and third of these, so the fix needs no gate for it. The
+spare flops sit on ungated leaves of their clock trees, so every hold is built
+as a mux of gates. ``core_halted`` is also on an ungated leaf, so the OA21 on
+its ``D`` pin is the whole change there. The new data path from
+``cfg_word[4]`` to ``cfg_capture[4]`` crosses from ``clk_ring`` to
+``clk_core`` under the same rule as the other bits of the word, and the
+release's sign-off configuration names the two spare flops in that crossing.
+
+Release 2.1's free spares near the three units where fixes are most likely,
+counted from release 2.0's spare report less the cells above, are:
+
+====================  ====================  ==================================================
+Unit                  Free flops            Free gates
+====================  ====================  ==================================================
+Ring node             6 ``clk_ring``,       26 NAND2, 11 NOR2, 9 inverters, 5 AO21, 5 AO22,
+                      7 ``clk_core``        2 OAI22
+Pipeline control      11 ``clk_core``       as in release 2.0
+Violation log         12 ``clk_core``       as in release 2.0
+====================  ====================  ==================================================
+
+The pipeline control and the log lose nothing, because spare_35 lies more than
+30 um from the pipeline control's mean place. The ring node keeps ECO 1's gates
+and ECO 1's 7 flops on ``clk_core``, but it is one ``clk_ring`` flop short of
+ECO 1's 7. From release 2.1 on, the room target at the ring node is therefore
+the room above, and a next fix there that needs 7 ``clk_ring`` flops takes the
+seventh from farther away or needs new base layers. The targets of the
+pipeline control and the log stay as in Placement.
 
 Revision
 --------
@@ -1123,10 +1332,14 @@ timing-driven placement has settled it (``spare_revision_0`` to
 changed bit's net from one tie cell to the other, and disconnecting the first,
 so that the net never has two drivers. Both cells stay, so a bit can change
 again in a later step. The twins are kept for the revision and are never taken
-for a fix's logic. Releases 1.0 to 1.2 read 0 in these bits and release 2.0
-reads 1. Each later release adds one, whether it changes metal alone or every
-layer, so the field counts 14 more releases (2 to 15), and a release after 15
-needs a wider field in new base layers.
+for a fix's logic. Releases 1.0 to 1.2 read 0 in these bits, release 2.0 reads
+1 and release 2.1 reads 2. Release 2.1 moved bit 0's net from its high tie cell
+to ``spare_revision_0`` and bit 1's from its low tie cell to
+``spare_revision_1``, so ``ID`` reads 0x4D43_0249. The tie cells that drove the
+two bits before stay in place without a load, and every bit still has its twin
+of the other value within 5 um. Each later release adds one, whether it changes
+metal alone or every layer, so the field counts 14 more releases (2 to 15), and
+a release after 15 needs a wider field in new base layers.
 
 
 Clock tree
@@ -1349,7 +1562,7 @@ of event 2^30.
 The testbench runs below check the halt, each against the rule in Halt on the
 first violation, and the ``ID`` fields. Every run reads ``ID`` after reset and
 holds its revision to 1, or to the value of ``+revision=N`` for a copy of the
-RTL with a stepped revision.
+RTL with a stepped revision, which is 2 for release 2.1's patched copy.
 
 =============================  ==================  ============================================
 Case                           Run                 Checked
@@ -1396,6 +1609,45 @@ restart trials have trace errors at the halting record and the six positions
 after it only, and their halt 0 trials have no halt after it, so any later
 ``STATUS`` read of bit 4 at 1 can come only from the state at the transfer.
 
+The resume of release 2.1 has a directed run of its own, ``halt_resume``, on
+release 2.1's patched copy. Its cases follow Going on after a halt, and each is
+checked against the reference model:
+
+=============================  ================================================================
+Case                           Checked
+=============================  ================================================================
+halt 0 then 1                  written at every ring phase relative to a launch edge and 1 to 6
+                               ring cycles apart, with a violation 5 to 45 core cycles after A,
+                               so that both the armed case and the window with halt 0 occur
+two resumes                    1 to 6 ring cycles apart at every phase, with a violation between
+                               the two apply cycles, and the number of transfers that carry bit
+                               4 against the number of launch intervals with a fall
+record at the resume           a record in A-1, A, A+1 and A+2, halted and not halted
+resume with a restart          enable 0 to 1 and halt 1 to 0 to 1 within one round trip, halted
+                               and not halted
+resume while disabled          halt, enable 0, resume, ``STATUS``, enable 1, with the window
+                               cleared and no event checked twice
+resets at a resume             a ring reset in each core cycle of a transfer that carries halt 1
+                               and the resume from a halted checker, a core reset at its minimum
+                               length in each core cycle of such a transfer and with the flag
+                               waiting, and a trace reset before, in and after A+1
+host's read                    ``STATUS`` polled after every resume, never showing the old halt
+                               from 20 ring cycles after the write unless a new violation came
+held word                      ``cfg_word[4:0]`` stable while a transfer is in flight, except in
+                               a ring reset
+=============================  ================================================================
+
+``make release20-resume-weakness`` runs the first case on release 2.0's RTL,
+where halt written 0 and back to 1 within one round trip leaves the checker
+halted, and it must fail there. ``make release21-signoff`` runs the sign-off
+command on release 2.1: the testbench on the patched copy's RTL and netlists,
+the equivalence of the edited layout with the patched copy's synthesis, the
+crossings and timing in every mode and corner, with the base layers, pins and
+outline frozen against release 2.0's routed DEF. ``make spare-report`` on
+release 2.1's DEF checks the taken cells, the free ones and the room left, and
+``make gds-compare`` compares release 2.1's GDS with release 2.0's layer by
+layer.
+
 RTL freeze
 ==========
 
@@ -1419,3 +1671,11 @@ revision field of ``ID``, which is the reason for the present freeze, at the
 commit that folded them in (09b2999). A metal-only fix on release 2.0 keeps
 this RTL as it is and carries its change as a patch in ``eco/``, applied by
 make to a copy, as ECO 1 did.
+
+Release 2.1 is such a fix. Its change to the RTL is
+``eco/release21_resume.patch``, which make applies to a copy of release 2.0's
+RTL and testbench. It adds the resume flag and bit 4 of the configuration word
+on the ring side, ``cfg_capture[4]``, ``cfg_resume`` and the new halted-state
+equation on the core side, and steps the revision to 2. The RTL in ``rtl/``
+stays release 2.0's, so make still rebuilds release 2.0's routed database,
+which the metal edit of ``eco/release21_edits.tcl`` starts from.
