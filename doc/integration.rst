@@ -16,6 +16,71 @@ behaviour seen at the ports are specified in *Marlow-MCC Interface*, and the
 checking rules, clocking and resets in *Marlow-MCC Specification*.
 
 
+Changes in release 2.1
+======================
+
+Release 2.1 is release 2.0 with a fix in metal alone. Its base layers are
+release 2.0's cell for cell, so only the metal and via masks change, and the
+pins, the outline, the power grid and the reserved M7 tracks are exactly those
+of release 2.0. The fix adds the resume flag, so that a host
+lets a halted checker go on with halt still set by writing ``CONTROL.halt`` as
+0 and then 1 at any spacing (*Marlow-MCC Specification*, Going on after a
+halt). It uses 14 of the spare cells that release 2.0 placed, beside the ring
+node and the pipeline control, and moves two of ``ID``'s revision bits onto
+their twin tie cells.
+
+==========================  ==============================================================
+Item                        Change in release 2.1
+==========================  ==============================================================
+Masks                       metal and via only: M1 to M6 and V1 to V5 change, every base
+                            layer and M7 to M9 are unchanged (``make gds-compare``, layer
+                            by layer against release 2.0's GDS, table below)
+Ring registers              ``ID`` reads 0x4D43_0249, revision 2. A CONTROL write that
+                            takes halt from 1 to 0 now always reaches the core side as
+                            one resume, see *Marlow-MCC Interface*, Registers.
+Netlist                     release 2.0's cells with 14 spare cells and two tie twins
+                            wired in, 29 nets routed again
+Timing views                rebuilt (Liberty, netlist, SPEF, SDC). The port budgets and
+                            constraints are unchanged, and so is every port's timing
+                            within the read-back tolerance.
+Scan chains                 the same flops in the same order. Four spare flops now hold
+                            state, so the test patterns must be generated again for 2.1.
+LEF                         the same size, site and pins. Only the obstructions change,
+                            where they follow the new routing (165 rectangles removed
+                            and 143 added, against release 2.0's LEF).
+Pins, outline, grid         unchanged, checked against release 2.0's routed DEF by the
+                            sign-off's frozen check (base layers, pins, pin order and
+                            outline) and against release 1.2's by the grid comparison
+==========================  ==============================================================
+
+The GDS comparison counts the shapes that each layer gained and lost, from the
+two flattened layouts. Every layer not listed is unchanged.
+
+=====  ======  =======  =====
+Layer  GDS     Removed  Added
+=====  ======  =======  =====
+M1     19/0    29       39
+V1     21/0    29       39
+M2     20/0    127      193
+V2     25/0    32       68
+M3     30/0    69       179
+V3     35/0    9        42
+M4     40/0    20       96
+V4     45/0    2        18
+M5     50/0    15       44
+V5     55/0    4        6
+M6     60/0    6        9
+=====  ======  =======  =====
+
+The M1 and V1 shapes belong to the top level's routing of the rewired pins,
+since every cell's own layout is unchanged.
+
+``make handoff`` builds the views of release 2.1 in ``build/handoff``, and
+``make signoff`` also builds release 2.0's in ``build/handoff-2.0``. The views
+of releases 1.1, 1.2 and 2.0 are built from their commits (19eaf12, a64a6de
+and e1bf911) with the same command.
+
+
 Changes in release 2.0
 ======================
 
@@ -45,7 +110,7 @@ Outline, pins, power grid   unchanged, checked against release 1.2's routed DEF 
                             sign-off's frozen check and the own grid comparison
 ==========================  ==============================================================
 
-``make handoff`` builds the views of release 2.0 in ``build/handoff``. The
+At release 2.0, ``make handoff`` built its views in ``build/handoff``. The
 views of releases 1.1 and 1.2 are built from their commits (19eaf12 and
 a64a6de) with the same command.
 
@@ -64,7 +129,8 @@ its group's tie cell, and the spare flops sit in the scan chains, on the root
 net of their clock. *Marlow-MCC Specification*, Spare cells and revision, gives
 the plan and how each missing gate is built from spares.
 
-A fix is written as an edit file for ``make metal1`` (``flow/metal_eco.tcl``),
+A fix is written as an edit file for the metal-only stage (``flow/metal_eco.tcl``,
+run for release 2.1 by ``make release21`` with ``eco/release21_edits.tcl``),
 which moves spare inputs from their tie nets onto the function, connects the
 spare outputs, routes the touched nets again with the reserved M7 tracks kept
 clear, and times both modes at both corners. No cell is added, moved, removed
