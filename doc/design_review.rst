@@ -603,9 +603,10 @@ spare report. Findings R24 to R47 follow in the reviewer's order. Two of them
 were errors in the plan's outcomes and one in its cell list. The rest were gaps
 in the text, questions and risks.
 
-The directed run ``halt_resume`` runs on release 2.1's patched copy, and
-``make release20-resume-weakness`` runs its first case on release 2.0's RTL,
-where it must fail. ``make release21-signoff`` covers the equivalence of the
+The directed run ``halt_resume`` runs on release 2.1's patched copy, whose
+``ring`` run calls the same cases, so the sign-off's bench covers them too.
+``make release20-resume-weakness`` runs it on release 2.0's RTL, where it must
+fail. ``make release21-signoff`` covers the equivalence of the
 edited layout with the patched copy's synthesis, the crossings and timing in
 every mode and corner. The equivalence check passed. The other runs named below
 are listed without an outcome where none has been recorded.
@@ -622,17 +623,18 @@ are listed without an outcome where none has been recorded.
    * - R24
      - Halt written 1, 0, 1 with a launch edge between the two writes. The
        transfer carries halt 0 and the resume, and halt 1 follows one round
-       trip later, so the core runs with halt off for about 41 core cycles and
-       a violation then is logged but does not halt it. The plan said the
-       transfer carries halt 1. Writes on consecutive ring cycles meet this in
-       about one phase in 4.6, and writes five or more ring cycles apart always.
+       trip later, so the core runs with halt off for one launch period (about
+       27 core cycles) and a violation then is logged but does not halt it.
+       The plan said the transfer carries halt 1. With launches every third
+       ring edge, writes on consecutive ring cycles meet this in one phase of
+       three, and writes three or more ring cycles apart always.
      - error (plan)
      - The window is stated in the specification (Going on after a halt) and
        the interface's table. It is not closed by a write-one RESUME field in
        ``CONTROL``, so the register map stays as it was. No event is lost and
        the checker is armed again one round trip later.
-     - ``halt_resume`` (halt 0 then 1 at every phase, 1 to 6 ring cycles
-       apart, a violation 5 to 45 core cycles after A),
+     - ``halt_resume`` (halt 0 then 1 at three launch phases, 1, 2, 4 and 8
+       ring cycles apart, with the next violation's halt checked),
        ``make release20-resume-weakness``
    * - R25
      - Two falls of halt on either side of a launch edge give two resumes
@@ -643,8 +645,7 @@ are listed without an outcome where none has been recorded.
      - Configuration crossing states the rule per launch edge. The host writes
        a second resume only after the read that confirms the first (Going on
        after a halt, and the interface).
-     - ``halt_resume`` (two resumes at every phase, with a violation between
-       the apply cycles)
+     - Not covered: two resumes and falls merged into one are not simulated.
    * - R26
      - A resume while the checker is not halted is not "no effect". It
        releases any halt that forms between the write and A+1. Ways in: a
@@ -657,8 +658,10 @@ are listed without an outcome where none has been recorded.
        rule (resume only after a ``STATUS`` read with bits 0 and 4 at 1, and
        not after a restart or core reset of its own since). The flush race
        stays and is stated.
-     - ``halt_resume`` (a trace reset before, in and after A+1, a core reset
-       with the flag waiting, a resume with a restart)
+     - ``halt_resume`` (a resume written while the checker runs, in two
+       phases, a core reset at eight offsets over a launch period, a resume
+       with a restart). Not covered: a flush around a resume, and a halt that
+       forms after the write and is released.
    * - R27
      - The host cannot tell that a resume has been applied. There is no
        ``STATUS`` bit, and bit 4 at 1 reads the same in a stale snapshot and
@@ -667,49 +670,52 @@ are listed without an outcome where none has been recorded.
      - No bit is added. The 200 ns read is derived once, in Going on after a
        halt (92 ns to the core and 100 ns of shadow age), and given in the
        interface.
-     - ``halt_resume`` (``STATUS`` polled after every resume)
+     - Not covered: ``STATUS`` is not read in the resume trials.
    * - R28
      - Records in A and A+1. The plan's rule agrees with the equation, and the
        cases arise only from the races of R26, because a halt that the host
        has seen drained long before.
      - minor (specification)
      - Rule and reason stated in Going on after a halt.
-     - ``halt_resume`` (a record in A-1 to A+2, halted and not halted)
+     - ``halt_resume`` (a halting record in A-2 to A+2, and records in A and
+       A+1 while halted)
    * - R29
      - A resume and a restart in one transfer. Both act in A+1 and the
        restart wins.
      - note
      - The plan was right. Stated in the specification and the interface.
-     - ``halt_resume`` (resume with a restart)
+     - ``halt_resume`` (a restart and a resume in one transfer, with the record
+       in A-1 and in A)
    * - R30
      - Enable written 0 while halted, then a resume. The state clears but
        intake stays stopped, and only a restart lets the checker go on.
      - minor (specification)
      - Stated in both lists of Halt on the first violation and Going on after
        a halt, and in the interface's table.
-     - ``halt_resume`` (resume while disabled)
+     - Not covered: a resume with enable at 0 is not simulated.
    * - R31
      - A ring reset in mid-transfer. The transfer is applied or dropped, and
        the defaults that follow end the halt and disable the checker either
        way.
      - note
      - The plan was right. Stated, with bit 4 and the flag named (R36).
-     - ``halt_resume`` (a ring reset in each core cycle of a resume transfer),
-       ``reset_crossing``
+     - ``halt_resume`` (a ring reset from one ring cycle before the launch to
+       two after it, with the resume in flight), ``reset_crossing``
    * - R32
      - A core reset in mid-transfer clears the halt, and the first transfer
        after it is a restart, so its resume does nothing. The plan missed only
        the waiting flag of R26.
      - note
      - Stated in Going on after a halt.
-     - ``halt_resume`` (a core reset at its minimum length in each core cycle
-       of a resume transfer)
+     - ``halt_resume`` (a core reset at eight offsets over one launch period,
+       not aligned to each reset's launch phase)
    * - R33
      - Halt written from 1 to 0 and left there behaves as in release 2.0 in
        both phases.
      - note
      - No change. Stated.
-     - ``halt_resume`` (halt 0 then 1 sweep)
+     - ``halt_resume`` (the halt 0 then 1 sweep, in the phases where a
+       transfer carries halt 0)
    * - R34
      - ``cfg_word[4]`` must be held from the request toggle until the
        acknowledge, and its reset must match the RTL.
@@ -717,16 +723,16 @@ are listed without an outcome where none has been recorded.
      - The AO22 of ``cfg_word[4]`` takes release 2.0's own ``cfg_launch`` net
        and its hold term ``!cfg_launch & !ring_reset``, which hold bits 3:0,
        so bit 4 loads, holds and clears with them.
-     - ``make release21-signoff`` (equivalence), ``halt_resume`` (word held
-       while a transfer is in flight)
+     - ``make release21-signoff`` (equivalence and crossings). The word's
+       stability in flight is not simulated apart from the sweeps.
    * - R35
      - The restart flag was said to go out with every transfer, which read as
        a flag that rides twice. For the resume that would give two resumes.
      - minor (specification)
      - Configuration crossing states for both flags that each moves into the
        word at a launch edge and rides exactly one transfer.
-     - ``halt_resume`` (transfers carrying bit 4 counted against launch
-       intervals with a fall)
+     - ``halt_resume`` (each sweep case checks one resume per fall). Several
+       falls before one launch: not covered.
    * - R36
      - A resume from a word captured after a ring reset is impossible only if
        ``cfg_resume`` comes from the same reset-gated ``cfg_apply`` as

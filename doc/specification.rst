@@ -488,11 +488,11 @@ node before the launch cycle. When a launch edge falls between the two writes,
 so that the write of 1 reaches the node in or after the launch cycle, the
 transfer carries halt 0 and the resume, and halt 1 follows with the next
 transfer one round trip later. ``cfg_halt`` is then 0 from A+1 until the cycle
-after the next transfer's apply cycle, about 41 core cycles. A violation in
-that window is counted and logged but does not halt the checker. Launches are
-4.6 ring cycles apart on average, so writes on consecutive ring cycles meet
-this case in about one phase in 4.6, and writes five or more ring cycles apart
-always meet it. Writes two round trips or more apart give a transfer with halt
+after the next transfer's apply cycle, one launch period of three ring cycles
+(about 27 core cycles). A violation in that window is counted and logged but
+does not halt the checker. Since launches follow every third ring edge, writes
+on consecutive ring cycles meet this case in one phase of three, and writes
+three or more ring cycles apart always meet it. Writes two round trips or more apart give a transfer with halt
 0 and then one with halt 1, as in release 2.0.
 
 No ``STATUS`` bit shows a resume that is still on its way, and a stale snapshot
@@ -697,9 +697,11 @@ Bit  Name     Meaning                                                     Since
 The ring side starts a transfer at every launch edge, which is the first ring
 edge at which the previous transfer's acknowledge is back. Each transfer holds
 the data stable from the request toggle until the acknowledge returns, so one
-round trip takes about 46 ns (one ring cycle, three core cycles and three ring
-cycles, plus two crossing bounds), or 4.6 ring cycles. A ring write reaches the
-core within two round trips.
+round trip takes at most about 46 ns (one ring cycle, three core cycles and
+three ring cycles, plus two crossing bounds). At the specified clocks the
+acknowledge is back by the third ring edge, so launches follow every third ring
+edge, which the ``ring`` run checks. A ring write reaches the core within two
+round trips.
 
 The two flags are kept on the ring side between launches. Every CONTROL write
 that takes ``CONTROL.enable`` from 0 to 1 sets the restart-pending flag, and
@@ -1610,34 +1612,35 @@ after it only, and their halt 0 trials have no halt after it, so any later
 ``STATUS`` read of bit 4 at 1 can come only from the state at the transfer.
 
 The resume of release 2.1 has a directed run of its own, ``halt_resume``, on
-release 2.1's patched copy. Its cases follow Going on after a halt, and each is
-checked against the reference model:
+release 2.1's patched copy, and the copy's ``ring`` run calls the same cases
+after its halt trials, so that the sign-off's bench runs them. Each case is
+checked against the reference model, which replays every resume at its event:
 
 =============================  ================================================================
 Case                           Checked
 =============================  ================================================================
-halt 0 then 1                  written at every ring phase relative to a launch edge and 1 to 6
-                               ring cycles apart, with a violation 5 to 45 core cycles after A,
-                               so that both the armed case and the window with halt 0 occur
-two resumes                    1 to 6 ring cycles apart at every phase, with a violation between
-                               the two apply cycles, and the number of transfers that carry bit
-                               4 against the number of launch intervals with a fall
-record at the resume           a record in A-1, A, A+1 and A+2, halted and not halted
-resume with a restart          enable 0 to 1 and halt 1 to 0 to 1 within one round trip, halted
-                               and not halted
-resume while disabled          halt, enable 0, resume, ``STATUS``, enable 1, with the window
-                               cleared and no event checked twice
-resets at a resume             a ring reset in each core cycle of a transfer that carries halt 1
-                               and the resume from a halted checker, a core reset at its minimum
-                               length in each core cycle of such a transfer and with the flag
-                               waiting, and a trace reset before, in and after A+1
-host's read                    ``STATUS`` polled after every resume, never showing the old halt
-                               from 20 ring cycles after the write unless a new violation came
-held word                      ``cfg_word[4:0]`` stable while a transfer is in flight, except in
-                               a ring reset
+halt 0 then 1                  written at three launch phases, 1, 2, 4 and 8 ring cycles apart.
+                               With halt 1 in the resume's transfer the checker goes on and the
+                               next violation halts it again with the 7-event drain. With halt
+                               0 in a transfer it goes on and a later violation halts it.
+resume while running           a resume in two phases with no halt, after which the next
+                               violation halts as usual
+record at the resume           a single halting record in A-2 to A+2: going on in A+2, a
+                               one-cycle pause for A, a new halt for A+1
+records while halted           continuous errors with records in A and A+1 of a halted checker
+resume with a restart          both in one transfer, with the record in A-1 and in A, following
+                               the restart's timeline
+ring reset                     from one ring cycle before the launch to two after it, with the
+                               resume in flight
+core reset                     at eight offsets over one launch period, after which the checker
+                               restarts with halt armed
 =============================  ================================================================
 
-``make release20-resume-weakness`` runs the first case on release 2.0's RTL,
+Not simulated: two resumes and several falls before one launch, a resume with
+enable at 0, a flush around a resume, a halt that forms after the write and is
+released, and ``STATUS`` during the resume trials.
+
+``make release20-resume-weakness`` runs ``halt_resume`` on release 2.0's RTL,
 where halt written 0 and back to 1 within one round trip leaves the checker
 halted, and it must fail there. ``make release21-signoff`` runs the sign-off
 command on release 2.1: the testbench on the patched copy's RTL and netlists,
