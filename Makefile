@@ -10,6 +10,7 @@ SIGNOFF_FLAGS ?=
 
 include tools/flow.mk
 include tools/metal_eco.mk
+include tools/release21_bench.mk
 include tools/sim.mk
 include tb/sequence_wrap.mk
 include tools/checks.mk
@@ -22,7 +23,7 @@ all: gds handoff
 
 # Landing check
 # Each step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := ci-function place equivalence ci-early check-floorplan check-floorplan-faults
+CI_STEPS := ci-function place equivalence ci-early check-floorplan check-floorplan-faults release21-resume-case
 
 ci:
 	@passed=0; failed=0; \
@@ -41,22 +42,49 @@ ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
 
 # Full sign-off from a clean checkout
-# The sign-off command judges the routed block, with release 1.2's routed DEF rebuilt from its commit as the
-# start of its frozen outline and pins. Our own scripts cover what it does not measure: floorplan and scan
-# targets, scan shift, four-state reset, yield rules and the clock tree's figures, the spare cells, the
-# power grid against release 1.2's, every testbench run in four states, the reset runs from chosen
-# two-state starts, at the minimum lengths and in both power-up orders, the ECO stage's fault check, and
-# the read-back of every hand-off view.
-SIGNOFF_CHECKS := check-floorplan check-scan check-xprop rules-report rules-report-fault clock-report \
-  spare-report spare-report-faults grid-compare grid-compare-fault bench-four-state bench-starts bench-minimum-resets bench-power-order \
-  eco-fault handoff-check handoff-check-faults
+# The sign-off command judges release 2.0's routed block, with release 1.2's routed DEF rebuilt from its
+# commit as the start of its frozen outline and pins, and release 2.1's, made from release 2.0's by the
+# metal-only stage, with release 2.0's routed DEF as the start of its frozen base layers. Our own scripts
+# cover what it does not measure: floorplan and scan targets, scan shift, four-state reset, yield rules
+# and the clock tree's figures, the spare cells, the power grid against release 1.2's, every testbench run
+# in four states, the reset runs from chosen two-state starts, at the minimum lengths and in both power-up
+# orders, the ECO stage's fault check, the read-back of every hand-off view, and for release 2.1 the GDS
+# against release 2.0's layer by layer and the directed resume case on both releases' RTL. The two
+# releases' checks run side by side, each in folders of its own.
+SIGNOFF20_CHECKS := check-floorplan check-scan check-xprop rules-report rules-report-fault clock-report \
+  spare-report spare-report-faults grid-compare grid-compare-fault bench-four-state bench-starts bench-minimum-resets \
+  bench-power-order eco-fault handoff-check handoff-check-faults
+SIGNOFF20_VARS := LAYOUT_DIR=build/flow CHECK_DEF=build/flow/final.def SCAN_NETLIST=build/flow/final.v \
+  HANDOFF_LAYOUT=build/flow HANDOFF_DIR=build/handoff-2.0 HANDOFF_DESIGN_JSON=design.json HANDOFF_BENCH_DIR=build/bench \
+  SIGNOFF_REPORT=build/signoff/marlow_mcc/report.json REGISTER_MAP_FIXED=ID.revision=0x1 \
+  REGISTER_MAP_RUN=bench-poppy-ring RING_LOG=build/bench/poppy/logs/ring.log
 
-signoff: gds release12-def
+SIGNOFF21_CHECKS := check-scan check-xprop rules-report rules-report-fault clock-report spare-report \
+  spare-report-faults grid-compare gds-compare gds-compare-fault bench-four-state release21-resume-case \
+  release20-resume-weakness handoff-check handoff-check-faults
+SIGNOFF21_VARS := LAYOUT_DIR=$(R21_FLOW) CHECK_DEF=$(R21_FLOW)/final.def SCAN_NETLIST=$(R21_FLOW)/final.v \
+  XPROP_NETLIST=$(R21_FLOW)/synth.v DESIGN_JSON=$(R21_DESIGN) BENCH_DIR=$(R21_DIR)/bench CHECKS_DIR=$(R21_DIR)/checks \
+  SPARE_ROOM=report
+
+.PHONY: signoff20 signoff21
+
+signoff: gds release12-def release21 release21-synth
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse signoff20 signoff21
+
+signoff20:
+	@status=0; \
+	$(MAKE) --no-print-directory handoff $(SIGNOFF20_VARS) || status=1; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) -k --no-print-directory $(SIGNOFF20_VARS) $(SIGNOFF20_CHECKS) || status=1; \
+	echo "release 2.0 sign-off and own scripts: $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
+
+signoff21:
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) -k --no-print-directory LAYOUT_DIR=build/flow CHECK_DEF=build/flow/final.def \
-	  SCAN_NETLIST=build/flow/final.v $(SIGNOFF_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory release21-signoff || status=1; \
+	$(MAKE) -k --no-print-directory $(SIGNOFF21_VARS) $(SIGNOFF21_CHECKS) || status=1; \
+	echo "release 2.1 sign-off and own scripts: $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
 signoff-run: release12-def
@@ -97,6 +125,35 @@ grid-compare-fault: $(RELEASE12_DEF)
 	if python3 scripts/compare_grid.py compare $(RELEASE12_DEF) $(LAYOUT_DIR)/fault/grid.def; then \
 	  echo "The grid comparison passed a moved strap"; exit 1; fi
 	echo "The grid comparison failed on the moved strap, as it must"
+
+# GDS of release 2.1 against release 2.0's, layer by layer
+GDS_OLD ?= build/flow/final.gds
+GDS_NEW ?= build/release-2.1/flow/final.gds
+GDS_COMPARE_REPORT ?= build/release-2.1/gds_compare.rpt
+GDS_FAULT_DIR ?= build/release-2.1/fault
+
+# The merge writes the DEF's soft placement blockages on a layer that the kit's map does not name, and
+# the GDS writer numbers it 31/0. Any other layer without a name fails the comparison.
+GDS_LAYER_NAMES ?= --layer-name 31/0=PLACEMENT_BLK
+
+.PHONY: gds-compare gds-compare-fault
+
+# The GDS files are not prerequisites, so that a comparison never starts a layout build. A missing file
+# fails the comparison.
+gds-compare:
+	mkdir -p $(dir $(GDS_COMPARE_REPORT))
+	python3 scripts/compare_gds.py compare $(GDS_OLD) $(GDS_NEW) $(GDS_LAYER_NAMES) --report $(GDS_COMPARE_REPORT)
+
+# A copy of the new GDS with one Active shape moved by 1 nm must fail on that layer.
+gds-compare-fault:
+	mkdir -p $(GDS_FAULT_DIR)
+	python3 scripts/compare_gds.py fault $(GDS_NEW) $(GDS_FAULT_DIR)/final.gds
+	status=0; \
+	python3 scripts/compare_gds.py compare $(GDS_NEW) $(GDS_FAULT_DIR)/final.gds $(GDS_LAYER_NAMES) \
+	  --report $(GDS_FAULT_DIR)/gds_compare.rpt || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '^GDS compare: FAIL, base layers changed: Active ' $(GDS_FAULT_DIR)/gds_compare.rpt; then \
+	  echo "The GDS comparison did not fail on the moved Active shape (exit $$status)"; exit 1; fi; \
+	echo "The GDS comparison failed on the moved Active shape, as it must"
 
 # The pin places that every release keeps, from release 1.2's routed DEF
 .PHONY: pin-places
