@@ -21,6 +21,28 @@ marlow_mcc,setup_slack_ns,0.174395
 marlow_mcc,synth_cells,41410
 marlow_mcc,timed_endpoints,50764
 marlow_mcc,wire_length_um,441560
+marlow_mcc_2_1,bench_cycles,30491
+marlow_mcc_2_1,bench_events_per_cycle,1
+marlow_mcc_2_1,bench_halt_drain_fewest,0
+marlow_mcc_2_1,bench_halt_drain_most,7
+marlow_mcc_2_1,bench_halt_record_spacing_cycles,7
+marlow_mcc_2_1,bench_halt_resume_ready_ns,43.2
+marlow_mcc_2_1,bench_head_to_record_cycles,8
+marlow_mcc_2_1,bench_workload_end_ns,32662
+marlow_mcc_2_1,bench_workload_start_ns,13459.1
+marlow_mcc_2_1,cell_area_um2,8211.43
+marlow_mcc_2_1,core_area_um2,25040.5
+marlow_mcc_2_1,die_area_um2,25742.9
+marlow_mcc_2_1,excepted_endpoints,1496
+marlow_mcc_2_1,exceptions,14
+marlow_mcc_2_1,hold_slack_ns,0.011109
+marlow_mcc_2_1,max_delays_ns,1
+marlow_mcc_2_1,period_ns,1.111
+marlow_mcc_2_1,power_mw,69.6817
+marlow_mcc_2_1,setup_slack_ns,0.174561
+marlow_mcc_2_1,synth_cells,41564
+marlow_mcc_2_1,timed_endpoints,50772
+marlow_mcc_2_1,wire_length_um,441774
 marlow_mcc_metal1,bench_cycles,30491
 marlow_mcc_metal1,bench_events_per_cycle,1
 marlow_mcc_metal1,bench_halt_drain_fewest,0
