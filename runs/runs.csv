@@ -39,3 +39,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 021-release-2.0,e1bf911,signoff,174.4,0,11.1,0,0,8211,52758
 021-release-2.0-nospare,e1bf911,signoff,191.0,0,10.5,0,0,8098,52247
 021-release-2.0-metal1,e1bf911,signoff,174.4,0,11.1,0,0,8211,52758
+022-release-2.1,912de5f,signoff,174.6,0,11.1,0,0,8211,52758
