@@ -86,10 +86,15 @@ Checks
 - A fresh clone passed ``.ci/run`` with only PATH set: ci: 7 passed, 0 failed, in 12 minutes, the resume
   case on the patched copy among them.
 
-Not done
---------
+Release run
+-----------
 
-``make release`` in a fresh clone beside the project folder was started at the end of the session and had
-not finished when this record was written, so release 2.1 has no release run. ``make handoff-check`` on
-release 2.1's views was not run on its own (it is part of ``make signoff``). ``make model`` and
-``make check-sequence-wrap`` were not run.
+A fresh clone of 912de5f, placed beside the project folder, ran ``env -i PATH=... make release`` with an
+empty HOME and exited 0 after 67 minutes. Release 1.2's routed DEF rebuilt from a64a6de (MD5 4536df86),
+release 2.0's at HEAD (95da6ace, checked before the edit) and release 2.1's by the metal-only stage
+(0877766b, the same as in the working checkout). SIGNOFF PASS marlow_mcc, 31 passed, and SIGNOFF PASS
+marlow_mcc_2_1, 30 passed, both under the release bars with the lock and the record compared. The own
+scripts of both releases ran side by side and passed, among them both releases' hand-off read-backs (5 of
+5, and 5 of 5 bad copies caught), the GDS comparison and the resume case on both RTLs.
+
+Not run: ``make model`` and ``make check-sequence-wrap``.

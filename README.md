@@ -39,9 +39,12 @@ pin order and outline against release 2.0's routed DEF), and every own script on
 resume case on the patched copy and its failure on release 2.0's RTL among them. A fresh clone of
 a749f25 passed `.ci/run` with only PATH set (ci: 7 passed, 0 failed, 12 minutes).
 
-Not done: `make release` for release 2.1 in a fresh clone beside the project folder was started at the
-end of the session and had not finished when it ended, so release 2.1 has no release run and is not
-released. That run is the one step left.
+Release 2.1 is commit 912de5f. A fresh clone of it beside the project folder ran `make release` with only
+PATH set and exited 0 in 67 minutes: release 1.2's and release 2.0's routed DEFs rebuilt byte for byte
+(MD5 4536df86, 95da6ace), release 2.1 built by the metal-only stage (routed DEF MD5 0877766b, the same as
+in the working checkout), SIGNOFF PASS marlow_mcc (31 passed) and SIGNOFF PASS marlow_mcc_2_1 (30 passed)
+under the release bars with the lock and the record compared, and every own script of both releases
+passed (record 022).
 
 ## Release 2.0
 
@@ -121,8 +124,7 @@ on release 2.1, with the directed resume case passing on the patched copy and fa
 RTL. The review of the fix plan (R24 to R47 in `doc/design_review.rst`) found three errors in the plan,
 which were fixed in the text and the edit before it was final.
 
-Open for release 2.1: the release run (`make release` from a fresh clone) was not completed, so release
-2.1 is signed off only in the working checkout. The fix leaves halt off at the core for one launch period
+Open for release 2.1: the fix leaves halt off at the core for one launch period
 (about 27 core cycles) when a launch falls between the writes of 0 and 1, and a resume releases any halt
 that forms before it acts, both stated in the specification. Not simulated: two resumes or several falls
 before one launch, a resume with enable at 0, a flush around a resume, and `STATUS` during the resume
