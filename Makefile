@@ -4,7 +4,12 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
-SIGNOFF_CONFIG := signoff/marlow_mcc.toml
+# The spare cells of the signed-off layout, counted from its DEF (every component named spare_*, the
+# revision twins among them), for the goal on placed cells without spares. With no DEF the count is
+# empty and that goal fails.
+SIGNOFF_DEF ?= build/flow/final.def
+SIGNOFF_SPARES = $$(awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+  inside && $$2 ~ /^spare_/ { count++ } END { if (count) print count }' $(SIGNOFF_DEF) 2>/dev/null)
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 
@@ -40,17 +45,18 @@ ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
 
 # Full sign-off from a clean checkout
-# The sign-off command judges the routed block, with release 1.2's routed DEF rebuilt from its commit as
-# the start of its frozen outline, pins and pin order. Our own scripts cover what it does not measure:
-# floorplan and scan targets, scan shift, four-state reset, yield rules and the clock tree's figures, the
-# spare cells, the power grid against release 1.2's, every testbench run in four states, the reset runs
-# from chosen two-state starts, at the minimum lengths and in both power-up orders, the resume case, the
-# ECO stage's fault check and the read-back of every hand-off view.
+# The sign-off command judges the routed block, with release 3.0's routed DEF rebuilt from its commit as
+# the start of its frozen pin order. Our own scripts cover what it does not measure: floorplan and scan
+# targets, scan shift, four-state reset, yield rules and the clock tree's figures, the spare cells, every
+# testbench run in four states, the reset runs from chosen two-state starts, at the minimum lengths and in
+# both power-up orders, the resume case, the ECO stage's fault check and the read-back of every hand-off
+# view. The grid comparison held releases 2.0 to 3.0 to release 1.2's grid; release 4.0's grid is new for
+# its outline, so the comparison is not part of its sign-off.
 SIGNOFF_CHECKS := check-floorplan check-scan check-xprop rules-report rules-report-fault clock-report \
-  spare-report spare-report-faults grid-compare grid-compare-fault bench-four-state resume-case bench-starts \
+  spare-report spare-report-faults bench-four-state resume-case bench-starts \
   bench-minimum-resets bench-power-order eco-fault handoff-check handoff-check-faults
 
-signoff: gds release12-def
+signoff: gds release30-def
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
@@ -58,10 +64,11 @@ signoff: gds release12-def
 	echo "sign-off and own scripts: $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
-signoff-run: release12-def
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff-run: release30-def
+	signoff run $(SIGNOFF_CONFIG) -D spares=$(SIGNOFF_SPARES) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# Release 1.2's routed DEF, rebuilt by make from its commit: the start of the [frozen] check.
+# Release 1.2's routed DEF, rebuilt by make from its commit: the start of release 2.0's to 3.0's [frozen]
+# check.
 # The commit's own files are unpacked into a folder of their own and built there with its own Makefile,
 # from an empty environment, so that nothing of this checkout's settings reaches that build. The DEF
 # must equal the released one byte for byte (record 020).
@@ -83,20 +90,25 @@ $(RELEASE12_DEF):
 	echo "$(RELEASE12_MD5)  $(RELEASE12_DIR)/src/build/eco1/flow/final.def" | md5sum -c
 	cp $(RELEASE12_DIR)/src/build/eco1/flow/final.def $@
 
-# Releases 2.0 and 2.1, rebuilt by make from their commits as release 1.2 is, each in a folder of its own
-# and from an empty environment. Release 2.0 is its full flow; release 2.1 is release 2.0's flow followed
-# by its metal-only stage. Neither is part of make signoff. Their commits predate the testbench that the
-# sign-off now holds fixed, so a sign-off run in such a checkout reads tb/ as changed.
+# Releases 2.0, 2.1 and 3.0, rebuilt by make from their commits as release 1.2 is, each in a folder of its
+# own and from an empty environment. Releases 2.0 and 3.0 are their full flows; release 2.1 is release
+# 2.0's flow followed by its metal-only stage. Release 3.0's routed DEF is the start of release 4.0's
+# frozen pin order; the others are not part of make signoff. The commits of 2.0 and 2.1 predate the
+# testbench that the sign-off now holds fixed, so a sign-off run in such a checkout reads tb/ as changed.
 RELEASE20_COMMIT := e1bf9116dbe5206d2510d2c12074d55349f31844
 RELEASE20_MD5 := 95da6ace4f068dc1018e971b88caa762
 RELEASE20_DIR := build/release-2.0
 RELEASE21_COMMIT := 912de5f731e36d2c8fa9d4c1073f654b08b07139
 RELEASE21_MD5 := 0877766bd542455caeb2597ad1c765e0
 RELEASE21_DIR := build/release-2.1
+RELEASE30_COMMIT := af490a576080f6db2c6fbc2ea253339765b1af14
+RELEASE30_MD5 := ba8ad020fbbf5888ec57651b6b3ded09
+RELEASE30_DIR := build/release-3.0
 
-.PHONY: release20-def release21-def
+.PHONY: release20-def release21-def release30-def
 release20-def: $(RELEASE20_DIR)/final.def
 release21-def: $(RELEASE21_DIR)/final.def
+release30-def: $(RELEASE30_DIR)/final.def
 
 # release_def: folder, commit, make goals, DEF inside the build, MD5
 define release_def
@@ -115,9 +127,13 @@ $(RELEASE20_DIR)/final.def:
 $(RELEASE21_DIR)/final.def:
 	$(call release_def,$(RELEASE21_DIR),$(RELEASE21_COMMIT),gds release21,build/release-2.1/flow/final.def,$(RELEASE21_MD5))
 
+$(RELEASE30_DIR)/final.def:
+	$(call release_def,$(RELEASE30_DIR),$(RELEASE30_COMMIT),gds,build/flow/final.def,$(RELEASE30_MD5))
+
 # Power grid against release 1.2
 # The special wiring and the supply pins must equal release 1.2's line for line, and a copy with one M9
-# strap moved must fail.
+# strap moved must fail. This held releases 2.0 to 3.0 in release 1.2's slot. Release 4.0's grid is new
+# for its outline, so HEAD's block fails this comparison and make signoff leaves it out.
 .PHONY: grid-compare grid-compare-fault
 grid-compare: $(RELEASE12_DEF)
 	python3 scripts/compare_grid.py compare $(RELEASE12_DEF) $(LAYOUT_DIR)/final.def

@@ -8,6 +8,9 @@ export SDC_FILE = constraints/func.sdc
 export SHIFT_SDC_FILE = constraints/shift.sdc
 export PLATFORM = asap7
 export NUM_CORES ?= 6
+# The sign-off configuration in use: its targets, and the folder of its run, which the own scripts read
+SIGNOFF_CONFIG ?= signoff/marlow_mcc_compact.toml
+SIGNOFF_OUT = build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
 # Synthesis
 # DFFHQx4 has no scan twin, so every flop must be a DFFHQN that the scan step can swap for an SDFH.

@@ -1,4 +1,4 @@
-include = "signoff/marlow_mcc.limits.toml"
+include = "signoff/marlow_mcc_compact.limits.toml"
 design = "design.json"
 
 [[mode]]
@@ -31,20 +31,23 @@ synth = "build/flow/synth.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
-# Release 3.0 takes release 2.0's place on the chip, which is release 1.2's
-# Every mask is new, and the outline, pins and pin order are those of release 1.2's routed DEF, which make
-# rebuilds from its commit and which release 2.0 kept.
+# Release 4.0 is laid out anew in the chip's smaller slot
+# Every mask, the outline and the pin places are new, but each pin stays on its edge of release 3.0 and in
+# its order along that edge, so that the chip's top-level nets keep their topology. The start is release
+# 3.0's routed DEF, which make rebuilds from its commit.
 [frozen]
-start = "build/release-1.2/final.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "release 3.0 is laid out anew in the slot that the chip gives releases 1.2 to 2.1, whose outline and pins it must keep"
+start = "build/release-3.0/final.def"
+keep = ["pin_order"]
+reason = "release 4.0 moves into the chip's compact slot, where every pin keeps release 3.0's edge and order"
 
-# Targets of release 3.0
-# Placed cells without the 538 spares: release 1.2's 50,022, about 150 for the resume logic of release
-# 2.1 (its synthesis had 41,564 cells against 2.0's 41,410), and about 1% for a new synthesis.
+# Targets of release 4.0, which keeps release 3.0's
+# Placed cells without the spares: release 1.2's 50,022, about 150 for the resume logic of release 2.1
+# (its synthesis had 41,564 cells against 2.0's 41,410), and about 1% for a new synthesis. make counts
+# the spares in the routed DEF (every cell named spare_*, the revision twins among them) and passes the
+# count as spares; a run without it fails this goal.
 [[goal]]
 figure = "placed_cells_without_spares"
-value = "placed_cells - 538"
+value = "placed_cells - $spares"
 max = 50800
 
 # Wire with the spares: release 1.2's 390,993 um, 11,000 um that the spares cost release 2.0, and 2%.
