@@ -284,7 +284,7 @@ picture: $(PICTURE_GDS) $(PICTURE_DEF)
 # The flow's final timing on its own extraction against sign-off's, endpoint by endpoint: setup at the
 # slow corner and hold at the fast one, in the functional mode (scripts/margin_budget.py).
 MARGIN_LAYOUT ?= $(FLOW_BUILD)
-MARGIN_SIGNOFF ?= build/signoff/marlow_mcc
+MARGIN_SIGNOFF ?= $(SIGNOFF_OUT)
 .PHONY: margin-budget
 margin-budget:
 	RESULTS_DIR=$(abspath $(MARGIN_LAYOUT)) SLACK_FILE=$(abspath $(MARGIN_LAYOUT))/endpoint_slacks.tsv \
