@@ -46,18 +46,18 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload +revision=3",
-      "+test=litmus_sc +revision=3",
-      "+test=litmus_tso +revision=3",
-      "+test=window +revision=3",
-      "+test=order_table +revision=3",
-      "+test=log +revision=3",
-      "+test=trace_errors +revision=3",
-      "+test=ring +revision=3",
-      "+test=resets_alone +revision=3",
-      "+test=resets_together +revision=3",
-      "+test=reset_crossing +revision=3",
-      "+test=model_counterexamples +revision=3"
+      "+test=workload +revision=4",
+      "+test=litmus_sc +revision=4",
+      "+test=litmus_tso +revision=4",
+      "+test=window +revision=4",
+      "+test=order_table +revision=4",
+      "+test=log +revision=4",
+      "+test=trace_errors +revision=4",
+      "+test=ring +revision=4",
+      "+test=resets_alone +revision=4",
+      "+test=resets_together +revision=4",
+      "+test=reset_crossing +revision=4",
+      "+test=model_counterexamples +revision=4"
     ]
   },
   "spec": "doc/specification.rst",

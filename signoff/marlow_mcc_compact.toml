@@ -22,7 +22,7 @@ name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
 [power]
-workload = "+test=workload +revision=3"
+workload = "+test=workload +revision=4"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
