@@ -145,10 +145,14 @@ grid-compare-fault: $(RELEASE12_DEF)
 	  echo "The grid comparison passed a moved strap"; exit 1; fi
 	echo "The grid comparison failed on the moved strap, as it must"
 
-# The pin places that every release keeps, from release 1.2's routed DEF
+# Pin places on the compact outline
+# Every pin keeps release 3.0's edge and its order along that edge, at places scaled to the new die and,
+# inside the spans of PIN_MAPS, laid out afresh.
+DIE_SIZE = $(shell python3 -c 'print($(CORE_WIDTH) + 2 * $(CORE_MARGIN), $(CORE_HEIGHT) + 2 * $(CORE_MARGIN))')
 .PHONY: pin-places
-pin-places: $(RELEASE12_DEF)
-	python3 scripts/pin_places.py $< flow/pin_places.tcl
+pin-places: $(RELEASE30_DIR)/final.def
+	python3 scripts/pin_places.py $< flow/pin_places.tcl --die $(DIE_SIZE) $(PIN_MAPS:%=--map %) \
+	  --title "Pin places of the compact outline, in release 3.0's order along each edge"
 
 # Release: the same run with the release bars, under which nothing may stay open
 release:

@@ -21,12 +21,12 @@ SIGNOFF_OUT = build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 export DONT_USE_CELLS = DFFHQx4_* SDF* ICG* DFFL* DHL* DLL*
 
 # Floorplan
-export CORE_UTILIZATION = 48
+export CORE_UTILIZATION = 56
 export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN = 1.08
-# The outline that these settings gave release 1.0 (record 014), which every later release keeps
-export CORE_WIDTH = 129.168
-export CORE_HEIGHT = 193.860
+# The compact slot: 6,234 um2 of cells and 5,775 um2 of macros at 56% and 1.5, on whole sites and rows
+export CORE_WIDTH = 119.556
+export CORE_HEIGHT = 179.280
 export PLACE_SITE = asap7sc7p5t
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -34,6 +34,8 @@ export STORE_CHANNEL = 4
 export REGFILE_CHANNEL = 20
 export REGFILE_STACK_GAP = 1
 export CHANNEL_MOUTH = 5
+# The log's lower edge above the core's, in um
+export LOG_Y = 84
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R

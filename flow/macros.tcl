@@ -70,27 +70,28 @@ lassign [size $store_macro] store_width store_height
 place $store_macro $core_left [on_pin_grid [expr {$core_top - $store_height}] floor] MY
 
 # Register files
-# Two columns east of the store table, each with a FIFO half on top and two order-table ways below. The
-# west column is mirrored and the east column is not, so all pins face the channel between them, which
-# holds the FIFO's read side at the top and the tag compare and forwarding below.
+# Two columns east of the store table, each with a FIFO half on top and an order-table way below, and a
+# third column east of them with the other two ways. The west column is mirrored and the others are not,
+# so the pins of the first two face the channel between them, which holds the FIFO's read side at the
+# top and the tag compare and forwarding below.
 lassign [size [lindex $fifo_macros 0]] regfile_width regfile_height
 set west_column [expr {$core_left + $store_width + $::env(STORE_CHANNEL)}]
 set east_column [expr {$west_column + $regfile_width + $::env(REGFILE_CHANNEL)}]
+set third_column [expr {$east_column + $regfile_width + $::env(REGFILE_CHANNEL)}]
 set stack_pitch [expr {$regfile_height + $::env(REGFILE_STACK_GAP)}]
 set fifo_row [on_pin_grid [expr {$core_top - $regfile_height}] floor]
+set second_row [on_pin_grid [expr {$fifo_row - $stack_pitch}] floor]
 place [lindex $fifo_macros 0] $west_column $fifo_row MY
 place [lindex $fifo_macros 1] $east_column $fifo_row R0
-set first_row [on_pin_grid [expr {$fifo_row - $stack_pitch}] floor]
-set second_row [on_pin_grid [expr {$fifo_row - 2 * $stack_pitch}] floor]
-place [lindex $order_macros 0] $west_column $first_row MY
-place [lindex $order_macros 1] $west_column $second_row MY
-place [lindex $order_macros 2] $east_column $first_row R0
-place [lindex $order_macros 3] $east_column $second_row R0
+place [lindex $order_macros 0] $west_column $second_row MY
+place [lindex $order_macros 2] $east_column $second_row R0
+place [lindex $order_macros 1] $third_column $fifo_row R0
+place [lindex $order_macros 3] $third_column $second_row R0
 
 # Violation log
-# South-east corner, with its pins facing west toward the graph and the violation pins.
+# East edge, just above the reach matrix, with its pins facing west toward the graph.
 lassign [size $log_macro] log_width log_height
-place $log_macro [expr {$core_right - $log_width}] [on_pin_grid $core_bottom ceil] R0
+place $log_macro [expr {$core_right - $log_width}] [on_pin_grid [expr {$core_bottom + $::env(LOG_Y)}] ceil] R0
 
 # Channel mouths
 # Soft blockages at the open south ends of the two channels keep the placer from packing logic where the
