@@ -31,6 +31,7 @@ export PLACE_SITE = asap7sc7p5t
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export STORE_CHANNEL = 4
+export DECODE_CHANNEL = 20
 export REGFILE_CHANNEL = 20
 export REGFILE_STACK_GAP = 1
 export CHANNEL_MOUTH = 5
@@ -42,6 +43,10 @@ export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+# Pins keep release 3.0's edges and order. Along the north edge the trace pins spread over the decode
+# channel, and along the east edge the violation pins move up beside the log and the ring pins above it,
+# as spans of release 3.0's edge (um) laid onto spans of the new one.
+PIN_MAPS = N:33:56:30:58 E:14:49.5:87:125 E:135:164:131:172
 
 # Placement
 export PLACE_DENSITY = 0.60

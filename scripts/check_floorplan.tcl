@@ -1,9 +1,10 @@
 # Floorplan and scan check of a placed or routed DEF, run as: openroad -exit scripts/check_floorplan.tcl
-# with CHECK_DEF, CHECK_SYNTH (the synthesized netlist), FLOW_CONFIG and PLATFORM_DIR set.
+# with CHECK_DEF, CHECK_SYNTH (the synthesized netlist), FLOW_CONFIG, SIGNOFF_CONFIG and PLATFORM_DIR set.
 
 set def_file $::env(CHECK_DEF)
 set synth_file $::env(CHECK_SYNTH)
 set config_file $::env(FLOW_CONFIG)
+set signoff_config $::env(SIGNOFF_CONFIG)
 set platform $::env(PLATFORM_DIR)
 
 # Flow settings
@@ -76,8 +77,17 @@ foreach inst [$block getInsts] {
 }
 
 # Starting utilization
-# The synthesized cells are counted from their netlist, since placement adds buffers and taps.
-set target_utilization 48.0
+# The target is the slot's, from the sign-off configuration in use. The synthesized cells are counted
+# from their netlist, since placement adds buffers and taps.
+set target_utilization ""
+set channel [open $signoff_config]
+foreach line [split [read $channel] \n] {
+  regexp {^\s*starting_utilization_pct\s*=\s*"([0-9.]+)"} $line -> target_utilization
+}
+close $channel
+if {$target_utilization eq ""} {
+  error "$signoff_config gives no starting_utilization_pct"
+}
 set cell_area 0.0
 set masters [dict create]
 set channel [open $synth_file]
@@ -197,6 +207,17 @@ proc pin_side {inst} {
   return mixed
 }
 
+# The reach matrix's upper edge, from its bits
+set matrix_top [$core yMin]
+foreach inst $cells {
+  if {[string match {u_checker_pipeline.graph.matrix_row*} [$inst getName]]} {
+    set matrix_top [expr {max($matrix_top, [[$inst getBBox] yMax])}]
+  }
+}
+if {$matrix_top == [$core yMin]} {
+  error "found no reach matrix bits"
+}
+
 set touch [expr {round(0.05 * $dbu)}]
 foreach inst $macros {
   set master [[$inst getMaster] getName]
@@ -207,12 +228,15 @@ foreach inst $macros {
     report [expr {[$inst getOrient] eq "MY" && $side eq "east" && [$box xMin] - [$core xMin] <= $touch && [$core yMax] - [$box yMax] <= $touch}] \
       store-table "$where (west edge, top, pins east)"
   } elseif {$master eq "fakeram_256x64"} {
-    report [expr {[$inst getOrient] eq "R0" && $side eq "west" && [$core xMax] - [$box xMax] <= $touch && [$box yMin] - [$core yMin] <= $touch}] \
-      log "$where (south-east corner, pins west)"
+    report [expr {[$inst getOrient] eq "R0" && $side eq "west" && [$core xMax] - [$box xMax] <= $touch && [$box yMin] >= $matrix_top}] \
+      log "$where (east edge above the reach matrix, pins west)"
   }
 }
 
-# Register files face each other in pairs across their channel.
+# Register files
+# The FIFO halves face decode across their channel. The order-table ways face each other in pairs across
+# theirs.
+set decode_channel [expr {round([setting DECODE_CHANNEL] * $dbu)}]
 set channel_width [expr {round([setting REGFILE_CHANNEL] * $dbu)}]
 set unpaired {}
 foreach inst $macros {
@@ -221,6 +245,20 @@ foreach inst $macros {
   }
   set box [$inst getBBox]
   set side [pin_side $inst]
+  if {[string match u_trace_fifo.* [$inst getName]]} {
+    set facing_east 1
+    foreach other $macros {
+      set facing [$other getBBox]
+      if {$other ne $inst && [$facing xMin] > [$box xMax] && [$facing xMin] - [$box xMax] < $decode_channel &&
+          [$facing yMax] > [$box yMin] && [$facing yMin] < [$box yMax]} {
+        set facing_east 0
+      }
+    }
+    if {$side ne "east" || [$inst getOrient] ne "MY" || !$facing_east} {
+      lappend unpaired "[$inst getName] ([$inst getOrient], pins $side)"
+    }
+    continue
+  }
   set partner ""
   foreach other $macros {
     if {[[$other getMaster] getName] ne "fakeregfile_128x64" || $other eq $inst} {
@@ -241,7 +279,7 @@ foreach inst $macros {
   }
 }
 report [expr {[llength $unpaired] == 0}] register-files \
-  "[llength $unpaired] register files flipped or without a partner facing them across [setting REGFILE_CHANNEL] um [lrange $unpaired 0 1]"
+  "[llength $unpaired] register files facing no channel or partner [lrange $unpaired 0 1]"
 
 # Pin sides
 proc port_side {bterm} {

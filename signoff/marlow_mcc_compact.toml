@@ -1,6 +1,13 @@
 include = "signoff/marlow_mcc_compact.limits.toml"
 design = "design.json"
 
+# The spare cells of the layout under sign-off, which make counts in its routed DEF and passes with -D.
+# Left empty here, so that a run without the count fails its goal on placed cells without spares.
+[vars]
+spares = ""
+# The compact slot's starting utilization, which the own floorplan check holds the outline to
+starting_utilization_pct = "56"
+
 [[mode]]
 name = "func"
 sdc = "constraints/func.sdc"
