@@ -23,11 +23,14 @@ RING_LOG ?= $(HANDOFF_BENCH_DIR)/poppy/logs/ring.log
 # interpolated between the loads and slews at which they were taken. On top of this tolerance a port may
 # read worse in a view than flat by its reference register's early-to-late spread, which flat timing
 # credits back and a view cannot (up to 22 ps at the slow corner on the violation stream's outputs).
-# Release 3.0's slow view reads the hold of ring_in_data[8] 2.3 ps better than flat timing (78.2 against
-# 75.9 ps, at a corner where that port keeps 76 ps of hold). Every other port of every view, the fast one
-# where hold binds included, stayed within 2 ps, so a port's tolerance is 3 ps (record 023).
+# The views come from laypnr's timer and flat timing from OpenROAD's. Where a tie cell rules out some of a
+# cell's conditional arcs, OpenROAD still takes the early slew from all of them, and laypnr only from those
+# left. On release 3.0's ring_in_data[8] path the revision tie on an AOI221xp5 gives a rising slew of 25.7 ps
+# in OpenROAD against 33.9 ps in laypnr, so the next NAND2xp5 is 1.7 ps faster flat, and the slow view reads
+# that port's hold 1.7 ps better than flat timing (77.6 against 75.9 ps). Every other port of every view
+# reads at most 0.2 ps better than flat, so a port's tolerance is 2 ps.
 HANDOFF_SLACK_TOLERANCE ?= 2
-HANDOFF_PORT_TOLERANCE ?= 3
+HANDOFF_PORT_TOLERANCE ?= 2
 
 HANDOFF_ENV = FLOW_DIR=$(CURDIR)/flow RESULTS_DIR=$(abspath $(HANDOFF_LAYOUT)) PLATFORM_DIR=$(PLATFORM_DIR) \
   HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_CHECK=$(abspath $(HANDOFF_CHECK)) DESIGN_NAME=$(DESIGN_NAME) \
