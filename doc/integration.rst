@@ -361,6 +361,10 @@ with several corners loaded takes the slow clock-to-output at every corner and
 hides hold misses at the chip level, and a driving cell on the clock port would
 be counted into every arc.
 
+The views' arcs already hold the block's on-chip variation derate (0.95 early,
+1.05 late). The chip must therefore set the derate of the view's cell to 1.0,
+as the Liberty read-back does, while its drivers keep the chip's own derate.
+
 Each view is read back once by the tool that integration would use:
 
 =========================  ===============================  ====================================================

@@ -55,14 +55,15 @@ read_verilog $top
 link_design handoff_top
 
 # Functional constraints at the ports
-# Clocks, drivers and loads are taken as written, and every budget is moved to the clock port. A propagated
-# clock takes the view's clock tree arcs as the insertion delay to the block's registers.
+# Clocks, drivers, loads and the global derate are taken as written, and every budget is moved to the clock
+# port. A propagated clock takes the view's clock tree arcs as the insertion delay to the block's registers.
 set port_reference {}
 set channel [open $::env(HANDOFF_MODE_SDC)]
 set constraints [read $channel]
 close $channel
 foreach line [split $constraints \n] {
-  if {[regexp {^(create_clock|set_clock_uncertainty|set_propagated_clock|set_load|set_driving_cell) } $line]} {
+  if {[regexp {^(create_clock|set_clock_uncertainty|set_propagated_clock|set_load|set_driving_cell) } $line]
+      || [regexp {^set_timing_derate( -\S+)* [0-9.]+$} $line]} {
     eval $line
   } elseif {[regexp {^set_(input|output)_delay (\S+) (.*) -(max|min) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $line -> direction delay clock side pin_name port]} {
     lassign [dict get $references $pin_name] early late
@@ -73,9 +74,15 @@ foreach line [split $constraints \n] {
   }
 }
 
+# The view's arcs already carry the block's derate, so its cell is held at 1.0. The driving cells keep the
+# derate, as in flat timing, where it moved a port's driver by up to 0.5 ps.
+set_timing_derate -cell_delay -early 1.0 [get_lib_cells */$name]
+set_timing_derate -cell_delay -late 1.0 [get_lib_cells */$name]
+
 # Port slack, view against flat
 set worst {}
 set largest 0.0
+set results [open $::env(HANDOFF_CHECK)/liberty_$corner.txt w]
 foreach port_name [lsort -dictionary [dict keys $flat]] {
   set port [get_ports $port_name]
   lassign [dict get $flat $port_name] flat_setup flat_hold
@@ -89,6 +96,7 @@ foreach port_name [lsort -dictionary [dict keys $flat]] {
       continue
     }
     set difference [expr {$view - $flat_value}]
+    puts $results [format "%-18s %-5s %10.3f %10.3f %7.3f" $port_name $check $view $flat_value $difference]
     set largest [expr {max($largest, abs($difference))}]
     set allowed [expr {[dict get $spread [dict get $port_reference $port_name]] + $tolerance}]
     if {$view < 0 || $difference > $tolerance || -$difference > $allowed} {
@@ -100,6 +108,7 @@ foreach port_name [lsort -dictionary [dict keys $flat]] {
     }
   }
 }
+close $results
 dict for {group checks} $worst {
   dict for {check pair} $checks {
     puts [format "      %-7s %-15s %-5s view %8.1f ps, flat %8.1f ps" $corner $group $check {*}$pair]
