@@ -140,7 +140,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.stamp
 .PHONY: route
 route: $(FLOW_BUILD)/route.odb
 
-ROUTE_SCRIPTS := route route_keepouts corners padding reports
+ROUTE_SCRIPTS := route vt_recover route_keepouts corners padding reports
 export PRE_GLOBAL_ROUTE_TCL := $(CURDIR)/tools/clock_trunk_layers.tcl
 ROUTE_SETTINGS := DONT_USE_CELLS NUM_CORES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
   MAX_CLK_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN RESERVED_M7_OFFSET RESERVED_M7_PERIOD \
