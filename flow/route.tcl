@@ -35,11 +35,13 @@ stage_reports global_route
 # Repair on the global routes
 # Setup repair takes no buffer out here. Those left from the tree stage are mostly hold buffers, some on
 # the scan inputs' paths, which only the shift constraints check.
+# SLVT cells that no path needs then go back to LVT (flow/vt_recover.tcl).
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+source $::env(FLOW_DIR)/vt_recover.tcl
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
