@@ -31,22 +31,21 @@ export PLACE_SITE = asap7sc7p5t
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export STORE_CHANNEL = 4
-export DECODE_CHANNEL = 20
 export REGFILE_CHANNEL = 20
 export REGFILE_STACK_GAP = 1
 export CHANNEL_MOUTH = 5
 # The log's lower edge above the core's, in um
-export LOG_Y = 84
+export LOG_Y = 64
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
-# Pins keep release 3.0's edges and order. Along the north edge the trace pins spread over the decode
-# channel, and along the east edge the violation pins move up beside the log and the ring pins above it,
-# as spans of release 3.0's edge (um) laid onto spans of the new one.
-PIN_MAPS = N:33:56:30:58 E:14:49.5:87:125 E:135:164:131:172
+# Pins keep release 3.0's edges and order. Along the north edge the trace pins stay over the channel
+# between the register-file columns, and along the east edge the violation pins move up just above the
+# log and the ring pins above them, as spans of release 3.0's edge (um) laid onto spans of the new one.
+PIN_MAPS = N:33:56:34.5:53 E:14:49.5:109:126 E:135:164:128:176
 
 # Placement
 export PLACE_DENSITY = 0.60
@@ -61,7 +60,7 @@ export SPARE_VT = R
 export MATRIX_X = 25.92
 export MATRIX_Y = 3.24
 export MATRIX_PITCH_X = 1.134
-export MATRIX_PITCH_Y = 1.08
+export MATRIX_PITCH_Y = 0.81
 
 # Clock tree
 # The trees use LVT buffers, which reach the far corner within the insertion limit and do not count

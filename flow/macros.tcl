@@ -70,23 +70,22 @@ lassign [size $store_macro] store_width store_height
 place $store_macro $core_left [on_pin_grid [expr {$core_top - $store_height}] floor] MY
 
 # Register files
-# Three columns east of the store table, two macros high, so that they end well above the reach matrix.
-# The FIFO halves share the west column, mirrored so that their read pins face decode in the channel east
-# of them, under the trace pins. The four order-table ways face each other across the channel between
-# the middle and east columns, which holds the tag compare and forwarding.
+# Two columns east of the store table, each with a FIFO half on top and two order-table ways below. The
+# west column is mirrored and the east column is not, so all pins face the channel between them, which
+# holds the FIFO's read side at the top and the tag compare and forwarding below.
 lassign [size [lindex $fifo_macros 0]] regfile_width regfile_height
-set fifo_column [expr {$core_left + $store_width + $::env(STORE_CHANNEL)}]
-set west_ways [expr {$fifo_column + $regfile_width + $::env(DECODE_CHANNEL)}]
-set east_ways [expr {$west_ways + $regfile_width + $::env(REGFILE_CHANNEL)}]
+set west_column [expr {$core_left + $store_width + $::env(STORE_CHANNEL)}]
+set east_column [expr {$west_column + $regfile_width + $::env(REGFILE_CHANNEL)}]
 set stack_pitch [expr {$regfile_height + $::env(REGFILE_STACK_GAP)}]
-set top_row [on_pin_grid [expr {$core_top - $regfile_height}] floor]
-set second_row [on_pin_grid [expr {$top_row - $stack_pitch}] floor]
-place [lindex $fifo_macros 0] $fifo_column $top_row MY
-place [lindex $fifo_macros 1] $fifo_column $second_row MY
-place [lindex $order_macros 0] $west_ways $top_row MY
-place [lindex $order_macros 1] $west_ways $second_row MY
-place [lindex $order_macros 2] $east_ways $top_row R0
-place [lindex $order_macros 3] $east_ways $second_row R0
+set fifo_row [on_pin_grid [expr {$core_top - $regfile_height}] floor]
+place [lindex $fifo_macros 0] $west_column $fifo_row MY
+place [lindex $fifo_macros 1] $east_column $fifo_row R0
+set first_row [on_pin_grid [expr {$fifo_row - $stack_pitch}] floor]
+set second_row [on_pin_grid [expr {$fifo_row - 2 * $stack_pitch}] floor]
+place [lindex $order_macros 0] $west_column $first_row MY
+place [lindex $order_macros 1] $west_column $second_row MY
+place [lindex $order_macros 2] $east_column $first_row R0
+place [lindex $order_macros 3] $east_column $second_row R0
 
 # Violation log
 # East edge, just above the reach matrix, with its pins facing west toward the graph.
@@ -98,5 +97,5 @@ place $log_macro [expr {$core_right - $log_width}] [on_pin_grid [expr {$core_bot
 # channels' wires leave them.
 set mouth $::env(CHANNEL_MOUTH)
 set channel_bottom [expr {$second_row - $mouth}]
-create_blockage -soft -region [list [expr {$fifo_column + $regfile_width}] $channel_bottom $west_ways $second_row]
-create_blockage -soft -region [list [expr {$west_ways + $regfile_width}] $channel_bottom $east_ways $second_row]
+create_blockage -soft -region [list [expr {$core_left + $store_width}] $channel_bottom $west_column $second_row]
+create_blockage -soft -region [list [expr {$west_column + $regfile_width}] $channel_bottom $east_column $second_row]

@@ -233,10 +233,7 @@ foreach inst $macros {
   }
 }
 
-# Register files
-# The FIFO halves face decode across their channel. The order-table ways face each other in pairs across
-# theirs.
-set decode_channel [expr {round([setting DECODE_CHANNEL] * $dbu)}]
+# Register files face each other in pairs across their channel.
 set channel_width [expr {round([setting REGFILE_CHANNEL] * $dbu)}]
 set unpaired {}
 foreach inst $macros {
@@ -245,20 +242,6 @@ foreach inst $macros {
   }
   set box [$inst getBBox]
   set side [pin_side $inst]
-  if {[string match u_trace_fifo.* [$inst getName]]} {
-    set facing_east 1
-    foreach other $macros {
-      set facing [$other getBBox]
-      if {$other ne $inst && [$facing xMin] > [$box xMax] && [$facing xMin] - [$box xMax] < $decode_channel &&
-          [$facing yMax] > [$box yMin] && [$facing yMin] < [$box yMax]} {
-        set facing_east 0
-      }
-    }
-    if {$side ne "east" || [$inst getOrient] ne "MY" || !$facing_east} {
-      lappend unpaired "[$inst getName] ([$inst getOrient], pins $side)"
-    }
-    continue
-  }
   set partner ""
   foreach other $macros {
     if {[[$other getMaster] getName] ne "fakeregfile_128x64" || $other eq $inst} {
@@ -279,7 +262,7 @@ foreach inst $macros {
   }
 }
 report [expr {[llength $unpaired] == 0}] register-files \
-  "[llength $unpaired] register files facing no channel or partner [lrange $unpaired 0 1]"
+  "[llength $unpaired] register files flipped or without a partner facing them across [setting REGFILE_CHANNEL] um [lrange $unpaired 0 1]"
 
 # Pin sides
 proc port_side {bterm} {
