@@ -71,11 +71,12 @@ export CTS_MAX_SKEW = 40
 export CTS_SINK_SLEW = 60
 export MIN_CLK_ROUTING_LAYER = M6
 export MAX_CLK_ROUTING_LAYER = M7
-# Repair margins, from the budget measured on release 2.0 (record 023). Sign-off read every endpoint
-# within 200 ps of the worst at least 0.8 ps better than the flow's own final timing at SS, and the lowest
-# 1% of all endpoints 0.5 ps worse, so setup is repaired to the 80 ps that a metal-only fix needs, plus
-# 5 ps. At FF sign-off read the near-critical hold endpoints up to 3.6 ps worse than the flow, and routing
-# took 2.6 ps of hold after the last repair, so hold is repaired to 5 + 4 + 2.6 ps, rounded up to 12 ps.
+# Repair margins, from the budget measured on releases 2.0 and 4.0 (records 023 and 024). Sign-off read
+# every endpoint within 200 ps of the worst at least 0.8 ps better than the flow's own final timing at SS,
+# and the lowest 1% of all endpoints at most 0.5 ps worse, so setup is repaired to the 80 ps that a
+# metal-only fix needs, plus 5 ps. At FF sign-off read the lowest 1% of hold endpoints up to 4.4 ps worse
+# than the flow, and routing took up to 2.6 ps of hold after the last repair, so hold is repaired to
+# 5 + 4.4 + 2.6 ps, 12 ps.
 export SETUP_SLACK_MARGIN = 85
 export HOLD_SLACK_MARGIN = 12
 export SCAN_HOLD_MARGIN = 30
@@ -92,9 +93,8 @@ export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L 
 
 # Post-route ECO
 # Repair on the extracted parasitics holds the sign-off targets (setup +80 ps at SS, hold +5 ps at FF)
-# with the gaps of the budget above, 1 ps for setup and 4 ps for hold, and 1 ps more for hold, whose
-# gap reached 4.0 ps in the lowest 1% of all endpoints. Ends that already meet these margins are left as
-# they are.
+# with the gaps of the budget above, 1 ps for setup and 4.4 ps for hold, rounded up. Ends that already
+# meet these margins are left as they are.
 export ECO_SETUP_MARGIN = 81
 export ECO_HOLD_MARGIN = 10
 
