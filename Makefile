@@ -52,7 +52,7 @@ ci-early: place
 # both power-up orders, the resume case, the ECO stage's fault check and the read-back of every hand-off
 # view. The grid comparison held releases 2.0 to 3.0 to release 1.2's grid; release 4.0's grid is new for
 # its outline, so the comparison is not part of its sign-off.
-SIGNOFF_CHECKS := check-floorplan check-scan check-xprop rules-report rules-report-fault clock-report \
+SIGNOFF_CHECKS := check-floorplan check-floorplan-final check-scan check-xprop rules-report rules-report-fault clock-report \
   spare-report spare-report-faults bench-four-state resume-case bench-starts \
   bench-minimum-resets bench-power-order eco-fault handoff-check handoff-check-faults
 
@@ -63,6 +63,11 @@ signoff: gds release30-def
 	$(MAKE) -k --no-print-directory $(SIGNOFF_CHECKS) || status=1; \
 	echo "sign-off and own scripts: $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
+
+# The floorplan and scan targets on the routed block too, where the SLVT share is the released one
+.PHONY: check-floorplan-final
+check-floorplan-final: $(LAYOUT_DIR)/final.def
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(LAYOUT_DIR)/final.def CHECKS_DIR=$(CHECKS_DIR)/final
 
 signoff-run: release30-def
 	signoff run $(SIGNOFF_CONFIG) -D spares=$(SIGNOFF_SPARES) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

@@ -133,7 +133,7 @@ bits are reserved, so they read 0 and ignore writes like the bits around them.
 =========  ==============  ======  ============  ================================================
 Address    Name            Access  Reset         Content
 =========  ==============  ======  ============  ================================================
-0x00       ID              fixed   0x4D43_0349   block type, revision and window size
+0x00       ID              fixed   0x4D43_0449   block type, revision and window size
 0x01       CONTROL         RW      0x0000_0000   checker enable, mode and halt
 0x02       STATUS          RO      0x0000_0000   handshake and core state
 0x03       SCRATCH         RW      0x0000_0000   32 bits for ring tests, no effect on the block
@@ -157,15 +157,16 @@ ID:
 Bits   Name              Access  Reset   Since  Meaning
 =====  ================  ======  ======  =====  ==========================================================
 7:0    window            fixed   0x49           ``WINDOW``, the events that the graph window holds (73)
-11:8   revision          fixed   0x3     2.0    the layout's revision, 3 in release 3.0 and stepped by
+11:8   revision          fixed   0x4     2.0    the layout's revision, 4 in release 4.0 and stepped by
                                                 each later release
 15:12                    fixed   0              read 0, writes ignored
 31:16  block_type        fixed   0x4D43         Marlow-MCC, "MC" in ASCII
 =====  ================  ======  ======  =====  ==========================================================
 
-The table gives release 3.0's values. ``ID`` reads 0x4D43_0049 in releases 1.0
-to 1.2, 0x4D43_0149 in release 2.0, 0x4D43_0249 in release 2.1 and 0x4D43_0349
-in release 3.0, so the revision tells the releases from 2.0 on apart. Releases
+The table gives release 4.0's values. ``ID`` reads 0x4D43_0049 in releases 1.0
+to 1.2, 0x4D43_0149 in release 2.0, 0x4D43_0249 in release 2.1, 0x4D43_0349
+in release 3.0 and 0x4D43_0449 in release 4.0, so the revision tells the
+releases from 2.0 on apart. Releases
 1.0 and 1.1 have no halt, so a host that reads revision 0 writes
 ``CONTROL.halt`` as 1 and reads it back to tell a 1.2 block:
 
@@ -177,6 +178,7 @@ Release    ID            ``CONTROL.halt`` written 1 reads   ``core_halted``     
 2.0        0x4D43_0149   1                                  present             two round trips apart
 2.1        0x4D43_0249   1                                  present             at any spacing
 3.0        0x4D43_0349   1                                  present             at any spacing
+4.0        0x4D43_0449   1                                  present             at any spacing
 =========  ============  =================================  ==================  =======================
 
 CONTROL:
@@ -223,9 +225,9 @@ to them. A field counts as reached when the run has read it at its reset value
 after a reset, and, for ``RW``, written each of its bits as 0 and as 1 and read
 it back. For ``RO`` a write must have been ignored and the field seen at more
 than one value, and for ``fixed`` a write must have been ignored and every
-answer must show the value. The tables give release 3.0's values, and the check
+answer must show the value. The tables give release 4.0's values, and the check
 runs on the RTL of this release. The run holds ``ID.revision`` to the value of
-its ``+revision=N`` option, which every run of the design file gives as 3, so
+its ``+revision=N`` option, which every run of the design file gives as 4, so
 the table's value is checked as it stands.
 ``make handoff`` writes the same tables as a plain list of fields,
 ``build/handoff/marlow_mcc_registers.csv``.
@@ -278,7 +280,8 @@ reads the counters and the log and then lets the checker go on or restarts it.
 Releases 1.0 and 1.1 have no halt. There ``CONTROL`` bit 2 and ``STATUS`` bit 4
 read 0, and the checker never stops on its own. Release 1.2 added the halt by
 an ECO on the layout of release 1.1, with the same ports, release 2.0 has it
-in its RTL, and release 2.1 adds the resume, which release 3.0 has in its RTL.
+in its RTL, and release 2.1 adds the resume, which releases 3.0 and 4.0 have in
+their RTL.
 
 With halt at 1 in the core side, the first violation record that forms halts
 the checker. Any class counts, and so does a record that the log drops. Records

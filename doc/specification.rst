@@ -1019,9 +1019,11 @@ its gate or a stronger gate.
 Floorplan
 =========
 
-The core outline is a rectangle of about 2:3 with the long side vertical, at
-48% starting utilization (synthesized cell area plus macro area over core
-area). The outline is set from the first synthesis. We planned it from the
+The core outline is a rectangle of about 2:3 with the long side vertical. In
+releases 1.0 to 3.0 it is sized at 48% starting utilization (synthesized cell
+area plus macro area over core area), and from release 4.0 on, in the chip's
+smaller slot, at 56% (see Compact outline below). The first outline was set
+from the first synthesis. We planned it from the
 estimate below, which the first synthesis then replaced.
 
 =========================  ==============  =====  ===========
@@ -1084,7 +1086,8 @@ the pitch, and the bits are held there through global placement. Each row's
 and each column's terms then run straight, across 83 um and 79 um. Left to the
 placer, the 5,324 bits (synthesis drops five diagonal bits that nothing reads)
 took no order, and the matrix's wire grew with each new synthesis. Release
-3.0's routed wire is 389,300 um against release 2.0's 441,560.
+3.0's routed wire is 389,300 um against release 2.0's 441,560. Release 4.0
+packs the columns at 0.81 um (see Compact outline).
 
 Macro placement:
 
@@ -1100,8 +1103,8 @@ Macro placement:
   With both macro groups in the west half, the farthest core clock pin is
   about 200 to 280 um of wire from the clock entry.
 * The graph matrix sits south-centre, where most clock sinks get a short
-  branch. The log sits at the south-east with its pins facing west, near the
-  violation pins.
+  branch. Up to release 3.0 the log sits at the south-east with its pins
+  facing west, near the violation pins.
 * The regfile columns are 4 um east of the store table, with 1 um between
   regfiles in a column and a 20 um channel between the two columns.
 * Every macro keeps a 2 um halo and abuts the core edge where it sits on one,
@@ -1138,6 +1141,136 @@ would block the stacks of the other net's rails nearby and cut whole rails off,
 so the rows are fed from M9 directly. The M9 straps are the block's supply
 pins.
 
+
+Compact outline
+---------------
+
+From release 4.0 the block sits in the chip's smaller slot. The slot keeps the
+2:3 shape with the long side vertical at 56% starting utilization, and each
+pin keeps release 3.0's edge and its order along that edge, so that the chip's
+top-level nets keep their topology. With the 6,234 um2 of cells and 5,775 um2
+of macros of the planned synthesis the core is (6,234 + 5,775) / 0.56 =
+21,445 um2. On whole sites and rows that is 2,214 sites by 664 rows, or
+119.556 by 179.280 um (21,434 um2). Release 4.0's own synthesis gives
+6,207.6 um2 of cells, so the starting utilization is 55.9%. With the same
+four rows of margin the die is 121.716 by 181.440 um, 22,084 um2 against the
+slot's 22,300 um2. Figures below are in um from the core's lower left corner
+unless they are marked as die coordinates.
+
+The store table (166.6 um) still fits the height, with 12.7 um of core left
+under it for the clock entry (27.2 um in the first outline). Release 3.0's
+arrangement does not fit as it stands. Its register files stand three high
+from the top of the core and end 76.4 um above the core's lower edge, while
+the reach matrix at release 3.0's origin and pitch reaches 80.5 um, and the
+matrix's east end (107.8 um) passes the west edge of the log (102.8 um) in the
+south-east corner. We set the budget of both axes before the trials.
+
+=============================================  ==========  ==========  ==========
+Vertical budget                                First       Columns     Release
+                                               outline     of two      4.0
+=============================================  ==========  ==========  ==========
+Core height                                    193.86      179.28      179.28
+Register files, from the top                   102.8       68.2        102.8
+Halo under the register files                  2           2           2
+Band for decode, compare and the edge builder  6.6         26.6        11.4
+Halo over the reach matrix                     2           2           2
+Reach matrix (73 columns)                      78.3        78.3        58.9
+Space under the matrix                         2.2         2.2         2.2
+=============================================  ==========  ==========  ==========
+
+=============================================  ==========  ==========  ==========
+Horizontal budget                              First       Columns     Release
+                                               outline     of two      4.0
+=============================================  ==========  ==========  ==========
+Core width                                     129.17      119.56      119.56
+Store table and its channel                    24.3        24.3        24.3
+Register files and channels                    36.7        65.1        36.7
+East of the register files                     68.1        30.1        58.5
+Reach matrix (73 rows at 1.134), from 24.8     83.0        83.0        83.0
+East of the matrix                             21.3        11.7        11.7
+=============================================  ==========  ==========  ==========
+
+Two ways answer both axes. The register files can stand in three columns of
+two (the middle column of the tables), which ends them 26.6 um above the
+matrix but leaves only 30 um east of them for the log, the ring node and the
+trace write side. Or the matrix can take three placement rows per column
+instead of four, a 0.81 um column pitch, so that it is 58.9 um tall and
+release 3.0's stacks fit over it. The odd rows still sit one placement row
+higher, since a padded scan flop (1.458 um) is wider than the 1.134 um row
+pitch, so each column holds its flops in two rows and leaves the third free.
+In either case the log leaves the south-east corner for the east edge just
+above the matrix.
+
+Each way was taken through global route (record 024). Three columns of two
+routed with 410,315 um of wire and a tightest global-route cell at 109% of
+what detailed routing can fill. The tighter matrix routed with 383,968 um and
+99%, with no cell above 100%, although its area now holds 76% of its area in
+cells (39% in its flops) against 63% in release 3.0. The row terms run 58.9 um
+instead of 78.3 um, and decode, the order table and the log stay as close as
+in release 3.0. Release 4.0 takes the tighter matrix:
+
+* The store table and the register files keep release 3.0's places, pairs
+  and orientations. The stacks end 76.4 um above the core's lower edge.
+* The reach matrix puts row r at x = 25.92 + 1.134 r and column c at
+  y = 3.24 + 0.81 c (die coordinates), odd rows one placement row higher.
+* The log sits on the east edge from 64.0 to 106.0 um, 2.9 um above the
+  matrix, with its pins facing west.
+* The violation pins move up the east edge to just above the log (die 109 to
+  126 um), so that their nets do not cross the macro, and the ring pins spread
+  above them (die 128 to 176 um). The trace pins are packed over the channel
+  between the register-file columns (die 34.5 to 53 um along the north edge).
+  The scan pins and the core clock and reset keep their places scaled to the
+  new south edge, with ``clk_core`` 5.5 um from the south-west corner.
+* ``make pin-places`` writes every place from release 3.0's routed DEF onto
+  the M4 or M5 tracks, at least two tracks (0.096 um) apart, and fails if a
+  pin falls off its edge or an edge's order changes.
+
+::
+
+               N: trace_*, clk_trace, rst_trace_n
+      +------------------------------------------+
+      | ST  | FIFO | decode | FIFO |             |
+      |     | ORD  | compare| ORD  | trace write |  E: ring node,
+      | AD  | ORD  | fwd    | ORD  |  ring node  |     ring_*, clk_ring
+      | WD  |  edge builder, slot records  |     |  E: viol_*
+      | RD  |                              | LOG |
+      |     |  graph matrix (73 x 73)            |
+      |     |                                    |
+      +------------------------------------------+
+      SW: clk_core, rst_core_n        S: scan_*
+
+The farthest core clock sinks, at the ring node in the north-east corner, are
+about 295 um from the entry as a Manhattan distance, against about 320 um in
+the first outline. Release 3.0's tree reached 283 ps of insertion at the slow
+corner with 18 ps of skew, so the same tree settings serve here.
+
+The power grid keeps the first outline's recipe, which is derived as follows.
+The drop has two parts, along the M9 straps from the block's supply pins and
+along the M1 and M2 rails between straps. The vertical M9 straps stay 1.2 um
+wide at a 5.12 um pitch between the reserved M7 tracks, 23 pairs over the
+narrower core against 25. The block draws the same current, so each strap
+carries about 8% more over a length 7% shorter, and the drop along a strap
+stays about the same. The rails run the same 5.12 um between straps. Their
+current per length follows the cell density, which is 17% higher on average
+and higher still in the matrix, but a rail segment's drop is small beside the
+strap's, because the segment is 5.12 um long against the strap's 181 um. So the
+same pitch and width keep the drop near release 3.0's 2.31%, and any part of
+the 0.69% of headroom serves the rails. Sign-off's IR analysis judges the new
+grid. The M8 straps over the macros are laid by the macros' own grid, which
+finds every macro by its master, so they follow the moved log.
+
+The reserved M7 tracks keep their place from the die's west edge, at
+x = 0.208 + 0.256 k um. The die is 475.45 periods wide, so the chip must
+place the block's west edge on a period of its own reserved pattern and keep
+the block unmirrored, as it does for the first outline.
+
+The grid comparison held releases 2.0 to 3.0 to release 1.2's grid. It has no
+earlier grid in this slot and is not part of release 4.0's sign-off; from the
+next release in the slot it compares against release 4.0's routed DEF.
+
+The spare plan keeps 50 groups placed farthest-first from every standard cell
+(see Spare cells and revision), with the full groups at the ring node, the
+pipeline control and the log, and the spare report holds the layout to it.
 
 Spare cells and revision
 ========================
@@ -1465,29 +1598,42 @@ Setup at the slow corner keeps 80 ps in the functional mode, so that a later
 fix made in metal alone, which can repair only with spare cells, has room.
 Hold at the fast corner keeps 5 ps in both modes, which spare buffers can still
 mend. The flow repairs to these targets plus what sign-off's timing and the
-flow's own may differ by, measured endpoint by endpoint on release 2.0's
-routed block (``make margin-budget``) and again on the first release 3.0 layout.
+flow's own may differ by, measured endpoint by endpoint (``make
+margin-budget``) on release 2.0's routed block, on the first release 3.0
+layout and on release 4.0's compact layout against its own sign-off.
 
 ==============================================  ===========  ===========
 Item                                            Setup (ps)   Hold (ps)
 ==============================================  ===========  ===========
 Target at sign-off                              80           5
-Sign-off worse than the flow, near-critical     0            3.6
-Sign-off worse than the flow, lowest 1%         0.5          4.0
+Sign-off worse than the flow, lowest 1%         0.5          4.4
+Spread between runs                             5            0
 Lost in routing after the last repair           0            2.6
 Repair margin after the tree and global route   85           12
 Margin of the repair on the routed block        81           10
 ==============================================  ===========  ===========
 
-Near-critical means within 200 ps of setup or 30 ps of hold in the flow. On
-release 2.0 sign-off read every such setup endpoint 0.8 ps or more better than
-the flow, and on release 3.0 4.3 ps or more, so the setup margin carries 5 ps
-for spread between runs only. Routing gained 7.8 ps of setup on release 2.0
-and took 2.6 ps of hold. Release 2.0 repaired to 130 and 15 ps, which bought
-back slack that its 32-bit counters lost as ripple incrementers. Release 3.0's
-synthesis gives the counters and every clock-gate enable a path margin
-instead, so the repair margins follow the budget alone.
+The gaps are the largest of the three layouts:
 
+=========================================  ==========  ==========  ==========
+Sign-off minus flow (ps)                   2.0         3.0         4.0
+=========================================  ==========  ==========  ==========
+Setup, near-critical, lowest               +0.8        +4.3        +6.7
+Setup, all endpoints, lowest 1%            -0.5        not taken   +0.1
+Hold, near-critical, lowest                -3.6        -3.4        -4.9
+Hold, all endpoints, lowest 1%             -4.0        not taken   -4.4
+Hold lost in routing after the last repair 2.6         not taken   1.5
+=========================================  ==========  ==========  ==========
+
+Near-critical means within 200 ps of setup or 30 ps of hold in the flow.
+Sign-off read every near-critical setup endpoint better than the flow on all
+three layouts, so the setup margin carries 5 ps for spread between runs only.
+The hold margin takes the lowest 1% over all endpoints. On release 4.0 the
+worst near-critical hold endpoint read 4.9 ps worse than the flow, and its
+sign-off hold is +9.4 ps against the flow's +10.5. Release 2.0 repaired to 130 and 15 ps,
+which bought back slack that its 32-bit counters lost as ripple incrementers.
+From release 3.0 synthesis gives the counters and every clock-gate enable a
+path margin instead, so the repair margins follow the budget alone.
 
 Static IR drop
 ==============
