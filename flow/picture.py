@@ -87,18 +87,14 @@ if not macros:
     fail("no fakeram or fakeregfile macros in the DEF")
 
 # Graph matrix extent
-# The outline leaves out the outermost 0.5% of the cells on each side, because a few event registers of
-# the graph unit sit up by the order table and would stretch it over half the block. Every graph cell is
-# still tinted, so those stragglers show.
+# The outline is drawn around the reach matrix's bits, which are held as an array. The rest of the graph
+# unit's cells sit in the band above it and up by the order table, and are only tinted.
 graph = [box for name, box in boxes.items() if name.startswith("u_checker_pipeline.graph.")]
-if not graph:
-    fail("no u_checker_pipeline.graph cells in the DEF")
-trim = len(graph) // 200
-lefts = sorted(box.left for box in graph)
-bottoms = sorted(box.bottom for box in graph)
-rights = sorted(box.right for box in graph)
-tops = sorted(box.top for box in graph)
-matrix = db.DBox(lefts[trim], bottoms[trim], rights[-1 - trim], tops[-1 - trim])
+bits = [box for name, box in boxes.items() if name.startswith("u_checker_pipeline.graph.matrix_row")]
+if not graph or not bits:
+    fail("no u_checker_pipeline.graph cells or matrix bits in the DEF")
+matrix = db.DBox(min(box.left for box in bits), min(box.bottom for box in bits),
+                 max(box.right for box in bits), max(box.top for box in bits))
 
 # Marked instances
 spots = []
