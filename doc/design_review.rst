@@ -978,3 +978,142 @@ notes. Every fix went into the layout that was signed off (record 023).
        columns 6, 7, 10, 11 and 72 of the diagonal. Their places stay empty, and
        the array script fails if it finds no matrix flop.
      - The place stage's log (5,324 bits held).
+
+
+Release 4.0: the compact slot
+=============================
+
+The floorplan plan for the chip's smaller slot was reviewed before the final
+layout, by one reviewer who got the requirements, record 023 and the plan (the
+issue's targets and the first draft of the specification's Compact outline,
+which then described three columns of two register files with the matrix at
+release 3.0's pitch). The reviewer looked for what the smaller slot could
+break. Findings R59 to R72 follow in the reviewer's order: two errors, seven
+gaps and five notes. The layout that was signed off (record 024) is floorplan
+3, which took the fallback that R71 asked to judge at global route, so several
+findings are answered by that choice as well as by their own fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R59
+     - Release 3.0's matrix area was already 63% cells with a tightest
+       global-route cell at 104%. With less room outside, the cells outside the
+       array go from about 30% to 42%, and the column nets must cross the array
+       from the band.
+     - gap
+     - Floorplan 3 keeps the stacks over the matrix and packs the matrix at
+       0.81 um per column, so the row terms shorten. The congestion of each
+       trial was compared region by region with release 3.0's.
+     - Global route of floorplan 3: tightest cell 99%, none of the die above
+       100%, no overflow. The density by region in record 024.
+   * - R60
+     - East of the register files the open area falls to about 1,790 um2 in the
+       three-column plan, and the log's west-facing pins open into a 13.5 um gap.
+     - gap
+     - Floorplan 3 keeps release 3.0's two columns, so 58.5 um of width stays
+       east of them, and the log sits below the stacks' lower edge.
+     - Global route (tightest cell 99%) and the density by region in record 024.
+   * - R61
+     - The trace pins were spread over 28 um, but the channel between the
+       macro columns is 20 um, so about 37 pins lay over the macros.
+     - error
+     - The trace pins are packed over the channel (die 34.5 to 53 um).
+     - ``make pin-places`` (order kept), sign-off's frozen pin order and
+       routing checks.
+   * - R62
+     - The violation pins sat east of the log, whose pins face west, so every
+       violation net, ``viol_ready`` on the worst path among them, crossed the
+       macro.
+     - gap
+     - The violation pins sit just above the log (die 109 to 126 um), the ring
+       pins above them.
+     - Sign-off slack: ``viol_ready`` into the skid gates +139.6 ps at SS, the
+       violation stream's port paths +169.4 ps.
+   * - R63
+     - "M8 straps over the macros unchanged" cannot hold once the macros move,
+       leaving macro supplies open.
+     - error
+     - The plan's wording was wrong, not the grid: the macro grid finds every
+       macro by its master and lays its M8 straps over it wherever it sits. The
+       text now says so.
+     - Sign-off grid check (every supply pin on its net, each net in one
+       piece) and IR check.
+   * - R64
+     - The grid was scaled from release 3.0, not derived for 3% per rail, and
+       the rails' share of the drop was not shown.
+     - gap
+     - The specification derives the drop as the strap's part and the rails'
+       part and keeps the pitch and width.
+     - Sign-off IR drop: 2.31% on floorplan 3 (release 3.0: 2.31%).
+   * - R65
+     - No measured insertion backs the clock-reach claim, the root has 12.7 um
+       under the store table, and the trunk share is at risk.
+     - gap
+     - The tree keeps release 3.0's settings, with release 3.0's measured
+       insertion given in the specification.
+     - Clock report: 275.9 ps at SS, skew 23.8 ps. Rules report: trunks 97.2%
+       on M6 and M7.
+   * - R66
+     - Hold after denser placement: the routing loss in the hold margin came
+       from release 2.0, and hold buffers after routing get fewer free sites.
+     - gap
+     - The chains are stitched again by leaf on the new tree, and the margin
+       budget was measured on the compact layout.
+     - Margin budget (record 024): routing took 1.5 ps of hold, and the
+       post-route repair added no buffer. Sign-off hold +9.4 ps in both modes.
+       Scan shift through all eight chains.
+   * - R67
+     - No spare sites are derived, and the log's and ring node's full groups
+       and seven free ``clk_ring`` flops must fit a small north-east region.
+     - gap
+     - The groups are sited farthest-first on the compact layout as before,
+       and floorplan 3 leaves the north-east region its first-outline room.
+     - Spare report: 50 groups, 538 cells, largest distance 15.8 um, room for a
+       fix of ECO 1's size at the ring node, the pipeline control and the log,
+       and its bad copies.
+   * - R68
+     - The new die is 475.45 reserved-track periods wide, so the pattern ends on
+       a partial period.
+     - note
+     - The tracks keep their offset from the west die edge, which the
+       specification and the integration notes state: the chip places the
+       block's west edge on a period and keeps it unmirrored.
+     - Rules report (475 reserved tracks, no block shape within 0.048 um) and
+       the LEF read-back.
+   * - R69
+     - The plan mixed die and core coordinates (12.7 um, not 13.7, under the
+       store table) and put the fallback's density at 83%.
+     - note
+     - Figures are in core coordinates unless marked. The fallback's measured
+       density is 76%.
+     - Floorplan check on the placed and routed DEF.
+   * - R70
+     - Scaled pin places fall off the M5 tracks and two pins 0.096 um apart
+       end up 0.089 um apart.
+     - note
+     - ``scripts/pin_places.py`` puts every place on a track, at least two
+       tracks apart, pushing neighbours forward in order, and fails if an
+       edge's order changes or a pin leaves its edge.
+     - ``make pin-places``, sign-off's frozen pin order.
+   * - R71
+     - The 0.81 um column pitch was set aside on a density estimate, not at
+       global route.
+     - note
+     - It was taken through global route and routing, and became floorplan 3.
+     - Record 024.
+   * - R72
+     - The floorplan check does not know the new places, orientations, log
+       position or utilization.
+     - note
+     - The check takes its utilization target from the sign-off configuration
+       in use, wants the log on the east edge above the matrix, and runs on the
+       routed DEF as well.
+     - ``make check-floorplan``, ``check-floorplan-final`` and
+       ``check-floorplan-faults`` (the flipped log is caught).

@@ -16,6 +16,53 @@ behaviour seen at the ports are specified in *Marlow-MCC Interface*, and the
 checking rules, clocking and resets in *Marlow-MCC Specification*.
 
 
+Changes in release 4.0
+======================
+
+Release 4.0 moves the block into the chip's smaller slot, with release 3.0's
+function. The die is 121.716 by 181.440 um (22,084 um2) instead of 131.328 by
+196.020 um, and every mask changes. Each pin stays on release 3.0's edge and in
+its order along that edge, which sign-off's frozen check compares with release
+3.0's routed DEF, so the chip's top-level nets keep their topology, but every
+pin moves. The chip's floorplan must give the block the new outline, move the
+pin targets of the trace hub, the violation consumer and the ring to the new
+places in the LEF, and take the new supply straps.
+
+==========================  ==============================================================
+Item                        Change in release 4.0
+==========================  ==============================================================
+Masks                       all layers, base layers included
+Outline                     die 121.716 x 181.440 um, core 119.556 x 179.280 um, origin at
+                            the lower left corner as before
+Pins                        the same edges and order. The trace pins sit over 34.5 to
+                            53 um of the north edge, the violation pins over 109 to
+                            126 um of the east edge and the ring pins over 128 to
+                            176 um above them, the scan pins and ``clk_core`` and
+                            ``rst_core_n`` at their places scaled to the new south edge
+                            (``clk_core`` 5.5 um from the south-west corner). The LEF
+                            gives every shape.
+Power grid                  the same recipe on the new width: 23 pairs of M9 straps,
+                            1.2 um wide at a 5.12 um pitch, and M8 straps over the
+                            macros at their new places
+Reserved M7 tracks          the same offset from the die's west edge, x = 0.208 +
+                            0.256 k um. The die is 475.45 periods wide, so the block's
+                            west edge must sit on a period of the chip's pattern, with
+                            the block unmirrored.
+Ring registers              ``ID`` reads 0x4D43_0449, revision 4. The registers and their
+                            behaviour are release 3.0's, see *Marlow-MCC Interface*.
+Netlist                     new layout: 49,453 placed cells, 538 of them spares (50
+                            groups and the four revision twins), none used
+Timing views                rebuilt (Liberty, netlist, SPEF, SDC). The port budgets and
+                            constraints are unchanged. The views' arcs carry the block's
+                            derate, so the chip holds the view's cell derate at 1.0.
+Scan chains                 the same eight chains on the same ports and clocks, stitched
+                            anew, so their order and last flops change and the test
+                            patterns must be generated again for 4.0
+                            (``marlow_mcc_scan_chains.txt`` lists each chain)
+LEF                         new size, pins and obstructions
+==========================  ==============================================================
+
+
 Changes in release 3.0
 ======================
 
