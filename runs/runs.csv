@@ -48,3 +48,9 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 023-z4-synthesis-margins,0eae696,final,144.9,0,7.6,0,0,7937.4,48718
 023-c1-budget-margins,92979e5,signoff,143.3,0,12.8,0,0,7888.6,49263
 023-c2-release-3.0,f20be49,signoff,152.4,0,13.3,0,0,7919.4,49415
+024-b0-baseline,b8611cc,signoff,155.1,0,13.2,0,0,7935.6,49699
+024-f1-three-columns,c6b8cf1,signoff,142.3,0,13.4,0,0,7947.7,49920
+024-f1-slvt-recovery,74abb36,final,110.0,0,13.8,0,0,,
+024-f2-pins-moved,74abb36,final,107.5,0,11.5,0,0,,
+024-p81-tight-matrix,74abb36,final,104.1,0,11.7,0,0,,
+024-f3-tight-matrix,62f5312,signoff,124.3,0,9.4,0,0,7884.3,49453

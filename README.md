@@ -9,103 +9,115 @@ flat level, `marlow_mcc`, on ASAP7 at 900 MHz, with eight SRAM macros, and is pl
 
 <img src="doc/layout.png" width="240" alt="Routed layout of marlow_mcc">
 
-The picture is release 3.0, drawn from its GDS by `make picture`: the eight macros as outlines over the
+The picture is release 4.0, drawn from its GDS by `make picture`: the eight macros as outlines over the
 dimmed routing (the store table on the west edge, the FIFO and order-table register files beside it, the
-log in the south-east corner), the reach matrix held as an array in the south centre, and a red spot for
-each of the 51 spare groups.
+log on the east edge), the reach matrix held as an array in the south, and a red spot for each of the 50
+spare groups.
 
-## Release 3.0
+## Release 4.0
 
-Release 3.0 is the next all-layer base for tape-out, in the slot that releases 1.2 to 2.1 hold. Its
-function is release 2.1's: the resume flag of release 2.1 is now in the RTL, and `ID` reads 0x4D43_0349
-(revision 3). Its layout is new, with the same die, core, pins, pin order and power grid, and it gets back
-the cells, wire and power that release 2.0 had spent on its repair margin, at their causes (record 023):
+Release 4.0 is the next all-layer base, in the chip's smaller slot: the same 2:3 shape at 56% starting
+utilization instead of 48%, a die of 121.716 by 181.440 um (22,084 um2, 14% less than release 3.0's
+25,743). Its function is release 3.0's, and `ID` reads 0x4D43_0449 (revision 4). Every pin keeps release
+3.0's edge and its order along that edge. The floorplan is designed again for the new outline (record
+024, specification, Compact outline):
 
-- the graph unit's 73 by 73 reach matrix is held as an array through global placement, so its row and
-  column nets run straight (38,000 um less routed wire);
-- the second global placement is no longer timing-driven (43,000 um less global-route wire for the same
-  repaired slack);
-- the scan chains are stitched again by clock leaf once the tree is built, which removes about 2,000
-  hold buffers from the scan links;
-- synthesis gives the 32-bit counters and every clock-gate enable a path margin, so the counters' carry
-  networks are no longer ripples that the repair has to buy back;
-- the repair margins come from a budget measured endpoint by endpoint against sign-off (85 ps setup and
-  12 ps hold, 81 and 10 ps after routing), not from 130 and 15 ps.
+- the reach matrix takes three placement rows per column instead of four (0.81 um), so it is 58.9 um tall
+  and release 3.0's three-high register-file stacks fit over it; this is what recovered the wire
+  (383,968 um against 412,373 for the baseline in the new outline);
+- the log moves up the east edge to sit just above the matrix, the violation pins just above the log, the
+  ring pins above them, and the trace pins over the channel between the register-file columns;
+- the power grid keeps its recipe on the narrower core, and the spare groups are sited anew;
+- SLVT cells that no path needs go back to LVT after the repair on the global routes, so the routed
+  block has 301 SLVT cells (0.6%).
 
-The testbench is the one that the sign-off holds fixed. `make signoff` signs off this release alone, with
-every own script. Releases 2.0 and 2.1 rebuild from their commits with `make release20-def` and `make
-release21-def` (each checked byte for byte, MD5 95da6ace and 0877766b), as `make release12-def` rebuilds
-release 1.2. A release commit from before the fixed testbench, checked out beside the project folder,
-reads `tb/` as changed, since its `tb/` is release 2.0's.
+`make signoff` signs off HEAD's block under `signoff/marlow_mcc_compact.toml`, which includes the locked
+limits of the compact slot. Its frozen pin order is compared with release 3.0's routed DEF, which `make
+release30-def` rebuilds from af490a5 byte for byte (MD5 ba8ad020), as `make release12-def`,
+`release20-def` and `release21-def` rebuild the earlier releases. Release 3.0's own sign-off stays on its
+record (023).
 
-Release 3.0 is commit af490a5 (record 023; later commits change only the README, the record and the make include that defines the `resume-case` target). A fresh
-clone of it beside the project folder ran `make release` with only PATH set and an empty HOME, and
-exited 0 in 65 minutes: release 1.2's routed DEF rebuilt from its commit byte for byte (MD5 4536df86),
-release 3.0 built from RTL to GDS (routed DEF MD5 ba8ad020, the same as in the working checkout), SIGNOFF
-PASS marlow_mcc under the release bars (31 passed, the lock and the record compared), and every own script
-passed. A second fresh clone passed the landing check, `.ci/run` with only PATH set (ci: 7 passed, 0
-failed, 627 s).
+## Targets of release 4.0
 
-## Targets of release 3.0
+The release 4.0 column is the sign-off of record 024 (routed DEF MD5 dade2925, `make signoff` with `--record` in the working checkout at 05d1dd3); the release
+3.0 column is record 023 at af490a5. The first six rows are goals of `signoff/marlow_mcc_compact.toml`
+with their derivations; the die is a locked limit.
 
-The release 3.0 column is the sign-off of record 023 (routed DEF MD5 ba8ad020); the release 2.1 column is
-record 022 at commit 912de5f. The first five rows are release 3.0's recovery targets, each a goal of
-`signoff/marlow_mcc.toml` with its derivation.
-
-| Target | Required | Release 2.1 | Release 3.0 | Source |
+| Target | Required | Release 3.0 | Release 4.0 | Source |
 |---|---|---|---|---|
-| Placed cells without spares | at most 50,800 | 52,220 | 48,877 | sign-off goals |
-| Wire, spares included | at most 410,000 um | 441,774 um | 389,316 um | sign-off goals |
-| Power, workload run | at most 69.3 mW | 69.68 mW | 68.97 mW | sign-off goals |
-| Setup, functional, SS | at least +80 ps | +174.6 ps | +152.4 ps | sign-off goals |
-| Hold, FF, both modes | at least +5 ps | +11.1 ps | +13.3 ps | sign-off goals |
+| Die area | at most 22,300 um2 (4.0), 26,500 um2 (3.0) | 25,743 um2 | 22,084 um2 | sign-off limits |
+| Placed cells without spares | at most 50,800 | 48,869 (546 spares) | 48,915 (538 spares) | sign-off goals |
+| Wire, spares included | at most 410,000 um | 389,316 um | 383,968 um | sign-off goals |
+| Power, workload run | at most 69.3 mW | 68.97 mW | 68.79 mW | sign-off goals |
+| Setup, functional, SS | at least +80 ps | +152.4 ps | +124.3 ps | sign-off goals |
+| Hold, FF, both modes | at least +5 ps | +13.3 ps | +9.4 ps | sign-off goals |
 | Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | met | met | sign-off slack |
 | Trace and ring clocks | 625 MHz, 100 MHz | met in both modes | met in both modes | sign-off slack |
-| Scan shift mode | 100 MHz on every clock | +473.9 ps, +11.1 ps | +472.5 ps, +13.3 ps | sign-off slack |
+| Scan shift mode | 100 MHz on every clock | +472.5 ps, +13.3 ps | +431.7 ps, +9.4 ps | sign-off slack |
 | Throughput | 1 event per core cycle | 1.000 | 1.000 | testbench `workload` |
 | FIFO head to violation record | at most 11 core cycles | 8 | 8 | testbench `workload` |
-| Core clock insertion delay | at most 350 ps | 285.5 ps (SS), 175.4 ps (FF) | 283.1 ps (SS), 171.4 ps (FF) | clock report |
-| Core clock skew | within 80 ps | 21.0 ps | 18.1 ps | sign-off clocks |
-| SLVT share | at most 28% of cells | 1.6% | 13.4% (placed design) | floorplan check |
-| Outline, pins, pin order | those of release 1.2 | unchanged | unchanged against 1.2 | sign-off frozen |
-| Power grid | that of release 1.2 | unchanged | unchanged, 150,320 lines | `make grid-compare` |
-| Spare cells | about 538 in 50 groups, a group within 20 um | 14 used of 538 | 546 in 51 groups, none used | `make spare-report` |
+| Core clock insertion delay | at most 350 ps | 283.1 ps (SS), 171.4 ps (FF) | 275.9 ps (SS), 168.4 ps (FF) | clock report |
+| Core clock skew | within 80 ps | 18.1 ps | 22.9 ps | sign-off clocks |
+| SLVT share | at most 28% of cells | 13.4% placed, 4.6% routed | 13.3% placed, 0.6% routed | floorplan check |
+| Outline | about 2:3, long side vertical | 1.501 | 1.500 | floorplan check |
+| Pins and pin order | 3.0's edges and order (4.0) | those of 1.2 | 3.0's edges and order | sign-off frozen |
+| Spare cells | about 538 in 50 groups, a group within 20 um | 546 in 51 groups | 538 in 50 groups, 15.8 um | `make spare-report` |
 | Static IR drop | 3% per rail | 2.31% | 2.31% | sign-off ir |
-| Clock trunks on M6 and M7 | at least 90% | 97.7% | 97.5% | rules report |
-| Padding on 4+ signal-pin cells | every listed cell | 33,417 of 33,417 | 33,457 of 33,457 | rules report |
+| Clock trunks on M6 and M7 | at least 90% | 97.5% | 97.2% | rules report |
+| Padding on 4+ signal-pin cells | every listed cell | 33,457 of 33,457 | 33,410 of 33,410 | rules report |
 | Reserved M7 tracks | no block shape | none | none | rules report |
+| Global-route overflow | none | none | none, tightest cell 99% | routing stage's report |
 | Coverage | 90% lines and branches | 100%, 100% | 100%, 100% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
 
-Power by group against release 2.0 (sign-off, workload run): clock network 4.12 mW (4.67), registers
-5.53 mW (5.53), combinational logic 1.83 mW (1.99), macros 57.49 mW (57.49).
+Power by group against release 3.0 (sign-off, workload run): clock network 3.97 mW (4.12), registers
+5.53 mW (5.53), combinational logic 1.80 mW (1.83), macros 57.49 mW (57.49).
 
 ## What is closed and what is open
 
-Closed for release 3.0: SIGNOFF PASS marlow_mcc with `--record` in the working checkout (30 passed, the
-lock compared, outline, pins and pin order frozen against release 1.2's routed DEF), every recovery target
-met as a sign-off goal, and every own script on release 3.0's database: scan shift through all eight
-chains, the four-state reset runs, every testbench run in four states, the start, minimum-length and
-power-order runs, the rules, clock and spare reports, the grid comparison, the ECO stage's fault check,
-the spare report's bad copies and the read-back of every hand-off view. In that `make signoff` run two own
-checks failed and were mended before the release: the spare report's group fault (a layout with 51
-groups still met the plan's 50 after one was removed; the fault now removes groups to one below the plan)
-and the Liberty read-back (the slow view read `ring_in_data[8]`'s hold 2.3 ps better than flat timing,
-over the 2 ps port tolerance; the tolerance is now 3 ps). The review of the recovery plan (R48 to R58 in
-`doc/design_review.rst`) found three errors, all fixed in the layout that was signed off. `signoff/pending`
-is empty.
+Closed for release 4.0: SIGNOFF PASS marlow_mcc_compact with `--record` in the working checkout (30
+passed, the lock compared, the pin order frozen against release 3.0's routed DEF rebuilt from its
+commit), every target of release 3.0 met in the smaller die as a sign-off goal, and every own script on
+release 4.0's database: the floorplan and scan targets on the placed and routed DEF, scan shift through
+all eight chains, the four-state reset runs, every testbench run in four states, the start,
+minimum-length and power-order runs, the resume case, the rules, clock and spare reports, the ECO stage's
+fault check, the spare report's bad copies and the read-back of every hand-off view with its bad copies.
+The open items of release 3.0 are closed (record 024): the Liberty read-back's cause was found and its
+port tolerance is 2 ps again, the SLVT share's rise is explained and the cells that no path needs go back
+to LVT, the margin budget now rests on three layouts, and `make check-mutants` and `make
+check-sequence-wrap` ran on release 4.0's RTL with release 2.0's verdicts. The review of the compact
+plan (R59 to R72 in `doc/design_review.rst`) found two errors, both fixed before the final layout.
+`signoff/pending` is empty, and no locked limit misstates the requirements.
 
 Open:
-- Test patterns must be generated again for release 3.0, from the hand-off's chain list: the chains keep
-  their flops, ports and first flops but not their order.
-- `viol_ready` into the log's second skid clock gate stays the worst setup path (+152.4 ps at SS): the
-  gate's clock comes before its leaves', which synthesis margin and repair cover but do not remove.
-- The port tolerance of the Liberty read-back was raised from 2 to 3 ps for one port of the slow view.
-- The margins' allowance for spread between runs (5 ps of setup) rests on two layouts, release 2.0 and
-  the first release 3.0 layout.
-- Not run for release 3.0: `make model` (its models read no RTL), `make check-mutants` and `make
-  check-sequence-wrap`, both last run on release 2.0's RTL (record 021), to which release 3.0's RTL adds
-  the resume logic. The sign-off draw's survivors are the same four as release 2.1's (11, 23, 90, 106).
+- Test patterns must be generated again for release 4.0, from the hand-off's chain list.
+- The Liberty read-back's port tolerance is back at 2 ps, but one term of up to 1.7 ps (release 3.0's
+  `ring_in_data[8]` at the slow corner) is a difference between the view's timer and flat timing where
+  a tie cell rules out a cell's arcs. It can come back near 2 ps on another port in a later release.
+- Why synthesis gives release 3.0's and 4.0's matrix logic about 1,200 more SLVT cells than release
+  2.0's was not found. The SLVT recovery takes them back to LVT after routing's global repair.
+- The SLVT recovery spends setup slack down to the repair margin: the flow's final setup is +107.4 ps
+  against +134.6 ps without it on floorplan 1, for about 0.02 mW of leakage.
+- The reserved M7 tracks need the block's west edge on a period of the chip's pattern, since the new die
+  is not a whole number of periods wide.
+- The grid comparison is not part of release 4.0's sign-off, because its grid is new; sign-off's IR and
+  grid checks and the rules report judge it. From the next release in this slot it compares against
+  release 4.0's routed DEF.
+- Survivor 23 of the sign-off draw is still neither caught nor proved. `make check-mutants` and `make
+  check-sequence-wrap` ran on release 4.0's RTL (record 024) and gave release 2.0's verdicts; the proof
+  log in `tools/eqcheck/mutant_proofs.txt` still shows the refused mutation's first difference on
+  `cfg_enable`, where the 4.0 RTL gives `cfg_restart`.
+- `make model` was not run for release 4.0 (its models read no RTL).
+
+## Release 3.0
+
+Release 3.0 (commit af490a5, record 023) was the all-layer base in release 1.2's slot, with release 2.1's
+resume in the RTL and release 2.0's repair-margin cost recovered at its causes: the matrix held as an
+array, a second global placement that is not timing-driven, scan chains stitched again by clock leaf,
+synthesis path margins on the counters and clock-gate enables, and repair margins from an endpoint
+budget. A fresh clone of it ran `make release` with only PATH set and an empty HOME and exited 0 in 65
+minutes, with SIGNOFF PASS marlow_mcc under the release bars (31 passed). Its Liberty read-back then
+allowed 3 ps per port; release 4.0 found the cause and went back to 2 ps.
 
 Release 2.1 is release 2.0 with one fix in metal alone, made on release 2.0's routed database from the
 spare cells that 2.0 placed for it. In releases 1.2 and 2.0, halt written 0 and back to 1 within one
@@ -239,21 +251,25 @@ Open, and written down in the specification and the run records:
   worse than flat timing on output ports, because a view cannot credit the shared clock path.
 
 The RTL was frozen at commit 09b2999 for release 2.0, and release 2.1 carried its change as a patch.
-Release 3.0's RTL is frozen at commit 0eae696 (release 2.1's patch folded in at b0fe9a4, revision 3);
-nothing in `rtl/` changed after it.
+Release 3.0's RTL is frozen at commit 0eae696 (release 2.1's patch folded in at b0fe9a4, revision 3).
+Release 4.0's RTL is frozen at commit 89a348b, which changes only the revision to 4; nothing in `rtl/`
+changed after it.
 
 ## Using it
 
 ```
 make ci          # the landing check: sign-off function checks, flow to placement, equivalence, early checks
 make model       # the Murphi models at windows of 4 and 3 (outside CI)
-make signoff     # release 1.2's routed DEF from its commit, release 3.0 from RTL to GDS, its views, the
+make signoff     # release 3.0's routed DEF from its commit, release 4.0 from RTL to GDS, its views, the
                  # sign-off and every own script
 make release     # the same under the release bars
 make resume-case                         # the halt and resume case in four states (also in CI)
 make spare-report spare-report-faults    # the spare inventory of the routed DEF, and its bad copies
 make margin-budget                       # the flow's final timing against sign-off's, endpoint by endpoint
-make release20-def release21-def         # releases 2.0 and 2.1 rebuilt from their commits, checked by MD5
+make release20-def release21-def release30-def   # releases 2.0, 2.1 and 3.0 rebuilt from their commits,
+                                                 # checked by MD5
+make pin-places                          # the pin places of the compact outline, from release 3.0's DEF
+make picture                             # doc/layout.png from the routed GDS
 make handoff     # the views in build/handoff/
 make handoff-check integration-figures   # read the views back, and regenerate doc/integration_figures.rst
 make check-mutants                       # the equivalence proofs of the surviving mutants
@@ -265,7 +281,8 @@ The hand-off views are rebuilt by `make handoff` from committed files and are ne
 `doc/integration.rst` says what integration takes and what was read back.
 
 The project needs the installed sign-off command `signoff`, which judges the block against
-`signoff/marlow_mcc.toml` and the specification's limits in `signoff/marlow_mcc.limits.toml`; `git` and `patch`; OpenROAD,
+`signoff/marlow_mcc_compact.toml` and the specification's limits of the compact slot in
+`signoff/marlow_mcc_compact.limits.toml` (the first outline's are `signoff/marlow_mcc.limits.toml`); `git` and `patch`; OpenROAD,
 Verilator, KLayout and rumur (Debian's package, for `make model`); the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`; and the synthesis, place-and-route, simulation and equivalence
 tools that `tools/README.rst` names with their versions.
