@@ -383,24 +383,24 @@ Hand-off views
 ``build/handoff/``, and ``make handoff-check`` reads each one back. None of
 them is committed, because each is rebuilt from the repository.
 
-=============================  ============================================================
-File                           Content
-=============================  ============================================================
-``marlow_mcc.gds``             layout, cells merged (the SRAMs are empty cells)
-``marlow_mcc.lef``             abstract with pins, obstructions and the reserved M7 tracks open
-``marlow_mcc_slow.lib``        timing view at the slow corner (SS, 0.63 V, 100 C)
-``marlow_mcc_typical.lib``     timing view at the typical corner
-``marlow_mcc_fast.lib``        timing view at the fast corner
-``marlow_mcc.v``               final netlist, scan stitched
-``marlow_mcc.spef``            extracted parasitics
-``marlow_mcc_func.sdc``        functional constraints, self-contained
-``marlow_mcc_shift.sdc``       scan shift constraints, self-contained
-``marlow_mcc_rules.rpt``       yield rules report from the routed database
-``marlow_mcc_registers.csv``   ring register map as a list of fields
-``marlow_mcc_scan_chains.txt`` every chain's flops in shift order, with the inversions from
-                               the scan input to each flop
-``doc/``                       these notes, their figures and *Marlow-MCC Interface*
-=============================  ============================================================
+===============================  ============================================================
+File                             Content
+===============================  ============================================================
+``marlow_mcc.gds``               layout, cells merged (the SRAMs are empty cells)
+``marlow_mcc.lef``               abstract with pins, obstructions and the reserved M7 tracks open
+``marlow_mcc_slow.lib``          timing view at the slow corner (SS, 0.63 V, 100 C)
+``marlow_mcc_typical.lib``       timing view at the typical corner
+``marlow_mcc_fast.lib``          timing view at the fast corner
+``marlow_mcc.v``                 final netlist, scan stitched
+``marlow_mcc.spef``              extracted parasitics
+``marlow_mcc_func.sdc``          functional constraints, self-contained
+``marlow_mcc_shift.sdc``         scan shift constraints, self-contained
+``marlow_mcc_rules.rpt``         yield rules report from the routed database
+``marlow_mcc_registers.csv``     ring register map as a list of fields
+``marlow_mcc_scan_chains.txt``   every chain's flops in shift order, with the inversions from
+                                 the scan input to each flop
+``doc/``                         these notes, their figures and *Marlow-MCC Interface*
+===============================  ============================================================
 
 Each timing view is written in a session with only its own corner loaded,
 from the functional constraints without their driving cells. A view written

@@ -1615,15 +1615,15 @@ Margin of the repair on the routed block        81           10
 
 The gaps are the largest of the three layouts:
 
-=========================================  ==========  ==========  ==========
-Sign-off minus flow (ps)                   2.0         3.0         4.0
-=========================================  ==========  ==========  ==========
-Setup, near-critical, lowest               +0.8        +4.3        +6.7
-Setup, all endpoints, lowest 1%            -0.5        not taken   +0.1
-Hold, near-critical, lowest                -3.6        -3.4        -4.9
-Hold, all endpoints, lowest 1%             -4.0        not taken   -4.4
-Hold lost in routing after the last repair 2.6         not taken   1.5
-=========================================  ==========  ==========  ==========
+===========================================  ==========  ==========  ==========
+Sign-off minus flow (ps)                     2.0         3.0         4.0
+===========================================  ==========  ==========  ==========
+Setup, near-critical, lowest                 +0.8        +4.3        +6.7
+Setup, all endpoints, lowest 1%              -0.5        not taken   +0.1
+Hold, near-critical, lowest                  -3.6        -3.4        -4.9
+Hold, all endpoints, lowest 1%               -4.0        not taken   -4.4
+Hold lost in routing after the last repair   2.6         not taken   1.5
+===========================================  ==========  ==========  ==========
 
 Near-critical means within 200 ps of setup or 30 ps of hold in the flow.
 Sign-off read every near-critical setup endpoint better than the flow on all

@@ -36,35 +36,35 @@ there (b8611cc):
 It routed, and sign-off passed every check but the wire goal (412,373 um against 410,000) and the record,
 which had no row yet.
 
-============================  ==============  ==============
-Figure (sign-off)             Release 3.0     Baseline
-============================  ==============  ==============
-Die                           25,743 um2      22,084 um2
-Placed cells (w/o spares)     49,415 (48,869) 49,699 (49,161)
-Wire                          389,316 um      412,373 um
-Global-route wire             499,469 um      524,510 um
-Global-route usage            15.98%          20.32%
-Tightest global-route cell    104%            106%, 0.2% of the die over 100%
-Power (workload)              68.97 mW        69.09 mW
-Setup, func, SS               +152.4 ps       +155.1 ps
-Hold, FF, both modes          +13.3 ps        +13.2 ps
-IR drop                       2.31%           2.21%
-Core clock skew               18.1 ps         25.9 ps
-============================  ==============  ==============
+============================  =================  =================
+Figure (sign-off)             Release 3.0        Baseline
+============================  =================  =================
+Die                           25,743 um2         22,084 um2
+Placed cells (w/o spares)     49,415 (48,869)    49,699 (49,161)
+Wire                          389,316 um         412,373 um
+Global-route wire             499,469 um         524,510 um
+Global-route usage            15.98%             20.32%
+Tightest global-route cell    104%               106%, 0.2% of the die over 100%
+Power (workload)              68.97 mW           69.09 mW
+Setup, func, SS               +152.4 ps          +155.1 ps
+Hold, FF, both modes          +13.3 ps           +13.2 ps
+IR drop                       2.31%              2.21%
+Core clock skew               18.1 ps            25.9 ps
+============================  =================  =================
 
 Worst setup slack at SS by path family (``scripts/path_families.py`` on sign-off's timing table):
 
-=====================================  ==============  ==============
-Family                                 Release 3.0     Baseline
-=====================================  ==============  ==============
-``viol_ready`` into clock-gate enables +152.4 ps       +155.1 ps
-FIFO to decode                         +177.1 ps       +167.6 ps
-Graph loop                             +182.4 ps       +167.8 ps
-Order-table loop                       +189.1 ps       +181.0 ps
-Ports                                  +198.7 ps       +210.9 ps
-Counters                               +236.8 ps       +225.4 ps
-Other clock-gate enables               +252.5 ps       +250.4 ps
-=====================================  ==============  ==============
+========================================  ==============  ==============
+Family                                    Release 3.0     Baseline
+========================================  ==============  ==============
+``viol_ready`` into clock-gate enables    +152.4 ps       +155.1 ps
+FIFO to decode                            +177.1 ps       +167.6 ps
+Graph loop                                +182.4 ps       +167.8 ps
+Order-table loop                          +189.1 ps       +181.0 ps
+Ports                                     +198.7 ps       +210.9 ps
+Counters                                  +236.8 ps       +225.4 ps
+Other clock-gate enables                  +252.5 ps       +250.4 ps
+========================================  ==============  ==============
 
 Crossings are held to their 1.0 ns bound by sign-off and passed in every run. Standard-cell area over
 tile area, in tiles of about 30 um, north at the top (macros not taken out; the west column is the store
