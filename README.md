@@ -37,6 +37,14 @@ release30-def` rebuilds from af490a5 byte for byte (MD5 ba8ad020), as `make rele
 `release20-def` and `release21-def` rebuild the earlier releases. Release 3.0's own sign-off stays on its
 record (023).
 
+Release 4.0 is commit becf9a8 (record 024; later commits change only documents). A fresh clone of it
+beside the project folder ran `make release` with only PATH set and an empty HOME, and exited 0 in 59
+minutes: release 3.0's routed DEF rebuilt from its commit byte for byte (MD5 ba8ad020), release 4.0 built
+from RTL to GDS (routed DEF MD5 dade2925, the same as in the working checkout), SIGNOFF PASS
+marlow_mcc_compact under the release bars (31 passed, the lock and the record compared), and every own
+script passed (`sign-off and own scripts: passed`). A second fresh clone passed the landing check,
+`.ci/run` with only PATH set (ci: 7 passed, 0 failed, 641 s).
+
 ## Targets of release 4.0
 
 The release 4.0 column is the sign-off of record 024 (routed DEF MD5 dade2925, `make signoff` with `--record` in the working checkout at 05d1dd3); the release
@@ -93,11 +101,12 @@ Open:
 - Test patterns must be generated again for release 4.0, from the hand-off's chain list.
 - The Liberty read-back's port tolerance is back at 2 ps, but one term of up to 1.7 ps (release 3.0's
   `ring_in_data[8]` at the slow corner) is a difference between the view's timer and flat timing where
-  a tie cell rules out a cell's arcs. It can come back near 2 ps on another port in a later release.
+  a tie cell rules out a cell's arcs. Release 4.0's views read no port more than 0.18 ps better than
+  flat timing, but the term can come back near 2 ps on another port in a later release.
 - Why synthesis gives release 3.0's and 4.0's matrix logic about 1,200 more SLVT cells than release
   2.0's was not found. The SLVT recovery takes them back to LVT after routing's global repair.
-- The SLVT recovery spends setup slack down to the repair margin: the flow's final setup is +107.4 ps
-  against +134.6 ps without it on floorplan 1, for about 0.02 mW of leakage.
+- The SLVT recovery spends setup slack down to the repair margin, for about 0.02 mW of leakage: on
+  floorplan 1 the flow's final setup was +110.0 ps with it against +134.6 ps without.
 - The reserved M7 tracks need the block's west edge on a period of the chip's pattern, since the new die
   is not a whole number of periods wide.
 - The grid comparison is not part of release 4.0's sign-off, because its grid is new; sign-off's IR and
