@@ -296,3 +296,12 @@ better at all (the revision ties no longer hold ``ring_in_data[8]``'s AOI221 inp
 
 Not run for release 4.0: the grid comparison (its grid is new), ``make model`` (its models read no RTL)
 and survivor 23 by hand.
+
+Release run
+-----------
+
+A fresh clone of becf9a8 beside the project folder ran ``make release`` with only PATH set and an empty
+HOME (00:46 to 01:45, exit 0): release 3.0's routed DEF rebuilt from af490a5 byte for byte, release 4.0's
+routed DEF MD5 dade2925 as in the working checkout, ``SIGNOFF PASS marlow_mcc_compact: 31 passed`` under
+the release bars with the lock and the record compared, and ``sign-off and own scripts: passed``. A
+second fresh clone passed ``.ci/run`` with only PATH set (ci: 7 passed, 0 failed, 641 s).
