@@ -6,6 +6,7 @@
     "rtl/models/fakeregfile_128x64.sv",
     "rtl/sync_cell.sv",
     "rtl/clock_gate.sv",
+    "rtl/macro_clock_gate.sv",
     "rtl/sram_regfile_128x64.sv",
     "rtl/sram_2048x39.sv",
     "rtl/sram_256x64.sv",
@@ -46,18 +47,18 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload +revision=4",
-      "+test=litmus_sc +revision=4",
-      "+test=litmus_tso +revision=4",
-      "+test=window +revision=4",
-      "+test=order_table +revision=4",
-      "+test=log +revision=4",
-      "+test=trace_errors +revision=4",
-      "+test=ring +revision=4",
-      "+test=resets_alone +revision=4",
-      "+test=resets_together +revision=4",
-      "+test=reset_crossing +revision=4",
-      "+test=model_counterexamples +revision=4"
+      "+test=workload +revision=5",
+      "+test=litmus_sc +revision=5",
+      "+test=litmus_tso +revision=5",
+      "+test=window +revision=5",
+      "+test=order_table +revision=5",
+      "+test=log +revision=5",
+      "+test=trace_errors +revision=5",
+      "+test=ring +revision=5",
+      "+test=resets_alone +revision=5",
+      "+test=resets_together +revision=5",
+      "+test=reset_crossing +revision=5",
+      "+test=model_counterexamples +revision=5"
     ]
   },
   "spec": "doc/specification.rst",

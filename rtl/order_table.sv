@@ -52,14 +52,15 @@ module order_table #(
 
   for (genvar way = 0; way < WAYS; way++) begin : way_memory
     sram_regfile_128x64 memory (
-      .wclk  (clk),
-      .wen   (e_write && e_way == 2'(way)),
-      .waddr (e_set),
-      .wdata ({{(64 - WORD_BITS){1'b0}}, e_word}),
-      .rclk  (clk),
-      .ren   (t_lookup),
-      .raddr (t_address[9:3]),
-      .rdata (read_word[way])
+      .scan_en (scan_en),
+      .wclk    (clk),
+      .wen     (e_write && e_way == 2'(way)),
+      .waddr   (e_set),
+      .wdata   ({{(64 - WORD_BITS){1'b0}}, e_word}),
+      .rclk    (clk),
+      .ren     (t_lookup),
+      .raddr   (t_address[9:3]),
+      .rdata   (read_word[way])
     );
   end
 

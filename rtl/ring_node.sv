@@ -41,7 +41,7 @@ module ring_node #(
   localparam logic [7:0] REG_FIRST_COUNTER = 8'h10;
   localparam int COUNTERS = 9;
 
-  localparam logic [3:0] REVISION = 4'd4;
+  localparam logic [3:0] REVISION = 4'd5;
 
   logic [3:0]          revision;
 

@@ -1,5 +1,7 @@
-// Single-port 2048x39 SRAM
+// Single-port 2048x39 SRAM. Its clock pin is gated by the chip enable, so the macro sees an edge only where
+// it is read or written, and every edge while scan_en is high.
 module sram_2048x39 (
+  input  logic        scan_en,
   input  logic        clk,
   input  logic        ce,
   input  logic        we,
@@ -8,8 +10,17 @@ module sram_2048x39 (
   output logic [38:0] rdata
 );
 
+  logic macro_clock;
+
+  macro_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clock)
+  );
+
   fakeram7_2048x39 u_macro (
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

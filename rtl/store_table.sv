@@ -27,12 +27,13 @@ module store_table #(
   assign t_write = t_kind == KIND_STORE;
 
   sram_2048x39 memory (
-    .clk   (clk),
-    .ce    (t_table_access),
-    .we    (t_write),
-    .addr  ({t_value_core, t_value_serial}),
-    .wdata ({7'(t_slot), t_address}),
-    .rdata (read_entry)
+    .scan_en (scan_en),
+    .clk     (clk),
+    .ce      (t_table_access),
+    .we      (t_write),
+    .addr    ({t_value_core, t_value_serial}),
+    .wdata   ({7'(t_slot), t_address}),
+    .rdata   (read_entry)
   );
 
   // Load address in C

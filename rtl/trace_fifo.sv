@@ -154,25 +154,27 @@ module trace_fifo (
 
   // Record storage
   sram_regfile_128x64 u_low_half (
-    .wclk  (clk_trace),
-    .wen   (staged_valid),
-    .waddr (write_pointer[6:0]),
-    .wdata (staged_data[63:0]),
-    .rclk  (clk_core),
-    .ren   (pop),
-    .raddr (read_pointer[6:0]),
-    .rdata (fetch_data[63:0])
+    .scan_en (scan_en),
+    .wclk    (clk_trace),
+    .wen     (staged_valid),
+    .waddr   (write_pointer[6:0]),
+    .wdata   (staged_data[63:0]),
+    .rclk    (clk_core),
+    .ren     (pop),
+    .raddr   (read_pointer[6:0]),
+    .rdata   (fetch_data[63:0])
   );
 
   sram_regfile_128x64 u_high_half (
-    .wclk  (clk_trace),
-    .wen   (staged_valid),
-    .waddr (write_pointer[6:0]),
-    .wdata (staged_data[127:64]),
-    .rclk  (clk_core),
-    .ren   (pop),
-    .raddr (read_pointer[6:0]),
-    .rdata (fetch_data[127:64])
+    .scan_en (scan_en),
+    .wclk    (clk_trace),
+    .wen     (staged_valid),
+    .waddr   (write_pointer[6:0]),
+    .wdata   (staged_data[127:64]),
+    .rclk    (clk_core),
+    .ren     (pop),
+    .raddr   (read_pointer[6:0]),
+    .rdata   (fetch_data[127:64])
   );
 
   // Read pointer, F0

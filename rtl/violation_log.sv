@@ -101,12 +101,13 @@ module violation_log (
   assign log_write = write_forced || (!log_read && !log_empty && !log_full && stage_count != 2'd0);
 
   sram_256x64 u_log (
-    .clk   (clk),
-    .ce    (log_read || log_write),
-    .we    (log_write),
-    .addr  (log_write ? log_tail : log_head),
-    .wdata (stage_first),
-    .rdata (log_rdata)
+    .scan_en (scan_en),
+    .clk     (clk),
+    .ce      (log_read || log_write),
+    .we      (log_write),
+    .addr    (log_write ? log_tail : log_head),
+    .wdata   (stage_first),
+    .rdata   (log_rdata)
   );
 
   // Log pointers
