@@ -50,7 +50,13 @@ foreach port [get_ports {trace_* viol_* ring_in_* ring_out_*}] {
 
 foreach clock {clk_core clk_trace clk_ring} {
   set sinks [all_registers -clock $clock -edge_triggered -clock_pins]
-  lappend lines "$clock: [llength $sinks] register and macro clock pins"
+  set macro_sinks 0
+  foreach pin $sinks {
+    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      incr macro_sinks
+    }
+  }
+  lappend lines "$clock: [llength $sinks] register and macro clock pins, $macro_sinks of them on macros"
   foreach corner $corners {
     # Arrivals, as early, late and their midpoint
     set latest 0.0
@@ -112,6 +118,17 @@ foreach clock {clk_core clk_trace clk_ring} {
   }
   lappend lines [format "  clock pin slew %5.1f ps at worst (%s), %s" $slowest $slowest_pin $verdict] ""
 }
+
+# Macro clock pins behind their gates
+source $::env(FLOW_DIR)/macro_clocks.tcl
+set wrong_gates [macro_clock_report $::env(RESULTS_DIR)/macro_clocks.rpt]
+if {$wrong_gates > 0} {
+  set failed 1
+}
+set macro_file [open $::env(RESULTS_DIR)/macro_clocks.rpt]
+lappend lines [read -nonewline $macro_file] "" \
+  "Macro clock gates that do not take their port's enable and scan enable: $wrong_gates" ""
+close $macro_file
 
 lappend lines "Targets: insertion at most $insertion_limit ps, skew at most $skew_limit ps, clock pin slew at most\
   $slew_limit ps, port registers within $port_window ps of the mean. Arrivals are taken at the rising edge with\

@@ -17,8 +17,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 # Trees
 # The platform prices clock wire at 51 ohm/um, nearly three times what the leaf nets will see on M5.
-# The macros' clock pins are sinks of the register tree, so they are balanced with the flops. Clock gates
-# are not copied, so the netlist keeps the RTL's gates one for one.
+# The tree runs through the clock gates to their registers, and each macro clock pin is a sink behind its
+# own gate like a register behind a register gate, so the macro pins are balanced with the flops and the
+# gate's delay is part of the macro branch. Clock gates are not copied, so the netlist keeps the RTL's
+# gates one for one.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
   -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_SINK_SLEW) -no_gate_clones
@@ -50,6 +52,8 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 check_setup
 stage_reports cts
+source $::env(FLOW_DIR)/macro_clocks.tcl
+macro_clock_report $::env(RESULTS_DIR)/cts_macro_clocks.rpt
 
 # Shift mode
 # The functional constraints take no hold check from the scan inputs, which meet each chain's first flop

@@ -37,6 +37,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 source $::env(FLOW_DIR)/revision_twins.tcl
+source $::env(FLOW_DIR)/macro_gates.tcl
 
 # Repair and legalization
 estimate_parasitics -placement

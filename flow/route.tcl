@@ -48,6 +48,8 @@ global_route -end_incremental
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 stage_reports global_route_repaired
+source $::env(FLOW_DIR)/macro_clocks.tcl
+macro_clock_report $::env(RESULTS_DIR)/global_route_macro_clocks.rpt
 write_db $::env(RESULTS_DIR)/global_route.odb
 
 # Keep-outs while routing
