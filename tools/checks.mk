@@ -74,7 +74,7 @@ check-xprop: check-xprop-rtl check-xprop-gates
 
 check-xprop-rtl: scripts/xprop_tb.sv $(DESIGN_JSON) $(CHECK_RTL)
 	@mkdir -p $(CHECKS_DIR)/xprop
-	@printf '%s\n' --timescale 1ns/1ps tb/cells/icg_model.sv tb/cells/tie_model.sv $(CHECK_RTL) scripts/xprop_tb.sv > $(CHECKS_DIR)/xprop/rtl.f
+	@printf '%s\n' --timescale 1ns/1ps tb/cells/icg_model.sv tb/cells/tie_model.sv rtl/models/icgx8dc.sv $(CHECK_RTL) scripts/xprop_tb.sv > $(CHECKS_DIR)/xprop/rtl.f
 	@poppy sim -f $(CHECKS_DIR)/xprop/rtl.f --top xprop_tb --seed $(CHECKS_SEED) --threads 1 \
 	  --build-threads $(CHECKS_THREADS) --cache $(CHECKS_DIR)/xprop/cache_rtl > $(CHECKS_DIR)/xprop/rtl.log 2>&1; \
 	  status=$$?; grep -E '^(ERROR|NOTE|XPROP)' $(CHECKS_DIR)/xprop/rtl.log | head -n 30; \

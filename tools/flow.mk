@@ -68,7 +68,7 @@ $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.stamp
 	grep -E '^(Outline|Macro|Power grid|Scan)' $(FLOW_BUILD)/floorplan.log
 
 # Placement
-PLACE_SCRIPTS := place libraries padding clock_source spare_units spares revision_twins scan_stitch pins pin_places matrix_array
+PLACE_SCRIPTS := place libraries padding clock_source spare_units spares revision_twins macro_gates scan_stitch pins pin_places matrix_array
 PLACE_SETTINGS := MATRIX_X MATRIX_Y MATRIX_PITCH_X MATRIX_PITCH_Y WINDOW PLACE_DENSITY CELL_PAD_IN_SITES_GLOBAL_PLACEMENT DONT_USE_CELLS NUM_CORES IO_PLACER_H IO_PLACER_V \
   SPARE_RADIUS SPARE_GROUPS SPARE_VT CLOCK_PORTS
 $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/floorplan.odb FORCE
@@ -124,7 +124,7 @@ flow-clean:
 .PHONY: cts
 cts: $(FLOW_BUILD)/cts.odb
 
-CTS_SCRIPTS := cts corners padding reports scan_restitch
+CTS_SCRIPTS := cts corners padding reports scan_restitch macro_clocks
 CTS_SETTINGS := DONT_USE_CELLS NUM_CORES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
   MAX_CLK_ROUTING_LAYER CTS_ROOT_BUF CTS_BUF_LIST CTS_MAX_SKEW CTS_SINK_SLEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SCAN_HOLD_MARGIN \
   SCAN_LEAF_BAND
@@ -140,7 +140,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.stamp
 .PHONY: route
 route: $(FLOW_BUILD)/route.odb
 
-ROUTE_SCRIPTS := route vt_recover route_keepouts corners padding reports
+ROUTE_SCRIPTS := route vt_recover route_keepouts corners padding reports macro_clocks
 export PRE_GLOBAL_ROUTE_TCL := $(CURDIR)/tools/clock_trunk_layers.tcl
 ROUTE_SETTINGS := DONT_USE_CELLS NUM_CORES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
   MAX_CLK_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN RESERVED_M7_OFFSET RESERVED_M7_PERIOD \
@@ -255,6 +255,23 @@ rules-report-fault: $(LAYOUT_DIR)/final.def
 clock-report: $(LAYOUT_DIR)/final.def
 	RESULTS_DIR=$(abspath $(LAYOUT_DIR)) $(PNR_EXE) -exit flow/clock_report.tcl > $(LAYOUT_DIR)/clock.log 2>&1; \
 	  status=$$?; cat $(LAYOUT_DIR)/clock.rpt 2>/dev/null || tail -20 $(LAYOUT_DIR)/clock.log; exit $$status
+
+# The same report on a copy of the routed database with one macro clock gate's enable on a high tie cell
+# must fail, since the ports behave as before and only the power would show it.
+.PHONY: clock-report-fault
+clock-report-fault: $(LAYOUT_DIR)/final.def
+	rm -rf $(LAYOUT_DIR)/fault/clock
+	mkdir -p $(LAYOUT_DIR)/fault/clock
+	FAULT_DB=$(abspath $(LAYOUT_DIR))/final.odb FAULT_OUT=$(abspath $(LAYOUT_DIR))/fault/clock/final.odb \
+	  $(PNR_EXE) -exit tests/faults/macro_gate_open.tcl > $(LAYOUT_DIR)/fault/clock/fault.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/fault/clock/fault.log; exit 1; }
+	cp $(LAYOUT_DIR)/final.spef $(LAYOUT_DIR)/fault/clock/final.spef
+	if RESULTS_DIR=$(abspath $(LAYOUT_DIR))/fault/clock $(PNR_EXE) -exit flow/clock_report.tcl \
+	  > $(LAYOUT_DIR)/fault/clock/clock.log 2>&1; then \
+	  echo "The clock report passed a macro clock gate left open"; exit 1; fi
+	grep -q "^Macro clock gates that do not take their port's enable and scan enable: 1$$" \
+	  $(LAYOUT_DIR)/fault/clock/clock.rpt
+	echo "The clock report failed on the macro clock gate left open, as it must"
 
 # Layout picture
 # The routed block, with the spare groups as red spots and, after a metal-only fix, the spare cells that

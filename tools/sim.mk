@@ -20,8 +20,8 @@ $(error $(DESIGN_JSON): every bench run must give the same +revision=N, found "$
 endif
 BENCH_ARGS := +period_ns=1.111 +revision=$(BENCH_REVISION)
 
-# The kit's clock gate cell is modelled by our own cell model outside sign-off
-BENCH_CELLS := tb/cells/icg_model.sv tb/cells/tie_model.sv
+# The kit's clock gate cells are modelled by our own cell models outside sign-off
+BENCH_CELLS := tb/cells/icg_model.sv tb/cells/tie_model.sv rtl/models/icgx8dc.sv
 
 .PHONY: bench bench-verilator bench-poppy bench-gates
 
