@@ -80,6 +80,10 @@ export MAX_CLK_ROUTING_LAYER = M7
 export SETUP_SLACK_MARGIN = 85
 export HOLD_SLACK_MARGIN = 12
 export SCAN_HOLD_MARGIN = 30
+# SLVT cells go back to LVT after the repair on the global routes only where every path through them keeps
+# this much setup slack, the setup margin and the 24.6 ps that the recovery cost when it went down to the
+# margin itself (record 024)
+export VT_RECOVER_FLOOR = 110
 # Scan links are stitched anew once the tree is built, leaf by leaf, with the leaves in bands of this
 # height, in um
 export SCAN_LEAF_BAND = 10

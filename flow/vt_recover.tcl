@@ -1,9 +1,11 @@
-# SLVT cells back to LVT where their paths keep the repair margins
+# SLVT cells back to LVT where their paths keep a setup floor above the repair margin
 
 # The repairs before this take SLVT wherever it saves area, also on paths with slack to spare. Each SLVT
 # cell goes to its LVT twin, which has the same footprint, so nothing is placed or routed again. The
 # cells with the most slack go first, and a cell goes back to SLVT when a path through it would end
-# under the setup margin, or lose hold slack under the hold margin.
+# under VT_RECOVER_FLOOR, or lose hold slack under the hold margin. Taken down to the setup margin
+# itself, the recovery cost 24.6 ps of routed setup for about 0.02 mW (record 024), so the floor keeps
+# the near-critical paths as the repair left them.
 proc slack_through {name side} {
   set worst 1e30
   foreach pin [get_pins -of_objects [get_cells $name]] {
@@ -33,7 +35,7 @@ foreach candidate $candidates {
   set hold_before [slack_through $name min]
   replace_cell [get_cells $name] [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]
   set hold_after [slack_through $name min]
-  if {[slack_through $name max] < $::env(SETUP_SLACK_MARGIN)
+  if {[slack_through $name max] < $::env(VT_RECOVER_FLOOR)
       || ($hold_after < $hold_before && $hold_after < $::env(HOLD_SLACK_MARGIN))} {
     replace_cell [get_cells $name] $master
   } else {
