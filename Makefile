@@ -15,6 +15,7 @@ SIGNOFF_FLAGS ?=
 
 include tools/flow.mk
 include tools/sim.mk
+include scripts/macro_power.mk
 include tb/sequence_wrap.mk
 include tools/checks.mk
 include model/model.mk
@@ -45,18 +46,18 @@ ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
 
 # Full sign-off from a clean checkout
-# The sign-off command judges the routed block, with release 3.0's routed DEF rebuilt from its commit as
-# the start of its frozen pin order. Our own scripts cover what it does not measure: floorplan and scan
+# The sign-off command judges the routed block, with release 4.0's routed DEF rebuilt from its commit as
+# the start of its frozen pins and outline. Our own scripts cover what it does not measure: floorplan and scan
 # targets, scan shift, four-state reset, yield rules and the clock tree's figures, the spare cells, every
 # testbench run in four states, the reset runs from chosen two-state starts, at the minimum lengths and in
 # both power-up orders, the resume case, the ECO stage's fault check and the read-back of every hand-off
-# view. The grid comparison held releases 2.0 to 3.0 to release 1.2's grid; release 4.0's grid is new for
-# its outline, so the comparison is not part of its sign-off.
+# view, and the power grid against release 4.0's.
 SIGNOFF_CHECKS := check-floorplan check-floorplan-final check-scan check-xprop rules-report rules-report-fault clock-report \
-  spare-report spare-report-faults bench-four-state resume-case bench-starts \
-  bench-minimum-resets bench-power-order eco-fault handoff-check handoff-check-faults
+  clock-report-fault spare-report spare-report-faults bench-four-state resume-case bench-starts \
+  bench-minimum-resets bench-power-order eco-fault handoff-check handoff-check-faults grid-compare \
+  grid-compare-fault check-macro-access
 
-signoff: gds release30-def
+signoff: gds release40-def
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
@@ -69,7 +70,7 @@ signoff: gds release30-def
 check-floorplan-final: $(LAYOUT_DIR)/final.def
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(LAYOUT_DIR)/final.def CHECKS_DIR=$(CHECKS_DIR)/final
 
-signoff-run: release30-def
+signoff-run: release40-def
 	signoff run $(SIGNOFF_CONFIG) -D spares=$(SIGNOFF_SPARES) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Release 1.2's routed DEF, rebuilt by make from its commit: the start of release 2.0's to 3.0's [frozen]
@@ -95,10 +96,11 @@ $(RELEASE12_DEF):
 	echo "$(RELEASE12_MD5)  $(RELEASE12_DIR)/src/build/eco1/flow/final.def" | md5sum -c
 	cp $(RELEASE12_DIR)/src/build/eco1/flow/final.def $@
 
-# Releases 2.0, 2.1 and 3.0, rebuilt by make from their commits as release 1.2 is, each in a folder of its
+# Releases 2.0, 2.1, 3.0 and 4.0, rebuilt by make from their commits as release 1.2 is, each in a folder of its
 # own and from an empty environment. Releases 2.0 and 3.0 are their full flows; release 2.1 is release
-# 2.0's flow followed by its metal-only stage. Release 3.0's routed DEF is the start of release 4.0's
-# frozen pin order; the others are not part of make signoff. The commits of 2.0 and 2.1 predate the
+# 2.0's flow followed by its metal-only stage. Release 3.0's routed DEF sets the pin places of the compact
+# outline (make pin-places), and release 4.0's is the start of release 5.0's frozen pins and outline and of
+# its grid comparison; the others are not part of make signoff. The commits of 2.0 and 2.1 predate the
 # testbench that the sign-off now holds fixed, so a sign-off run in such a checkout reads tb/ as changed.
 RELEASE20_COMMIT := e1bf9116dbe5206d2510d2c12074d55349f31844
 RELEASE20_MD5 := 95da6ace4f068dc1018e971b88caa762
@@ -109,11 +111,15 @@ RELEASE21_DIR := build/release-2.1
 RELEASE30_COMMIT := af490a576080f6db2c6fbc2ea253339765b1af14
 RELEASE30_MD5 := ba8ad020fbbf5888ec57651b6b3ded09
 RELEASE30_DIR := build/release-3.0
+RELEASE40_COMMIT := becf9a8f557b771552055923a0c0bd58dc4d04ac
+RELEASE40_MD5 := dade2925c92057428ad38edd59386f97
+RELEASE40_DIR := build/release-4.0
 
-.PHONY: release20-def release21-def release30-def
+.PHONY: release20-def release21-def release30-def release40-def
 release20-def: $(RELEASE20_DIR)/final.def
 release21-def: $(RELEASE21_DIR)/final.def
 release30-def: $(RELEASE30_DIR)/final.def
+release40-def: $(RELEASE40_DIR)/final.def
 
 # release_def: folder, commit, make goals, DEF inside the build, MD5
 define release_def
@@ -135,18 +141,21 @@ $(RELEASE21_DIR)/final.def:
 $(RELEASE30_DIR)/final.def:
 	$(call release_def,$(RELEASE30_DIR),$(RELEASE30_COMMIT),gds,build/flow/final.def,$(RELEASE30_MD5))
 
-# Power grid against release 1.2
-# The special wiring and the supply pins must equal release 1.2's line for line, and a copy with one M9
-# strap moved must fail. This held releases 2.0 to 3.0 in release 1.2's slot. Release 4.0's grid is new
-# for its outline, so HEAD's block fails this comparison and make signoff leaves it out.
-.PHONY: grid-compare grid-compare-fault
-grid-compare: $(RELEASE12_DEF)
-	python3 scripts/compare_grid.py compare $(RELEASE12_DEF) $(LAYOUT_DIR)/final.def
+$(RELEASE40_DIR)/final.def:
+	$(call release_def,$(RELEASE40_DIR),$(RELEASE40_COMMIT),gds,build/flow/final.def,$(RELEASE40_MD5))
 
-grid-compare-fault: $(RELEASE12_DEF)
+# Power grid against release 4.0
+# The special wiring and the supply pins must equal release 4.0's line for line, and a copy with one M9
+# strap moved must fail. Releases 2.0 to 3.0 were held to release 1.2's grid in the first slot, and release
+# 4.0 laid the grid anew for the compact outline.
+.PHONY: grid-compare grid-compare-fault
+grid-compare: $(RELEASE40_DIR)/final.def
+	python3 scripts/compare_grid.py compare $(RELEASE40_DIR)/final.def $(LAYOUT_DIR)/final.def
+
+grid-compare-fault: $(RELEASE40_DIR)/final.def
 	mkdir -p $(LAYOUT_DIR)/fault
 	python3 scripts/compare_grid.py fault $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/fault/grid.def
-	if python3 scripts/compare_grid.py compare $(RELEASE12_DEF) $(LAYOUT_DIR)/fault/grid.def; then \
+	if python3 scripts/compare_grid.py compare $(RELEASE40_DIR)/final.def $(LAYOUT_DIR)/fault/grid.def; then \
 	  echo "The grid comparison passed a moved strap"; exit 1; fi
 	echo "The grid comparison failed on the moved strap, as it must"
 

@@ -29,7 +29,7 @@ name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
 [power]
-workload = "+test=workload +revision=4"
+workload = "+test=workload +revision=5"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
@@ -38,16 +38,16 @@ synth = "build/flow/synth.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
-# Release 4.0 is laid out anew in the chip's smaller slot
-# Every mask, the outline and the pin places are new, but each pin stays on its edge of release 3.0 and in
-# its order along that edge, so that the chip's top-level nets keep their topology. The start is release
-# 3.0's routed DEF, which make rebuilds from its commit.
+# Release 5.0 keeps the chip's floorplan of release 4.0
+# The compact slot's outline and every pin place stay as release 4.0 has them, so that the chip's floorplan
+# and top-level routes do not change, while every mask inside is new. The start is release 4.0's routed DEF,
+# which make rebuilds from its commit.
 [frozen]
-start = "build/release-3.0/final.def"
-keep = ["pin_order"]
-reason = "release 4.0 moves into the chip's compact slot, where every pin keeps release 3.0's edge and order"
+start = "build/release-4.0/final.def"
+keep = ["pins", "outline"]
+reason = "release 5.0 is laid out anew in release 4.0's slot, whose outline and pin places the chip's floorplan holds fixed"
 
-# Targets of release 4.0, which keeps release 3.0's
+# Targets of release 5.0, which keeps release 4.0's apart from the power
 # Placed cells without the spares: release 1.2's 50,022, about 150 for the resume logic of release 2.1
 # (its synthesis had 41,564 cells against 2.0's 41,410), and about 1% for a new synthesis. make counts
 # the spares in the routed DEF (every cell named spare_*, the revision twins among them) and passes the
@@ -62,11 +62,17 @@ max = 50800
 figure = "wire_length_um"
 max = 410000
 
-# Power of the workload run: release 1.2's 68.90 mW, 0.24 mW that the spares cost release 2.0, and the
-# resume logic.
+# Power of the workload run, predicted before the first layout with the macro clocks gated (specification,
+# Macro clock gates): release 4.0's 11.30 mW outside the macros (68.79 less 57.49 mW), the macros' 40.14 mW
+# at the enable duties that the workload gives each clock pin (24.00 mW of locked per-instance power, 1.03
+# mW of leakage and the clock-pin and signal-pin energy of the kit's Liberty), the gates' own 0.11 mW and
+# 0.5 mW for the spread between layouts (record 024's floorplans spread 0.41 mW), 52.04 mW rounded up. A
+# macro clock gate left open on every core cycle costs up to 2.42 mW, which this goal catches for any gate
+# whose enable is off in more than a quarter of the cycles, and the clock report checks every gate's
+# enable for the rest.
 [[goal]]
 figure = "power_mw"
-max = 69.3
+max = 52.1
 
 # Setup at SS in the functional mode keeps 80 ps, the reserve for a metal-only fix, which can only use
 # spares to repair.
