@@ -275,7 +275,7 @@ clock-report-fault: $(LAYOUT_DIR)/final.def
 
 # Layout picture
 # The routed block, with the spare groups as red spots and, after a metal-only fix, the spare cells that
-# the fix uses (from its stage report) as green rings.
+# the fix uses (from its stage report) as green rings, or without a fix the macro clock gates.
 PICTURE_LAYOUT ?= $(FLOW_BUILD)
 PICTURE_GDS ?= $(PICTURE_LAYOUT)/final.gds
 PICTURE_DEF ?= $(PICTURE_LAYOUT)/final.def
@@ -283,14 +283,16 @@ PICTURE_MARKED ?= $(PICTURE_LAYOUT)/spare_cells.txt
 PICTURE_LABEL ?= spares
 PICTURE_GROUPS ?= ^(spare_[0-9]+)_
 PICTURE_USED ?= $(PICTURE_LAYOUT)/spares_used.txt
-PICTURE_USED_LABEL ?= used by the fix
+PICTURE_USED_LABEL ?= $(if $(wildcard $(PICTURE_LAYOUT)/metal_eco.rpt),used by the fix,macro clock gates)
 PICTURE_PNG ?= doc/layout.png
 .PHONY: picture
 picture: $(PICTURE_GDS) $(PICTURE_DEF)
 	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } inside && $$2 ~ /^spare_/ { print $$2 }' \
 	  $(PICTURE_DEF) > $(PICTURE_MARKED)
 	if [ -f $(PICTURE_LAYOUT)/metal_eco.rpt ]; then \
-	  awk '$$1 == "spare" && $$2 !~ /^spare_revision/ { print $$2 }' $(PICTURE_LAYOUT)/metal_eco.rpt; fi > $(PICTURE_USED)
+	  awk '$$1 == "spare" && $$2 !~ /^spare_revision/ { print $$2 }' $(PICTURE_LAYOUT)/metal_eco.rpt; \
+	else awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } inside && $$3 == "ICGx8DC_ASAP7_75t_L" \
+	  { print $$2 }' $(PICTURE_DEF); fi > $(PICTURE_USED)
 	used=; if [ -s $(PICTURE_USED) ]; then used="-rd used=$(PICTURE_USED)"; fi; \
 	$(KLAYOUT_EXE) -zz -r flow/picture.py -rd gds_file=$(PICTURE_GDS) -rd def_file=$(PICTURE_DEF) \
 	  -rd platform=$(PLATFORM_DIR) -rd marked=$(PICTURE_MARKED) -rd marked_label='$(PICTURE_LABEL)' \
