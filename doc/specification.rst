@@ -1015,6 +1015,192 @@ slow corner an LVT ``ICGx1`` reaches the 60 ps clock-pin slew at about 4.8 fF,
 which is ten flop clock pins before wire, so a larger group gets a buffer under
 its gate or a stronger gate.
 
+From release 5.0 on, every SRAM macro clock pin has a gate of its own as well,
+inside its SRAM wrapper, so a macro sees a clock edge only when its port is
+read or written (see Macro clock gates). While ``scan_en`` is high every gate
+passes the clock, so in ``shift`` the macros see every edge, as all of them did
+before release 5.0, and their enables follow whatever the chains load into the
+registers that drive them.
+
+
+Macro clock gates
+=================
+
+From release 5.0 on, each of the fourteen SRAM macro clock pins has a clock
+gate of its own inside its SRAM wrapper (``macro_clock_gate``, one LVT
+``ICGx8DC``). The gate passes the wrapper's clock only on the edges where the
+port is read or written, so an idle macro sees no clock edge. The macro's own
+enable pins stay connected as before, so a macro that does see an edge behaves
+exactly as in release 4.0. Every enable is a register, or a small function of
+registers, of the gate's own clock.
+
+==========================  =============  ============================  ============
+Macro pins                  Clock          Gate enable                   Wrapper port
+==========================  =============  ============================  ============
+Order table way w, write    ``clk_core``   ``e_write && e_way == w``     ``wen``
+Order table, four reads     ``clk_core``   ``t_lookup``                  ``ren``
+Store table                 ``clk_core``   ``t_table_access``            ``ce``
+FIFO halves, two writes     ``clk_trace``  ``staged_valid``              ``wen``
+FIFO halves, two reads      ``clk_core``   ``pop``                       ``ren``
+Violation log               ``clk_core``   ``log_read || log_write``     ``ce``
+==========================  =============  ============================  ============
+
+The FIFO's ``pop`` is ``pop_enable && !core_clear && (write_gray_seen !=
+read_gray)``, the same term that enables its read-pointer gate.
+
+A read port whose clock is stopped keeps its last data, as it does now with its
+read enable low, so nothing changes at the block's ports. Every enabled access
+of release 4.0 must still happen, on the same edge, and no other edge may reach
+a macro in the functional mode. ``make check-macro-access`` holds every bench
+run to this. It binds a monitor into the three wrappers that compares each
+wrapper clock edge and its enable with the edges at the macro pin, and it fails
+on any added or lost access. Release 4.0, where every macro is clocked on every
+edge, fails it with added accesses on all fourteen pins.
+
+Shift mode
+----------
+
+The gate's test enable is ``scan_en``, as for every other clock gate. While
+``scan_en`` is high every macro gate passes the clock, so in ``shift`` the
+macros see every edge, as all of them did in release 4.0. Their enables then
+follow whatever the chains shift through the registers behind them, as in
+release 4.0, so the macros may be read or written during shift and their
+contents are not kept.
+
+Enable duty in the workload
+---------------------------
+
+The duty of a pin is the share of its clock's rising edges in the workload
+window on which its port is enabled. ``make macro-duty`` runs the locked
+``workload`` test twice with the simulator, first to read the window from its
+``workload_start_ns`` and ``workload_end_ns`` figures (13,459.1 to 32,662.0 ns)
+and then with the monitor counting in it. The window is open at its start and
+closed at its end, as the power analysis counts transitions, and it holds
+17,268 core and 12,002 trace rising edges. The count fails if a pin or either
+figure is missing. The enables are the same signals in releases 4.0 and 5.0,
+and both give the same counts.
+
+The counts show that the workload's order-table writes all go to way 0, so its
+addresses never fill a set beyond one way and the write ports of ways 1 to 3
+are never enabled. None of its
+violation records arrives while the log's staging queue is full, so the log is
+neither read nor written. The FIFO's write ports are enabled on all but two trace cycles of the
+window, so their gates save nothing here and pay off only when the trace is
+idle.
+
+Predicted power
+---------------
+
+The kit's Liberty for ``fakeregfile_128x64``, ``fakeram7_2048x39`` and
+``fakeram_256x64`` charges 1.345 pJ on each rising and each falling edge of a
+clock pin, whether or not the port is enabled. Release 4.0's sign-off power run
+gives each macro instance its internal, switching and leakage power. We split
+the internal power into the clock-pin part (2.69 pJ times the pin's edges in
+the window) and the signal-pin part (the rest), and add the locked per-instance
+power of the static drop limits. With the gates, only the clock-pin part
+changes, to 2.69 pJ times the enabled edges. The figures are estimates,
+because the kit's SRAM models are for the typical corner only.
+
+===============================  ==========  =========  ======  ======  ======  =======  =====
+Macro pin (estimate)             Clock       Enabled    Duty    4.0     5.0     Saving   Gate
+                                             edges              (mW)    (mW)    (mW)     (uW)
+===============================  ==========  =========  ======  ======  ======  =======  =====
+Order table way 0 ``wclk``       clk_core    4,706      0.273   2.419   0.659   1.760    4.9
+Order table way 0 ``rclk``       clk_core    10,929     0.633   2.419   1.531   0.888    10.9
+Order table way 1 ``wclk``       clk_core    0          0       2.419   0       2.419    0.4
+Order table way 1 ``rclk``       clk_core    10,929     0.633   2.419   1.531   0.888    10.9
+Order table way 2 ``wclk``       clk_core    0          0       2.419   0       2.419    0.4
+Order table way 2 ``rclk``       clk_core    10,929     0.633   2.419   1.531   0.888    10.9
+Order table way 3 ``wclk``       clk_core    0          0       2.419   0       2.419    0.4
+Order table way 3 ``rclk``       clk_core    10,929     0.633   2.419   1.531   0.888    10.9
+Store table ``clk``              clk_core    10,918     0.632   2.419   1.529   0.890    10.9
+FIFO low half ``wclk``           clk_trace   12,000     1.000   1.681   1.681   0.000    11.8
+FIFO low half ``rclk``           clk_core    11,998     0.695   2.419   1.681   0.738    11.9
+FIFO high half ``wclk``          clk_trace   12,000     1.000   1.681   1.681   0.000    11.8
+FIFO high half ``rclk``          clk_core    11,998     0.695   2.419   1.681   0.738    11.9
+Violation log ``clk``            clk_core    0          0       2.419   0       2.419    0.4
+Total                                                           32.390  15.036  17.354   108.4
+===============================  ==========  =========  ======  ======  ======  =======  =====
+
+The order-table macros are ``u_checker_pipeline.orders.way_memory[w].memory.u_macro``,
+the store table ``u_checker_pipeline.stores.memory.u_macro``, the FIFO halves
+``u_trace_fifo.u_low_half.u_macro`` and ``u_trace_fifo.u_high_half.u_macro``
+and the log ``u_violation_log.u_log.u_macro``. By instance, in mW:
+
+===================  ======  =======  ==========  ===========  ======  ======  ======
+Macro (estimate)     Locked  Leakage  Clock pins  Signal pins  4.0     5.0     Saving
+===================  ======  =======  ==========  ===========  ======  ======  ======
+Order table way 0    3.000   0.129    4.838       0.014        7.981   5.333   2.648
+Order table way 1    3.000   0.129    4.838       0.007        7.974   4.667   3.307
+Order table way 2    3.000   0.129    4.838       0.007        7.974   4.667   3.307
+Order table way 3    3.000   0.129    4.838       0.007        7.974   4.667   3.307
+Store table          5.000   0.129    2.419       0.013        7.561   6.671   0.890
+FIFO low half        3.000   0.129    4.100       0.010        7.239   6.501   0.738
+FIFO high half       3.000   0.129    4.100       0.008        7.238   6.499   0.738
+Violation log        1.000   0.129    2.419       0.000        3.548   1.129   2.419
+Total                24.000  1.031    32.390      0.068        57.489  40.135  17.354
+===================  ======  =======  ==========  ===========  ======  ======  ======
+
+The signal-pin column holds the switching power of the macro outputs too
+(0.008 mW in all). The 4.0 column adds up to sign-off's macro group of
+57.49 mW. The gates are predicted to save 17.35 mW, 30% of the macro power.
+
+The gates' own power
+--------------------
+
+The gates' own power comes from the ``ICGx8DC`` Liberty at the typical corner,
+as the power analysis reads it (the groups on VDD). We take 40 ps at the
+gate's clock and enable inputs, and 30 fF on its output, which is the macro
+clock pin's 25 fF and 5 fF of wire. The clock input takes 1.771 fJ in a cycle
+with the enable high and 0.403 fJ with it low. The output takes 2.34 fJ of
+internal energy and 14.7 fJ of switching (C V\ :sup:`2` at 0.7 V) in each
+enabled cycle. An enable toggle takes 0.115 fJ, and the cell leaks 10.3 nW.
+At the counted duties the fourteen gates take 0.108 mW, three quarters of it
+the switching of the gated nets. Where the tree builder places a buffer after
+a gate, that buffer drives the 30 fF instead, and its own internal energy falls
+in the clock tree's share. That share also loses release 4.0's leaf buffer,
+which drove each macro pin on every edge.
+
+Power goal
+----------
+
+The power goal of release 5.0 in the workload run is release 4.0's power
+outside the macros, plus the predicted macro power, plus the gates' own
+power, plus 0.5 mW for the spread between layouts (release 4.0's floorplans
+spread by 0.41 mW), rounded up to 0.1 mW:
+
+====================================================  =========
+Part (estimate)                                       mW
+====================================================  =========
+Release 4.0 outside the macros (68.790 - 57.489)      11.301
+Macro power with the gates                            40.135
+Gates                                                 0.108
+Spread between layouts                                0.500
+Sum                                                   52.044
+Goal                                                  52.1
+====================================================  =========
+
+A gate left open on every cycle adds the pin's idle share of its clock-pin
+power, (1 - duty) x 2.42 mW on ``clk_core``. The goal's 0.56 mW of room hides
+that only for a pin enabled on more than 77% of the core cycles, or for the
+FIFO's write pins, so the clock report also checks on the routed netlist that
+every gate takes its own port's enable and ``scan_en``, and it fails on a copy
+with one gate's enable tied high.
+
+What a compiled SRAM would show
+-------------------------------
+
+Most of the saving exists only in the kit's models. Their clock-pin energy
+does not depend on the enable, so an idle cycle costs the same 2.69 pJ as an
+access. A compiled SRAM already keeps its word lines, sense amplifiers and
+internal clocking idle when its enable is low, so the gate would save only the
+clock pin's capacitance and the clock tree's branch to it on each idle edge.
+At 30 fF that is 14.7 fJ per idle cycle, about 13 uW per idle pin at 900 MHz
+against the model's 2.42 mW. In this workload's 123,884 idle edges that comes
+to about 0.1 mW of the predicted 17.35 mW, about what the gates take
+themselves, so with a compiled SRAM the gates would pay off only when the
+block is idle for long stretches.
+
 
 Floorplan
 =========
@@ -1511,6 +1697,8 @@ RTL's ``REVISION`` parameter sets (bits 0 and 1 high, bits 2 and 3 low), and
 a later metal-only step. Each later release adds one, whether it changes metal
 alone or every layer, so after release 3.0 the field counts 12 more releases
 (4 to 15), and a release after 15 needs a wider field in new base layers.
+Release 4.0 reads 4 (0x4D43_0449) and release 5.0 reads 5 (0x4D43_0549),
+each from its own tie cells.
 
 
 Clock tree
@@ -1520,6 +1708,13 @@ Clock tree
 with horizontal M6 branches, buffered, to leaf clusters. The targets are an
 insertion delay of at most 350 ps at every corner to every flop and macro clock
 pin, and skew within 80 ps. The macro clock pins are balanced with the flops.
+The tree runs through every clock gate to the registers behind it, so from
+release 5.0 each macro pin is a sink behind its own gate, like a register group
+behind its gate. The tree builder puts a buffer of its own after each gate,
+which then drives the macro pin alone, and balances the gate's delay and that
+buffer into the macro's branch. On the first 5.0 layout after the repair on the
+global routes, the macro pins' late arrival at SS is 262 to 280 ps and their
+slew at most 28 ps, against 279 ps as the latest register.
 
 The farthest sink is about 280 um of wire from the root. At the slow corner,
 with 40 ps input slew:
@@ -1590,6 +1785,26 @@ Scan                  shift   chain's clock  4.5 ns in and out    about 5.2 ns
 
 Hold is checked at the fast corner with 8 ps uncertainty. SLVT cells are kept
 to at most 28% of cells and used only where a path needs them.
+
+Synthesis and the repairs take SLVT cells wherever they save area, also on
+paths with slack to spare. After the repair on the global routes, each SLVT
+cell goes back to its LVT twin, which has the same footprint, unless a path
+through it would end under 110 ps of setup slack at SS or lose hold slack under
+the hold margin. Taken down to the 85 ps repair margin instead, the recovery
+set the block's worst slack, and on floorplan 1 of release 4.0 it cost 24.6 ps
+of routed setup for about 0.02 mW. The floor is that margin plus that cost.
+On the first release 5.0 layout the three choices compare as follows (flow's
+own routed timing, leakage at TT from the kit's Liberty):
+
+=============================  ==========  =============  ============
+Recovery                       SLVT cells  Setup SS (ps)  Leakage (mW)
+=============================  ==========  =============  ============
+None                           2,630       +137.8         1.0624
+Down to 110 ps                 355         +132.0         1.0488
+Down to the 85 ps margin       191         +108.0         1.0475
+=============================  ==========  =============  ============
+
+The leakage includes the eight macros' 1.031 mW.
 
 Repair margins
 --------------
