@@ -27,7 +27,7 @@ all: gds handoff
 
 # Landing check
 # Each step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := ci-function place equivalence ci-early check-floorplan check-floorplan-faults resume-case
+CI_STEPS := ci-function place equivalence ci-early check-floorplan check-floorplan-faults resume-case check-macro-access
 
 ci:
 	@passed=0; failed=0; \

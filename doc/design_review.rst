@@ -1117,3 +1117,131 @@ findings are answered by that choice as well as by their own fix.
        routed DEF as well.
      - ``make check-floorplan``, ``check-floorplan-final`` and
        ``check-floorplan-faults`` (the flipped log is caught).
+
+
+Release 5.0: macro clock gates
+==============================
+
+The plan to gate each SRAM macro clock pin was reviewed before the final layout,
+by one reviewer who got the requirements, record 024 and the plan (the job's
+targets and the first implementation choices: ``ICGx8DC`` gates inside the SRAM
+wrappers, the enables, the gate placement, the clock tree and the prediction
+method). The reviewer looked for what gating the macro clocks could break.
+Findings R73 to R80 follow in the reviewer's order: one error, four gaps and
+three notes. The reviewer also found no lost or added access in the plan, no
+change in scan shift, under 2 ps of skew from the gate's scaling between SS and
+FF, and no change at the FIFO's pointer crossings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R73
+     - The plan counts 24.0 mW of fixed macro power, with both FIFO macros at
+       the order table's 3 mW, while the requirements give 2 mW per FIFO macro
+       (22.0 mW). Taken as fixed beside a separately counted signal-pin
+       energy, the goal could be 2.0 mW loose.
+     - error
+     - The fixed part is what sign-off adds, the locked limits' 24.0 mW, in
+       both release 4.0's measured figure and the prediction, so the goal is
+       not loosened. The prediction splits each instance's measured power
+       into locked, leakage, clock-pin and signal-pin parts and fails unless
+       they add up to sign-off's macro group. The limits' 3 mW for the FIFO
+       macros is 1 mW per macro above the requirements' static drop figure,
+       which makes the drop check stricter. It is listed as an open item
+       in the README, because the limits are locked.
+     - ``make macro-prediction`` (57.489 mW, equal to sign-off's group), the
+       specification's Macro clock gates.
+   * - R74
+     - A gate left open costs (1 - duty) x 2.42 mW, so the goal's 0.56 mW of
+       room misses an open gate on a pin enabled on more than about 77% of the
+       core cycles, and every FIFO write gate.
+     - gap
+     - The clock report traces each gate's enable and test enable through
+       buffers and inverters on the routed netlist and fails unless they are
+       its macro port's own enable and ``scan_en``.
+     - ``make clock-report`` (14 gates right) and ``clock-report-fault`` (the
+       FIFO write gate's enable on a high tie cell fails).
+   * - R75
+     - Where a gated clock net's activity is not taken from simulation, the
+       timer derives it from the enable's statistics and over-reads by up to
+       0.30 mW per pin.
+     - gap
+     - Sign-off annotates every pin from its gate-level workload run and lists
+       the pins that it could not annotate.
+     - Sign-off power: no pin left unannotated; measured against predicted
+       power per instance in record 025.
+   * - R76
+     - A mutant that forces a gate's enable on changes no port, so the
+       locked bench can never kill it.
+     - gap
+     - Sign-off's own mutant analysis judges such mutants as every other, and
+       a survivor is listed with its reason. The draw and the design stay as
+       they are. A mutant that narrows an enable loses accesses, which the
+       bench and the access check see.
+     - Sign-off mutants and ``make check-mutants``, record 025.
+   * - R77
+     - Skew within 80 ps is the only balance target for the gated branches,
+       so a tree that left every macro pin a gate delay late would pass while
+       the paths out of the macros lose about 40 ps.
+     - gap
+     - The macro clock report gives each macro pin's arrival at SS and FF
+       beside the registers', and the paths out of and into each macro, at
+       the tree stage, after the repair on the global routes and on the
+       routed block. The tree runs through the gates and balances the macro
+       pins with the registers.
+     - ``cts_macro_clocks.rpt``, ``global_route_macro_clocks.rpt`` and the
+       clock report, record 025; sign-off setup and hold.
+   * - R78
+     - FIFO to decode, not the order-table loop, is the tightest macro path
+       in record 024, and the FIFO read gate's enable ``pop`` is combinational.
+     - note
+     - Both were read first at the tree stage and after the repair on the
+       global routes. The FIFO read gates' enables have over 500 ps of setup
+       slack and the paths out of the FIFO macros over 700 ps, so ``pop`` is
+       kept as it is.
+     - ``global_route_macro_clocks.rpt``, record 025.
+   * - R79
+     - The gate's 2.592 um is its width (48 sites on one row), not a height,
+       and with four signal pins it takes padding.
+     - note
+     - Corrected. The padding goes by master before the first placement, so
+       the gates are padded like every cell with four or more signal pins.
+     - Rules report, padding on every listed cell.
+   * - R80
+     - The synthesis margin on ``*.u_icg/ENA`` covers the new gates only if
+       their cell is named ``u_icg``.
+     - note
+     - ``macro_clock_gate`` names its cell ``u_icg``.
+     - Synthesis log, path margins on every gate's enable.
+
+Three faults of the plan were found by a reading of it before the review, and
+were fixed in the plan itself:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Fault
+     - Fix
+     - Covered by
+   * - An ``ICGx1`` driving a 25 fF macro pin gives about 290 ps of transition
+       at SS, against the 60 ps clock-pin limit.
+     - The macro gate is an ``ICGx8DC`` (48 ps at 30 fF), and the tree builder
+       puts a buffer of its own after it.
+     - Clock report, slew at each macro clock pin at the tree stage and on the
+       routed block.
+   * - The RTL freeze read setup at placement, where clocks are ideal and a
+       gate in the clock path shows nothing.
+     - The freeze reads setup on the global routes after the tree stage's
+       repair, with propagated clocks.
+     - ``global_route_summary.rpt`` and the macro clock report, record 025.
+   * - A power goal with a wide allowance would pass a gate left open.
+     - The goal is the prediction plus 0.5 mW, and R74's netlist check covers
+       the pins whose open gate costs less.
+     - Sign-off power goal, ``clock-report-fault``.

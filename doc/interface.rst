@@ -133,7 +133,7 @@ bits are reserved, so they read 0 and ignore writes like the bits around them.
 =========  ==============  ======  ============  ================================================
 Address    Name            Access  Reset         Content
 =========  ==============  ======  ============  ================================================
-0x00       ID              fixed   0x4D43_0449   block type, revision and window size
+0x00       ID              fixed   0x4D43_0549   block type, revision and window size
 0x01       CONTROL         RW      0x0000_0000   checker enable, mode and halt
 0x02       STATUS          RO      0x0000_0000   handshake and core state
 0x03       SCRATCH         RW      0x0000_0000   32 bits for ring tests, no effect on the block
@@ -157,16 +157,16 @@ ID:
 Bits   Name              Access  Reset   Since  Meaning
 =====  ================  ======  ======  =====  ==========================================================
 7:0    window            fixed   0x49           ``WINDOW``, the events that the graph window holds (73)
-11:8   revision          fixed   0x4     2.0    the layout's revision, 4 in release 4.0 and stepped by
+11:8   revision          fixed   0x5     2.0    the layout's revision, 5 in release 5.0 and stepped by
                                                 each later release
 15:12                    fixed   0              read 0, writes ignored
 31:16  block_type        fixed   0x4D43         Marlow-MCC, "MC" in ASCII
 =====  ================  ======  ======  =====  ==========================================================
 
-The table gives release 4.0's values. ``ID`` reads 0x4D43_0049 in releases 1.0
+The table gives release 5.0's values. ``ID`` reads 0x4D43_0049 in releases 1.0
 to 1.2, 0x4D43_0149 in release 2.0, 0x4D43_0249 in release 2.1, 0x4D43_0349
-in release 3.0 and 0x4D43_0449 in release 4.0, so the revision tells the
-releases from 2.0 on apart. Releases
+in release 3.0, 0x4D43_0449 in release 4.0 and 0x4D43_0549 in release 5.0, so
+the revision tells the releases from 2.0 on apart. Releases
 1.0 and 1.1 have no halt, so a host that reads revision 0 writes
 ``CONTROL.halt`` as 1 and reads it back to tell a 1.2 block:
 
@@ -179,6 +179,7 @@ Release    ID            ``CONTROL.halt`` written 1 reads   ``core_halted``     
 2.1        0x4D43_0249   1                                  present             at any spacing
 3.0        0x4D43_0349   1                                  present             at any spacing
 4.0        0x4D43_0449   1                                  present             at any spacing
+5.0        0x4D43_0549   1                                  present             at any spacing
 =========  ============  =================================  ==================  =======================
 
 CONTROL:

@@ -17,6 +17,7 @@ MACRO_DUTY_TABLE = $(MACRO_DUTY_WORK)/duty.tsv
 
 # Release 4.0's sign-off power results, from a power run of the sign-off in release 4.0's own tree, which
 # make release40-def builds
+RELEASE40_DIR ?= build/release-4.0
 RELEASE40_SIGNOFF ?= $(RELEASE40_DIR)/power
 RELEASE40_SPARES := 538
 GATE_LIBERTY ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
