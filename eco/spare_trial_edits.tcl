@@ -24,13 +24,16 @@ foreach load [lrange $candidates 0 [expr {[llength $candidates] / 2 - 1}]] {
   move_pin {*}$load [pin_net $clone QN]
 }
 
-# One of the clone's loads through two spare inverters, so that the trial also has used spare gates
+# One of the clone's loads through a spare inverter and a spare NAND2 with both inputs joined, so that the
+# trial also has used spare gates. An inverter whose only input goes back on its tie net is a legal
+# constant, so the bad copy of a tied input needs the gate with two inputs.
 set clone_net [pin_net $clone QN]
 set first [free_spare INVx1 $clone]
 untie $first A $clone_net
 reconnect $first Y [new_net trial_inverted]
-set second [free_spare INVx1 $first]
+set second [free_spare NAND2xp5 $first]
 untie $second A trial_inverted
+untie $second B trial_inverted
 reconnect $second Y [new_net trial_restored]
 set load [lindex [nearest_first [loads $clone_net] $second] 0]
 if {[lindex $load 0] eq $first} {

@@ -84,24 +84,34 @@ switch $::env(FAULT) {
     puts "Fault: groups spare_[join $doomed {, spare_}] removed, $removed cells, [expr {[llength $groups] - [llength $doomed]}] groups left"
   }
   used_input_tied {
-    # The first used spare gate gets its first taken input put back on its group's tie net, while its
-    # output still drives the fix.
+    # The first used spare gate with two or more taken inputs gets its first taken input put back on its
+    # group's tie net, while its output still drives the fix. A gate with one taken input would then be a
+    # legal constant.
     set names {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
       set type [[$inst getMaster] getType]
-      if {[regexp {^spare_\d\d_} $name] && ![string match SDF* [[$inst getMaster] getName]]
+      if {[regexp {^spare_(\d\d)_} $name -> group] && ![string match SDF* [[$inst getMaster] getName]]
           && $type ni {CORE_TIEHIGH CORE_TIELOW}} {
+        set taken 0
+        set driving 0
         foreach iterm [$inst getITerms] {
-          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend names $name
+          set net [$iterm getNet]
+          if {[$iterm isInputSignal] && $net ne "NULL" && [$net getName] ne "spare_${group}_tie"} {
+            incr taken
           }
+          if {[$iterm isOutputSignal] && $net ne "NULL"} {
+            set driving 1
+          }
+        }
+        if {$driving && $taken >= 2} {
+          lappend names $name
         }
       }
     }
     set names [lsort $names]
     if {[llength $names] == 0} {
-      error "no used spare gate in $::env(FAULT_DEF)"
+      error "no used spare gate with two taken inputs in $::env(FAULT_DEF)"
     }
     set inst [$block findInst [lindex $names 0]]
     regexp {^spare_(\d\d)_} [$inst getName] -> group
