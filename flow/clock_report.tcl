@@ -50,6 +50,15 @@ foreach port [get_ports {trace_* viol_* ring_in_* ring_out_*}] {
 
 foreach clock {clk_core clk_trace clk_ring} {
   set sinks [all_registers -clock $clock -edge_triggered -clock_pins]
+
+  # The timer counts a macro clock pin as a register's only where it launches a path, so the register
+  # files' write clocks are added by hand, each to the clock that reaches it
+  set names [lmap pin $sinks {get_full_name $pin}]
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "is_clock"] {
+    if {[get_full_name $pin] ni $names && ![catch {arrival $pin $clock slow}]} {
+      lappend sinks $pin
+    }
+  }
   set macro_sinks 0
   foreach pin $sinks {
     if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
