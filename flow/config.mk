@@ -18,7 +18,11 @@ SIGNOFF_OUT = build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 # The stock platform also bars the fractional-drive cells (*xp*, *x1p*). We measured the block both ways
 # (record 012): without the bar every pin still had an access point and routing closed clean, while the
 # bar cost 8.5% of the cell area and 59 ps of setup slack, so they are allowed here.
-export DONT_USE_CELLS = DFFHQx4_* SDF* ICG* DFFL* DHL* DLL*
+# FAx1 is kept out as well: the kit's Liberty times its SN output from its own CON output too, which the
+# flat timer drops and the Liberty view's writer does not take as flat timing does, so one FAx1 on
+# trace_valid's path to the FIFO's full flag made release 5.0's slow view read that port 10.8 ps better
+# than flat timing (record 025).
+export DONT_USE_CELLS = DFFHQx4_* SDF* ICG* DFFL* DHL* DLL* FAx1*
 
 # Floorplan
 export CORE_UTILIZATION = 56
