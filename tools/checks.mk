@@ -96,7 +96,7 @@ check-xprop-gates: $(XPROP_NETLIST) $(CHECKS_DIR)/cells.v scripts/xprop_tb.sv $(
 MUTANT_PROOFS := \
   106_cfg_capture:ring_core_side:clk_core:core_reset:equivalent:rtl/sync_cell.sv,rtl/clock_gate.sv,rtl/ring_core_side.sv \
   fault_cfg_capture:ring_core_side:clk_core:core_reset:different:rtl/sync_cell.sv,rtl/clock_gate.sv,rtl/ring_core_side.sv \
-  10_log_write_enable:violation_log:clk:reset:equivalent:rtl/models/fakeram_256x64.sv,rtl/clock_gate.sv,rtl/sram_256x64.sv,rtl/violation_log.sv \
+  10_log_write_enable:violation_log:clk:reset:equivalent:rtl/models/fakeram_256x64.sv,rtl/clock_gate.sv,rtl/macro_clock_gate.sv,rtl/sram_256x64.sv,rtl/violation_log.sv \
   9_request_reset:ring_node:clk_ring,clk_core:ring_reset,core_reset:different:rtl/sync_cell.sv,rtl/clock_gate.sv,rtl/ring_core_side.sv,rtl/revision_tie.sv,rtl/ring_node.sv
 
 .PHONY: check-mutants
