@@ -16,6 +16,65 @@ behaviour seen at the ports are specified in *Marlow-MCC Interface*, and the
 checking rules, clocking and resets in *Marlow-MCC Specification*.
 
 
+Changes in release 5.0
+======================
+
+Release 5.0 gates each SRAM macro clock pin by the access that needs it, with release 4.0's function,
+outline and pin places. Every mask changes, but the die, every pin shape and the supply straps and pins
+are release 4.0's, so the chip's floorplan and top-level routes stay as they are. Sign-off's frozen check
+compares the pins and the outline with release 4.0's routed DEF, and the grid comparison its special
+wiring line for line.
+
+==========================  ==============================================================
+Item                        Change in release 5.0
+==========================  ==============================================================
+Masks                       all layers, base layers included
+Outline and pins            unchanged from release 4.0
+Power grid                  unchanged from release 4.0
+Macro clock gates           each of the 14 macro clock pins behind its own ``ICGx8DC``,
+                            enabled by its port's access and forced on by ``scan_en``,
+                            so in ``shift`` the macros see every edge as before
+Power, workload run         51.41 mW (release 4.0: 68.79 mW). Clock network 3.96 mW,
+                            registers 5.53 mW, logic 1.79 mW, macros 40.13 mW, of which
+                            24.0 mW are the locked per-instance powers
+Static IR drop              1.73% (release 4.0: 2.31%)
+Ring registers              ``ID`` reads 0x4D43_0549, revision 5. The registers and their
+                            behaviour are release 4.0's, see *Marlow-MCC Interface*.
+Netlist                     new layout: 49,487 placed cells, 538 of them spares (50
+                            groups and the four revision twins), none used
+Timing views                rebuilt (Liberty, netlist, SPEF, SDC). The port budgets and
+                            constraints are unchanged.
+Scan chains                 the same eight chains on the same ports and clocks, stitched
+                            anew, so their order and last flops change and the test
+                            patterns must be generated again for 5.0 from
+                            ``marlow_mcc_scan_chains.txt``. No pattern generator is
+                            installed where the block was built, so none were made.
+LEF                         the same size and pins, new obstructions
+Reserved M7 tracks          as in release 4.0: the die is 475.45 periods wide, so the
+                            block's west edge must sit on a period of the chip's pattern,
+                            with the block unmirrored
+==========================  ==============================================================
+
+Power by macro in the workload run, in mW (sign-off's instance power with the locked part):
+
+===================  ===========  ===========
+Macro                Release 4.0  Release 5.0
+===================  ===========  ===========
+Order table way 0    7.981        5.333
+Order table way 1    7.974        4.667
+Order table way 2    7.974        4.667
+Order table way 3    7.974        4.667
+Store table          7.561        6.672
+FIFO low half        7.239        6.500
+FIFO high half       7.238        6.499
+Violation log        3.548        1.129
+Total                57.489       40.134
+===================  ===========  ===========
+
+These figures rest on the kit's SRAM models, which charge the same clock-pin energy on every edge, enabled
+or not, and have a typical view only. With a compiled SRAM most of the saving would already be in the
+macro, and the gates would save about 0.1 mW in this workload.
+
 Changes in release 4.0
 ======================
 

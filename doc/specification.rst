@@ -1712,9 +1712,9 @@ The tree runs through every clock gate to the registers behind it, so from
 release 5.0 each macro pin is a sink behind its own gate, like a register group
 behind its gate. The tree builder puts a buffer of its own after each gate,
 which then drives the macro pin alone, and balances the gate's delay and that
-buffer into the macro's branch. On the first 5.0 layout after the repair on the
-global routes, the macro pins' late arrival at SS is 262 to 280 ps and their
-slew at most 28 ps, against 279 ps as the latest register.
+buffer into the macro's branch. On release 5.0's layout after the repair on the
+global routes, the core clock's macro pins arrive at SS 265 to 273 ps late, and
+no macro clock pin slews more than 29 ps.
 
 The farthest sink is about 280 um of wire from the root. At the slow corner,
 with 40 ps input slew:
@@ -1828,17 +1828,22 @@ Repair margin after the tree and global route   85           12
 Margin of the repair on the routed block        81           10
 ==============================================  ===========  ===========
 
-The gaps are the largest of the three layouts:
+The gaps are the largest of the first three layouts:
 
-===========================================  ==========  ==========  ==========
-Sign-off minus flow (ps)                     2.0         3.0         4.0
-===========================================  ==========  ==========  ==========
-Setup, near-critical, lowest                 +0.8        +4.3        +6.7
-Setup, all endpoints, lowest 1%              -0.5        not taken   +0.1
-Hold, near-critical, lowest                  -3.6        -3.4        -4.9
-Hold, all endpoints, lowest 1%               -4.0        not taken   -4.4
-Hold lost in routing after the last repair   2.6         not taken   1.5
-===========================================  ==========  ==========  ==========
+===========================================  ==========  ==========  ==========  ==========
+Sign-off minus flow (ps)                     2.0         3.0         4.0         5.0
+===========================================  ==========  ==========  ==========  ==========
+Setup, near-critical, lowest                 +0.8        +4.3        +6.7        +1.4
+Setup, all endpoints, lowest 1%              -0.5        not taken   +0.1        +0.1
+Hold, near-critical, lowest                  -3.6        -3.4        -4.9        -4.2
+Hold, all endpoints, lowest 1%               -4.0        not taken   -4.4        -4.6
+Hold lost in routing after the last repair   2.6         not taken   1.5         not taken
+===========================================  ==========  ==========  ==========  ==========
+
+Release 5.0's lowest 1% of hold endpoints reads 0.2 ps more than the 4.4 ps
+of the table above, so its 12 ps hold margin is that much short of the
+budget. Its sign-off hold is +10.0 ps, and the next layout repairs hold to
+13 ps.
 
 Near-critical means within 200 ps of setup or 30 ps of hold in the flow.
 Sign-off read every near-critical setup endpoint better than the flow on all

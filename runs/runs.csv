@@ -54,3 +54,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 024-f2-pins-moved,74abb36,final,107.5,0,11.5,0,0,,
 024-p81-tight-matrix,74abb36,final,104.1,0,11.7,0,0,,
 024-f3-tight-matrix,62f5312,signoff,124.3,0,9.4,0,0,7884.3,49453
+025-gates-first-layout,da7ebca,signoff,123.8,0,9.6,0,0,7904.3,49487
+025-vt-floor-110,1ac705b,final,132.0,0,11.4,0,0,,
+025-no-vt-recovery,1ac705b,final,137.8,0,11.6,0,0,,
+025-no-fax1,5406b1f,final,125.5,0,10.6,0,0,,

@@ -53,20 +53,20 @@ marlow_mcc_compact,bench_halt_resume_ready_ns,43.2
 marlow_mcc_compact,bench_head_to_record_cycles,8
 marlow_mcc_compact,bench_workload_end_ns,32662
 marlow_mcc_compact,bench_workload_start_ns,13459.1
-marlow_mcc_compact,cell_area_um2,7884.31
+marlow_mcc_compact,cell_area_um2,7890.32
 marlow_mcc_compact,core_area_um2,21434
 marlow_mcc_compact,die_area_um2,22084.2
-marlow_mcc_compact,excepted_endpoints,1496
+marlow_mcc_compact,excepted_endpoints,1492
 marlow_mcc_compact,exceptions,14
-marlow_mcc_compact,hold_slack_ns,0.00942
+marlow_mcc_compact,hold_slack_ns,0.010017
 marlow_mcc_compact,max_delays_ns,1
 marlow_mcc_compact,period_ns,1.111
-marlow_mcc_compact,placed_cells_without_spares,48915
-marlow_mcc_compact,power_mw,68.7898
-marlow_mcc_compact,setup_slack_ns,0.124259
-marlow_mcc_compact,synth_cells,41118
-marlow_mcc_compact,timed_endpoints,50784
-marlow_mcc_compact,wire_length_um,383968
+marlow_mcc_compact,placed_cells_without_spares,48947
+marlow_mcc_compact,power_mw,51.3435
+marlow_mcc_compact,setup_slack_ns,0.14338
+marlow_mcc_compact,synth_cells,41285
+marlow_mcc_compact,timed_endpoints,50814
+marlow_mcc_compact,wire_length_um,368543
 marlow_mcc_metal1,bench_cycles,30491
 marlow_mcc_metal1,bench_events_per_cycle,1
 marlow_mcc_metal1,bench_halt_drain_fewest,0
