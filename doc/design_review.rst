@@ -1202,7 +1202,7 @@ FF, and no change at the FIFO's pointer crossings.
        in record 024, and the FIFO read gate's enable ``pop`` is combinational.
      - note
      - Both were read first at the tree stage and after the repair on the
-       global routes. The FIFO read gates' enables have over 500 ps of setup
+       global routes. The FIFO read gates' enables have over 460 ps of setup
        slack and the paths out of the FIFO macros over 700 ps, so ``pop`` is
        kept as it is.
      - ``global_route_macro_clocks.rpt``, record 025.

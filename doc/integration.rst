@@ -34,13 +34,13 @@ Power grid                  unchanged from release 4.0
 Macro clock gates           each of the 14 macro clock pins behind its own ``ICGx8DC``,
                             enabled by its port's access and forced on by ``scan_en``,
                             so in ``shift`` the macros see every edge as before
-Power, workload run         51.41 mW (release 4.0: 68.79 mW). Clock network 3.96 mW,
-                            registers 5.53 mW, logic 1.79 mW, macros 40.13 mW, of which
+Power, workload run         51.34 mW (release 4.0: 68.79 mW). Clock network 3.91 mW,
+                            registers 5.53 mW, logic 1.78 mW, macros 40.13 mW, of which
                             24.0 mW are the locked per-instance powers
 Static IR drop              1.73% (release 4.0: 2.31%)
 Ring registers              ``ID`` reads 0x4D43_0549, revision 5. The registers and their
                             behaviour are release 4.0's, see *Marlow-MCC Interface*.
-Netlist                     new layout: 49,487 placed cells, 538 of them spares (50
+Netlist                     new layout: 49,485 placed cells, 538 of them spares (50
                             groups and the four revision twins), none used
 Timing views                rebuilt (Liberty, netlist, SPEF, SDC). The port budgets and
                             constraints are unchanged.
@@ -60,15 +60,15 @@ Power by macro in the workload run, in mW (sign-off's instance power with the lo
 ===================  ===========  ===========
 Macro                Release 4.0  Release 5.0
 ===================  ===========  ===========
-Order table way 0    7.981        5.333
+Order table way 0    7.981        5.332
 Order table way 1    7.974        4.667
 Order table way 2    7.974        4.667
 Order table way 3    7.974        4.667
-Store table          7.561        6.672
-FIFO low half        7.239        6.500
+Store table          7.561        6.671
+FIFO low half        7.239        6.501
 FIFO high half       7.238        6.499
 Violation log        3.548        1.129
-Total                57.489       40.134
+Total                57.489       40.133
 ===================  ===========  ===========
 
 These figures rest on the kit's SRAM models, which charge the same clock-pin energy on every edge, enabled

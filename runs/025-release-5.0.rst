@@ -69,24 +69,24 @@ the repair on the global routes and on the routed block:
 ==============================  =================  =================  ================
 Figure, over the 14 pins        Tree stage         Global routes      Routed
 ==============================  =================  =================  ================
-Slew at the macro pin           22.5 to 38.5 ps    22.7 to 28.8 ps    ROUTEDSLEW
-Late arrival, SS (core)         266 to 275 ps      265 to 273 ps      ROUTEDLATE
-Gate enable setup, SS           +420.9 ps          +440.4 ps          ROUTEDEN
-Paths out of the macros, SS     +367.3 ps          +310.4 ps          ROUTEDOUT
-Hold into the macros, FF        +19.7 ps           +18.4 ps           ROUTEDIN
+Slew at the macro pin           22.5 to 38.5 ps    22.7 to 28.8 ps    22.0 to 30.9 ps
+Late arrival, SS (core)         266 to 275 ps      265 to 273 ps      261 to 266 ps
+Gate enable setup, SS           +420.9 ps          +440.4 ps          +463.5 ps
+Paths out of the macros, SS     +367.3 ps          +310.4 ps          +313.0 ps
+Hold into the macros, FF        +19.7 ps           +18.4 ps           +15.5 ps
 ==============================  =================  =================  ================
 
-The figures are of the released layout. The worst gate enable is the log's (``log_read || log_write``)
-and the tightest path out of a macro an order-table read. The FIFO read gates' enable ``pop``, the only
-one with logic after its registers, keeps over 500 ps, and the paths out of the FIFO macros over 700 ps,
+The figures are of the released layout. On the routed block the worst gate enable is the log's (``log_read ||
+log_write``) and the tightest path out of a macro an order-table read. The FIFO read gates' enable ``pop``, the only
+one with logic after its registers, keeps over 460 ps, and the paths out of the FIFO macros over 700 ps,
 so no enable had to be computed a cycle early. The RTL was frozen at the feasibility gate: setup at SS on
 the global routes before their repair was +86.1 ps on the first layout with the gates in (release 4.0:
 +57.2 ps), and +93.1 ps on the released one.
 
 The clock report now counts every macro pin (12 on ``clk_core``, 2 on ``clk_trace``). Before, the timer
 listed only the macro pins that launch a path, so the register files' write clocks were missing. On the
-routed block ``clk_core`` has 287.8 ps of insertion at SS and 29.0 ps of skew, and no clock pin slews more
-than 37.0 ps.
+routed block ``clk_core`` has 273.7 ps of insertion at SS and 28.5 ps of skew by the clock report, and no
+clock pin slews more than 37.8 ps.
 
 Checks added
 ------------
@@ -180,10 +180,10 @@ Hold, FF, both modes           +9.4 ps           +10.0 ps
 Setup, shift, SS               +431.7 ps         +440.6 ps
 IR drop                        2.31%             1.73%
 Core clock skew                22.9 ps           27.5 ps
-Insertion, SS and FF           275.9, 168.4 ps   INSERTION
+Insertion, SS and FF           275.9, 168.4 ps   273.7, 165.9 ps
 SLVT, routed                   0.6%              1.1%
-Clock trunks on M6 and M7      97.2%             TRUNKS
-Spares, farthest cell          538 in 50, 15.8   SPARES
+Clock trunks on M6 and M7      97.2%             97.0%
+Spares, farthest cell          538 in 50, 15.8   538 in 50, 17.4
 Mutants                        28/30, 18/20      28/30, 18/20
 =============================  ================  ================
 
