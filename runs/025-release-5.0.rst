@@ -218,3 +218,23 @@ order-table loop, with the gates in its macros' clock paths, is at +175.8 ps. Si
 106. Survivor 24 is release 4.0's survivor 23 (the slot-44 gate of the edge builder) under a new number,
 and no mutant of this draw hits a macro gate's enable. The power goal is met with 0.76 mW to
 spare, so no target moved and ``signoff/pending`` lists no target.
+
+Own scripts on release 5.0 in the working checkout's ``make signoff`` (``sign-off and own scripts:
+passed``): the floorplan and scan targets on the placed and the routed DEF, scan shift through all eight
+chains, the four-state reset runs, every bench run in four states, the start, minimum-length and
+power-order runs, the resume case, the rules report and its bad copy, the clock report and its bad copy,
+the spare report and its four bad copies, the ECO stage's fault check, the read-back of every hand-off
+view with its five bad copies, the grid comparison against release 4.0 and its bad copy, and the macro
+access check. Outside it: ``make check-mutants`` (all four proofs as expected, the refused mutation's first
+difference on ``cfg_restart``), the slot-gate proof by hand (no answer after 1,355 s, not a pass), ``make
+check-sequence-wrap`` (passed, survivor 90 caught, 86 minutes) and ``make model`` (four runs, no error).
+Not run: test patterns, since no pattern generator is installed.
+
+Release run
+-----------
+
+A fresh clone of c15c950 beside the project folder ran ``make release`` with only PATH set and an empty
+HOME (05:50 to 06:43, exit 0): release 4.0's routed DEF rebuilt from becf9a8 byte for byte, release 5.0's
+routed DEF MD5 8bda63c1 as in the working checkout, ``SIGNOFF PASS marlow_mcc_compact: 31 passed`` under
+the release bars with the lock and the record compared, and ``sign-off and own scripts: passed``. A
+second fresh clone of c15c950 passed ``.ci/run`` with only PATH set (ci: 8 passed, 0 failed, 715 s).

@@ -9,14 +9,137 @@ flat level, `marlow_mcc`, on ASAP7 at 900 MHz, with eight SRAM macros, and is pl
 
 <img src="doc/layout.png" width="240" alt="Routed layout of marlow_mcc">
 
-The picture is release 4.0, drawn from its GDS by `make picture`: the eight macros as outlines over the
+The picture is release 5.0, drawn from its GDS by `make picture`: the eight macros as outlines over the
 dimmed routing (the store table on the west edge, the FIFO and order-table register files beside it, the
-log on the east edge), the reach matrix held as an array in the south, and a red spot for each of the 50
-spare groups.
+log on the east edge), the reach matrix held as an array in the south, a red spot for each of the 50
+spare groups and a green spot for each of the 14 macro clock gates.
+
+## Release 5.0
+
+Release 5.0 gates each of the block's fourteen SRAM macro clock pins by the access that needs it, in
+release 4.0's slot. Its function, outline, pin places and power grid are release 4.0's, every mask is
+new, and `ID` reads 0x4D43_0549 (revision 5). In the kit's SRAM models a macro clock pin costs the same
+energy on every edge, enabled or not, so release 4.0's macros took 57.49 of its 68.79 mW in the workload
+run. Each macro clock pin now has its own `ICGx8DC` inside its SRAM wrapper (specification, Macro clock
+gates):
+
+- the order table's write ports by their way's write and its read ports by the lookup, the store table
+  and the log by their accesses, and the FIFO's write ports on `clk_trace` by the staged write and its
+  read ports by the pop;
+- `scan_en` forces every gate on, so in shift mode the macros see every edge as before;
+- the macros' own enables stay connected, so every access of release 4.0 happens at the same edge, which
+  `make check-macro-access` holds every bench run to;
+- the clock tree runs through the gates and balances the macro pins with the registers, and the clock
+  report checks every gate's enable on the routed netlist.
+
+The power was predicted from release 4.0's figures and the duty that the workload gives each pin (`make
+macro-duty macro-prediction`): 40.14 mW of macros instead of 57.49, and a goal of at most 52.1 mW.
+Release 5.0 measures 51.34 mW, and its macros 40.13 mW, within 0.01 mW of the prediction on every
+instance. The figures rest on the kit's models: a compiled SRAM gates its own arrays by its enable, and
+the gates would save it about 0.1 mW in this workload.
+
+Two flow changes came with it. SLVT cells go back to LVT after the repair on the global routes only where
+their paths keep 110 ps of setup, so the recovery no longer spends setup down to the repair margin. `FAx1` is kept
+out of synthesis, because the kit times its sum output from its own carry output too, which made the
+slow Liberty view read `trace_valid` 10.8 ps better than flat timing (record 025).
+
+`make signoff` signs off HEAD's block under `signoff/marlow_mcc_compact.toml` with release 4.0's routed
+DEF, which `make release40-def` rebuilds from becf9a8 byte for byte (MD5 dade2925), as the start of its
+frozen pins and outline and of the grid comparison.
+
+Release 5.0 is commit c15c950 (record 025; later commits change only documents). A fresh clone of it
+beside the project folder ran `make release` with only PATH set and an empty HOME, and exited 0 in 53
+minutes: release 4.0's routed DEF rebuilt from its commit byte for byte (MD5 dade2925), release 5.0
+built from RTL to GDS (routed DEF MD5 8bda63c1, the same as in the working checkout), SIGNOFF PASS
+marlow_mcc_compact under the release bars (31 passed, the lock and the record compared), and every own
+script passed (`sign-off and own scripts: passed`). A second fresh clone passed the landing check,
+`.ci/run` with only PATH set (ci: 8 passed, 0 failed, 715 s). The synthesis, layout, simulation and
+equivalence tools and the steps they run are listed in `tools/README.rst`.
+
+## Targets of release 5.0
+
+The release 5.0 column is the sign-off of record 025 (routed DEF MD5 8bda63c1, `make signoff` with
+`--record` in the working checkout at 5406b1f); the release 4.0 column is record 024 at becf9a8. The
+power goal is the prediction of the specification's Macro clock gates plus 0.5 mW; the other goals are
+release 4.0's, each with its derivation in `signoff/marlow_mcc_compact.toml`.
+
+| Target | Required | Release 4.0 | Release 5.0 | Source |
+|---|---|---|---|---|
+| Die area | at most 22,300 um2 | 22,084 um2 | 22,084 um2 | sign-off limits |
+| Outline and pins | release 4.0's (5.0) | new, 3.0's edges and order | release 4.0's | sign-off frozen |
+| Placed cells without spares | at most 50,800 | 48,915 (538 spares) | 48,947 (538 spares) | sign-off goals |
+| Wire, spares included | at most 410,000 um | 383,968 um | 368,543 um | sign-off goals |
+| Power, workload run | at most 52.1 mW (5.0), 69.3 mW (4.0) | 68.79 mW | 51.34 mW | sign-off goals |
+| Macro power | predicted 40.14 mW | 57.49 mW | 40.13 mW | sign-off power |
+| Setup, functional, SS | at least +80 ps | +124.3 ps | +143.4 ps | sign-off goals |
+| Hold, FF, both modes | at least +5 ps | +9.4 ps | +10.0 ps | sign-off goals |
+| Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | met | met | sign-off slack |
+| Trace and ring clocks | 625 MHz, 100 MHz | met in both modes | met in both modes | sign-off slack |
+| Scan shift mode | 100 MHz on every clock | +431.7 ps, +9.4 ps | +440.6 ps, +10.0 ps | sign-off slack |
+| Throughput | 1 event per core cycle | 1.000 | 1.000 | testbench `workload` |
+| FIFO head to violation record | at most 11 core cycles | 8 | 8 | testbench `workload` |
+| Core clock insertion delay | at most 350 ps | 275.9 ps (SS), 168.4 ps (FF) | 273.7 ps (SS), 165.9 ps (FF) | clock report |
+| Core clock skew | within 80 ps | 22.9 ps | 27.5 ps | sign-off clocks |
+| Slew at macro clock pins | at most 60 ps | not reported | 30.9 ps at worst | clock report |
+| Macro accesses | release 4.0's, none added or lost | all clocked | 0 added, 0 lost in 12 runs | `make check-macro-access` |
+| SLVT share | at most 28% of cells | 0.6% routed | 1.1% routed | floorplan check |
+| Spare cells | about 538 in 50 groups, a group within 20 um | 538 in 50 groups, 15.8 um | 538 in 50 groups, 17.4 um | `make spare-report` |
+| Static IR drop | 3% per rail | 2.31% | 1.73% | sign-off ir |
+| Power grid | release 4.0's (5.0) | new | equal | `make grid-compare` |
+| Clock trunks on M6 and M7 | at least 90% | 97.2% | 97.0% | rules report |
+| Padding on 4+ signal-pin cells | every listed cell | 33,410 of 33,410 | 33,251 of 33,251 | rules report |
+| Reserved M7 tracks | no block shape | none | none | rules report |
+| Global-route overflow | none | none, tightest cell 99% | none, tightest cell 95% | routing stage's report |
+| Coverage | 90% lines and branches | 100%, 100% | 100%, 100% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
+
+Power by group against release 4.0 (sign-off, workload run): clock network 3.91 mW (3.97), registers
+5.53 mW (5.53), combinational logic 1.78 mW (1.80), macros 40.13 mW (57.49).
+
+## What is closed and what is open
+
+Closed for release 5.0: SIGNOFF PASS marlow_mcc_compact with `--record` in the working checkout (30
+passed, the lock compared, pins and outline frozen against release 4.0's routed DEF rebuilt from its
+commit), the power goal of the prediction met (51.34 against 52.1 mW, macros within 0.01 mW of the
+prediction on every instance), every other target of release 4.0 met, and every own script on release
+5.0's database: the floorplan and scan targets on the placed and routed DEF, scan shift through all eight
+chains, the four-state reset runs, every testbench run in four states, the start, minimum-length and
+power-order runs, the resume case, the macro access check, the rules, clock and spare reports with their
+bad copies, the grid comparison against release 4.0 with its bad copy, the ECO stage's fault check and
+the read-back of every hand-off view with its bad copies. The open items of release 4.0 that this job
+took are closed (record 025): the grid comparison is back in the sign-off, the SLVT recovery keeps a
+floor and no longer sets the worst slack, `make check-mutants` ran on release 5.0's RTL and its proof log
+shows `cfg_restart`, `make check-sequence-wrap` passed (survivor 90 caught over 2^30+16 records), and
+`make model` passed (four runs, no error). The review of the macro clock gates (R73 to R80 in
+`doc/design_review.rst`) found one error and four gaps, each answered with its covering check.
+`signoff/pending` is empty.
+
+Open:
+- Test patterns must be generated again for release 5.0 from the hand-off's chain list
+  (`marlow_mcc_scan_chains.txt`). No pattern generator is installed on the machine that built it, so
+  release 5.0 is handed off without patterns.
+- The reserved M7 tracks need the block's west edge on a period of the chip's pattern, since the die is
+  475.45 periods wide; the outline is frozen, so this stays with the chip's floorplan (integration notes).
+- The locked limits take both FIFO macros at the order table's 3 mW for the static drop, where the
+  requirements give 2 mW each. That makes the drop check stricter, and sign-off adds the same 24.0 mW to
+  every release's power figure, so no goal is loosened by it, but the limit does not state the
+  requirements' figure (review R73).
+- The Liberty views come from the router's timer and flat timing from OpenROAD's. Where the two read a
+  cell's arcs differently (a tie cell in release 3.0, `FAx1` in release 5.0's first layout) a port can
+  read better in a view than flat; the read-back catches it, and `FAx1` is now kept out.
+- Survivor 24 of the sign-off draw (release 4.0's survivor 23, the slot-44 gate) is neither caught nor
+  proved; its proof by hand ended again without an answer (1,355 s).
+- Why synthesis gives the matrix logic about 1,200 more SLVT cells than in release 2.0 was not found; the
+  recovery takes them back to LVT where their paths keep 110 ps.
+- The hold repair margin of 12 ps is 0.2 ps short of the margin budget on release 5.0's layout (the
+  lowest 1% of hold endpoints reads 4.6 ps worse in sign-off than in the flow, against 4.4 ps); sign-off's
+  hold is +10.0 ps, and the next layout should repair hold to 13 ps.
+- The macro gates' own power was predicted at 0.108 mW and measures 0.039 mW, because the tree builder's
+  buffer after each gate drives the macro pin; that buffer's power is in the clock network's figure.
 
 ## Release 4.0
 
-Release 4.0 is the next all-layer base, in the chip's smaller slot: the same 2:3 shape at 56% starting
+Release 4.0 was the next all-layer base, in the chip's smaller slot: the same 2:3 shape at 56% starting
 utilization instead of 48%, a die of 121.716 by 181.440 um (22,084 um2, 14% less than release 3.0's
 25,743). Its function is release 3.0's, and `ID` reads 0x4D43_0449 (revision 4). Every pin keeps release
 3.0's edge and its order along that edge. The floorplan is designed again for the new outline (record
@@ -31,11 +154,9 @@ utilization instead of 48%, a die of 121.716 by 181.440 um (22,084 um2, 14% less
 - SLVT cells that no path needs go back to LVT after the repair on the global routes, so the routed
   block has 301 SLVT cells (0.6%).
 
-`make signoff` signs off HEAD's block under `signoff/marlow_mcc_compact.toml`, which includes the locked
-limits of the compact slot. Its frozen pin order is compared with release 3.0's routed DEF, which `make
-release30-def` rebuilds from af490a5 byte for byte (MD5 ba8ad020), as `make release12-def`,
-`release20-def` and `release21-def` rebuild the earlier releases. Release 3.0's own sign-off stays on its
-record (023).
+Its sign-off froze the pin order against release 3.0's routed DEF, which `make release30-def` rebuilds
+from af490a5 byte for byte (MD5 ba8ad020), as `make release12-def`, `release20-def` and `release21-def`
+rebuild the earlier releases.
 
 Release 4.0 is commit becf9a8 (record 024; later commits change only documents). A fresh clone of it
 beside the project folder ran `make release` with only PATH set and an empty HOME, and exited 0 in 59
@@ -44,44 +165,6 @@ from RTL to GDS (routed DEF MD5 dade2925, the same as in the working checkout), 
 marlow_mcc_compact under the release bars (31 passed, the lock and the record compared), and every own
 script passed (`sign-off and own scripts: passed`). A second fresh clone passed the landing check,
 `.ci/run` with only PATH set (ci: 7 passed, 0 failed, 641 s).
-
-## Targets of release 4.0
-
-The release 4.0 column is the sign-off of record 024 (routed DEF MD5 dade2925, `make signoff` with `--record` in the working checkout at 05d1dd3); the release
-3.0 column is record 023 at af490a5. The first six rows are goals of `signoff/marlow_mcc_compact.toml`
-with their derivations; the die is a locked limit.
-
-| Target | Required | Release 3.0 | Release 4.0 | Source |
-|---|---|---|---|---|
-| Die area | at most 22,300 um2 (4.0), 26,500 um2 (3.0) | 25,743 um2 | 22,084 um2 | sign-off limits |
-| Placed cells without spares | at most 50,800 | 48,869 (546 spares) | 48,915 (538 spares) | sign-off goals |
-| Wire, spares included | at most 410,000 um | 389,316 um | 383,968 um | sign-off goals |
-| Power, workload run | at most 69.3 mW | 68.97 mW | 68.79 mW | sign-off goals |
-| Setup, functional, SS | at least +80 ps | +152.4 ps | +124.3 ps | sign-off goals |
-| Hold, FF, both modes | at least +5 ps | +13.3 ps | +9.4 ps | sign-off goals |
-| Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | met | met | sign-off slack |
-| Trace and ring clocks | 625 MHz, 100 MHz | met in both modes | met in both modes | sign-off slack |
-| Scan shift mode | 100 MHz on every clock | +472.5 ps, +13.3 ps | +431.7 ps, +9.4 ps | sign-off slack |
-| Throughput | 1 event per core cycle | 1.000 | 1.000 | testbench `workload` |
-| FIFO head to violation record | at most 11 core cycles | 8 | 8 | testbench `workload` |
-| Core clock insertion delay | at most 350 ps | 283.1 ps (SS), 171.4 ps (FF) | 275.9 ps (SS), 168.4 ps (FF) | clock report |
-| Core clock skew | within 80 ps | 18.1 ps | 22.9 ps | sign-off clocks |
-| SLVT share | at most 28% of cells | 13.4% placed, 4.6% routed | 13.3% placed, 0.6% routed | floorplan check |
-| Outline | about 2:3, long side vertical | 1.501 | 1.500 | floorplan check |
-| Pins and pin order | 3.0's edges and order (4.0) | those of 1.2 | 3.0's edges and order | sign-off frozen |
-| Spare cells | about 538 in 50 groups, a group within 20 um | 546 in 51 groups | 538 in 50 groups, 15.8 um | `make spare-report` |
-| Static IR drop | 3% per rail | 2.31% | 2.31% | sign-off ir |
-| Clock trunks on M6 and M7 | at least 90% | 97.5% | 97.2% | rules report |
-| Padding on 4+ signal-pin cells | every listed cell | 33,457 of 33,457 | 33,410 of 33,410 | rules report |
-| Reserved M7 tracks | no block shape | none | none | rules report |
-| Global-route overflow | none | none | none, tightest cell 99% | routing stage's report |
-| Coverage | 90% lines and branches | 100%, 100% | 100%, 100% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
-
-Power by group against release 3.0 (sign-off, workload run): clock network 3.97 mW (4.12), registers
-5.53 mW (5.53), combinational logic 1.80 mW (1.83), macros 57.49 mW (57.49).
-
-## What is closed and what is open
 
 Closed for release 4.0: SIGNOFF PASS marlow_mcc_compact with `--record` in the working checkout (30
 passed, the lock compared, the pin order frozen against release 3.0's routed DEF rebuilt from its
@@ -95,28 +178,7 @@ port tolerance is 2 ps again, the SLVT share's rise is explained and the cells t
 to LVT, the margin budget now rests on three layouts, and `make check-mutants` and `make
 check-sequence-wrap` ran on release 4.0's RTL with release 2.0's verdicts. The review of the compact
 plan (R59 to R72 in `doc/design_review.rst`) found two errors, both fixed before the final layout.
-`signoff/pending` is empty, and no locked limit misstates the requirements.
-
-Open:
-- Test patterns must be generated again for release 4.0, from the hand-off's chain list.
-- The Liberty read-back's port tolerance is back at 2 ps, but one term of up to 1.7 ps (release 3.0's
-  `ring_in_data[8]` at the slow corner) is a difference between the view's timer and flat timing where
-  a tie cell rules out a cell's arcs. Release 4.0's views read no port more than 0.18 ps better than
-  flat timing, but the term can come back near 2 ps on another port in a later release.
-- Why synthesis gives release 3.0's and 4.0's matrix logic about 1,200 more SLVT cells than release
-  2.0's was not found. The SLVT recovery takes them back to LVT after routing's global repair.
-- The SLVT recovery spends setup slack down to the repair margin, for about 0.02 mW of leakage: on
-  floorplan 1 the flow's final setup was +110.0 ps with it against +134.6 ps without.
-- The reserved M7 tracks need the block's west edge on a period of the chip's pattern, since the new die
-  is not a whole number of periods wide.
-- The grid comparison is not part of release 4.0's sign-off, because its grid is new; sign-off's IR and
-  grid checks and the rules report judge it. From the next release in this slot it compares against
-  release 4.0's routed DEF.
-- Survivor 23 of the sign-off draw is still neither caught nor proved. `make check-mutants` and `make
-  check-sequence-wrap` ran on release 4.0's RTL (record 024) and gave release 2.0's verdicts; the proof
-  log in `tools/eqcheck/mutant_proofs.txt` still shows the refused mutation's first difference on
-  `cfg_enable`, where the 4.0 RTL gives `cfg_restart`.
-- `make model` was not run for release 4.0 (its models read no RTL).
+`signoff/pending` was empty.
 
 ## Release 3.0
 
@@ -261,22 +323,26 @@ Open, and written down in the specification and the run records:
 
 The RTL was frozen at commit 09b2999 for release 2.0, and release 2.1 carried its change as a patch.
 Release 3.0's RTL is frozen at commit 0eae696 (release 2.1's patch folded in at b0fe9a4, revision 3).
-Release 4.0's RTL is frozen at commit 89a348b, which changes only the revision to 4; nothing in `rtl/`
-changed after it.
+Release 4.0's RTL was frozen at commit 89a348b, which changes only the revision to 4. Release 5.0's RTL
+is frozen at commit 1a2caed (the macro clock gates and revision 5); nothing in `rtl/` changed after it.
 
 ## Using it
 
 ```
-make ci          # the landing check: sign-off function checks, flow to placement, equivalence, early checks
+make ci          # the landing check: sign-off function checks, flow to placement, equivalence, early checks,
+                 # the macro access check
 make model       # the Murphi models at windows of 4 and 3 (outside CI)
-make signoff     # release 3.0's routed DEF from its commit, release 4.0 from RTL to GDS, its views, the
+make signoff     # release 4.0's routed DEF from its commit, release 5.0 from RTL to GDS, its views, the
                  # sign-off and every own script
 make release     # the same under the release bars
 make resume-case                         # the halt and resume case in four states (also in CI)
 make spare-report spare-report-faults    # the spare inventory of the routed DEF, and its bad copies
 make margin-budget                       # the flow's final timing against sign-off's, endpoint by endpoint
-make release20-def release21-def release30-def   # releases 2.0, 2.1 and 3.0 rebuilt from their commits,
-                                                 # checked by MD5
+make release20-def release21-def release30-def release40-def   # releases 2.0 to 4.0 rebuilt from their
+                                                               # commits, checked by MD5
+make macro-duty macro-prediction         # the macro clock pins' enable duty in the workload, and the power
+                                         # predicted from it and from release 4.0's power run
+make check-macro-access                  # every bench run: no macro access added or lost (also in CI)
 make pin-places                          # the pin places of the compact outline, from release 3.0's DEF
 make picture                             # doc/layout.png from the routed GDS
 make handoff     # the views in build/handoff/
