@@ -188,7 +188,8 @@ CONTROL:
 Bits   Name              Access  Reset  Since  Meaning
 =====  ================  ======  =====  =====  ==========================================================
 0      enable            RW      0             1 lets the core side take records
-1      mode              RW      0             0 SC, 1 TSO, taken by the core only at a restart
+1      mode              RW      0             0 SC, 1 TSO, taken by the core only at a restart by a
+                                               configuration transfer
 2      halt              RW      0      1.2    1 stops the core side's intake at the first violation
 31:3                     fixed   0             read 0, writes ignored
 =====  ================  ======  =====  =====  ==========================================================
@@ -226,9 +227,9 @@ to them. A field counts as reached when the run has read it at its reset value
 after a reset, and, for ``RW``, written each of its bits as 0 and as 1 and read
 it back. For ``RO`` a write must have been ignored and the field seen at more
 than one value, and for ``fixed`` a write must have been ignored and every
-answer must show the value. The tables give release 4.0's values, and the check
+answer must show the value. The tables give release 5.0's values, and the check
 runs on the RTL of this release. The run holds ``ID.revision`` to the value of
-its ``+revision=N`` option, which every run of the design file gives as 4, so
+its ``+revision=N`` option, which every run of the design file gives as 5, so
 the table's value is checked as it stands.
 ``make handoff`` writes the same tables as a plain list of fields,
 ``build/handoff/marlow_mcc_registers.csv``.
@@ -242,7 +243,8 @@ only by a core reset, not by a restart. EVENTS counts every event that
 completes checking, trace errors included, so records discarded by a restart
 are not counted. VIOLATIONS counts every record formed and equals the sum of
 CLASS1 to CLASS5, dropped records included. DROPPED counts records that the
-log refused, and UNCHECKED counts loads classified as unchecked.
+log refused, and UNCHECKED counts loads without a format error that are
+classified as unchecked.
 
 A ring read returns the ring-side shadow, which the snapshot handshake keeps
 no more than about 100 ns behind the counter. While ``STATUS.shadows_valid``
@@ -269,7 +271,7 @@ enable. Halt travels with enable and the core side applies both in the same
 core cycle, so halt also reaches the core side within 200 ns of the write. From
 release 2.1 on, writing halt from 1 to 0 also sends a resume with the next
 transfer that leaves after the write, even when halt is written back to 1
-before that transfer leaves.
+before that transfer leaves. A flush keeps the core side's mode.
 
 
 Halt on the first violation
@@ -281,8 +283,8 @@ reads the counters and the log and then lets the checker go on or restarts it.
 Releases 1.0 and 1.1 have no halt. There ``CONTROL`` bit 2 and ``STATUS`` bit 4
 read 0, and the checker never stops on its own. Release 1.2 added the halt by
 an ECO on the layout of release 1.1, with the same ports, release 2.0 has it
-in its RTL, and release 2.1 adds the resume, which releases 3.0 and 4.0 have in
-their RTL.
+in its RTL, and release 2.1 adds the resume, which every release from 3.0 on has
+in its RTL.
 
 With halt at 1 in the core side, the first violation record that forms halts
 the checker. Any class counts, and so does a record that the log drops. Records
@@ -311,10 +313,10 @@ keeps halt at 1, so the next violation after it halts the checker again.
 
 From release 2.1 on, the host goes on with halt still set by writing halt 0 and
 then halt 1, at any spacing. Each write that takes halt from 1 to 0 sends one
-resume to the core side, which ends the halt as halt 0 does, and the halt stays
-armed for the next violation. In the example, event 108 is checked next and the
-next violation halts the checker again. No ``STATUS`` bit shows a resume on its
-way. A ``STATUS`` read issued at least 200 ns after the write of 0 shows the
+resume to the core side, which ends the halt as halt 0 does, and the halt is
+armed for the next violation once halt 1 has reached the core side. In the
+example, event 108 is checked next and the next violation halts the checker
+again. No ``STATUS`` bit shows a resume on its way. A ``STATUS`` read issued at least 200 ns after the write of 0 shows the
 state after the resume, and ``STATUS.core_halted`` at 1 there, with
 ``STATUS.shadows_valid`` at 1, is a new halt. The host writes a resume only
 after a read that shows both bits at 1, and not after a restart or core reset
@@ -416,9 +418,12 @@ Halt written 0 and back to 1, from      Every write of halt from 1 to 0 sends on
 release 2.1                             whatever halt reads when it leaves, so the checker goes on
                                         once at any spacing of the two writes and halt ends at 1.
                                         When a transfer leaves between the two writes, it carries
-                                        halt 0 with the resume, and halt is off in the core side for
-                                        about one round trip (46 ns) until the next transfer brings
-                                        halt 1. A violation in that time is counted and delivered but
+                                        halt 0 with the resume. Halt is off at the core side from the
+                                        transfer that carries the resume until the first transfer
+                                        that leaves after the write of 1 is applied, which is one
+                                        launch period (three ring cycles, about 30 ns) for writes on
+                                        consecutive ring cycles and grows with the spacing of the
+                                        writes. A violation in that time is counted and delivered but
                                         does not halt the checker.
 Two resumes, from release 2.1           Writes of halt from 1 to 0 between two transfer launches give
                                         one resume. On either side of a launch they give two, about

@@ -198,9 +198,10 @@ short name in the first column is the one the README uses.
      - A directed case whose clock phases launch a snapshot in that cycle.
    * - resume timing
      - When a launch falls between the writes of 0 and 1, halt is off at the
-       core for one launch period (about 27 core cycles), and a resume
-       releases any halt that forms before it acts. Both are stated
-       behaviour.
+       core until the first transfer that leaves after the write of 1 is
+       applied, one launch period (about 30 ns) for writes on consecutive ring
+       cycles and longer for writes further apart, and a resume releases any
+       halt that forms before it acts. Both are stated behaviour.
      - Record 022, *Marlow-MCC Specification*, Going on after a halt
      - Since release 2.1, and in the RTL from release 3.0.
      - A change of the resume rule in the RTL. The host can rely on the

@@ -19,8 +19,8 @@ Configuration and counters are reached over the chip's register ring. From
 release 1.2 the host can also have the checker stop taking events at the first
 violation (see Halt on the first violation). Release 2.1, a fix of release 2.0
 made in metal alone, lets the host resume a halted checker while keeping halt
-set, by writing halt 0 and then 1 at any spacing. Release 3.0, the current
-release, has release 2.1's function in its RTL and is laid out anew.
+set, by writing halt 0 and then 1 at any spacing. Release 3.0 has release
+2.1's function in its RTL and is laid out anew.
 The ring's ``ID`` register gives the block type, the layout's revision (see
 Revision) and ``WINDOW``, so that a host can tell the block and its release
 apart. The ports, the ring registers
@@ -78,7 +78,8 @@ store after a restart sets its serial without an error.
 Trace errors
 ------------
 
-A record can raise several detail bits at once.
+A record can raise several detail bits at once. Bit 4 is never raised beside a
+format error, because such a record makes no per-core update.
 
 ===  =======================================================================
 Bit  Cause
@@ -93,7 +94,8 @@ Bit  Cause
 
 Bits 0 to 3 are format errors. A record with any of them is reported, takes a
 sequence number and a window slot, and enters the graph as an empty node
-without edges, table accesses or per-core updates. A fence's address and value
+without edges, table accesses or per-core updates. A load with a format error
+is not classified and is never counted as unchecked. A fence's address and value
 are ignored, so a fence can only raise bit 1. A serial gap alone is
 reported, and the store is otherwise checked normally. It resynchronizes its
 core and raises the core's floor to the new serial.
@@ -358,7 +360,7 @@ backs up, so the emulator stops close to the failing events while the host
 reads the counters and the log. The host then lets the checker go on or
 restarts it. Releases 1.0 and 1.1 have no halt. Release 1.2 added it by an ECO
 on the layout of release 1.1, release 2.0 has it in the RTL, and release 2.1
-adds the resume, which release 3.0 has in the RTL (see Going on after a halt
+adds the resume, which every release from 3.0 on has in its RTL (see Going on after a halt
 and RTL freeze).
 
 The core side keeps a halted state, ``core_halted``, next to its copy of
@@ -488,10 +490,11 @@ The transfer that carries the resume carries ``CONTROL.halt`` as it stands at
 that transfer's launch edge. It carries halt 1 when the write of 1 reaches the
 node before the launch cycle. When a launch edge falls between the two writes,
 so that the write of 1 reaches the node in or after the launch cycle, the
-transfer carries halt 0 and the resume, and halt 1 follows with the next
-transfer one round trip later. ``cfg_halt`` is then 0 from A+1 until the cycle
-after the next transfer's apply cycle, one launch period of three ring cycles
-(about 27 core cycles). A violation in that window is counted and logged but
+transfer carries halt 0 and the resume, and halt 1 follows with a later
+transfer. Halt is off at the core side from the transfer that carries the
+resume until the first transfer that leaves after the write of 1 is applied,
+which is one launch period (three ring cycles, about 30 ns) for writes on
+consecutive ring cycles and grows with the spacing of the writes. A violation in that window is counted and logged but
 does not halt the checker. Since launches follow every third ring edge, writes
 on consecutive ring cycles meet this case in one phase of three, and writes
 three or more ring cycles apart always meet it. Writes two round trips or more apart give a transfer with halt
@@ -844,8 +847,9 @@ log are lost. The FIFO is flushed on both sides through the reset handshake:
 accepted before it learned of the reset are flushed too. ``trace_ready`` can
 stay high for at most four core cycles and three trace cycles, plus the 1.0 ns
 crossing bound, after ``rst_core_n`` falls. After the reset the core side stays
-disabled until the first configuration transfer, which restarts it with the
-ring's current mode if ``CONTROL.enable`` is set. The reset also clears
+disabled until the first configuration transfer, which restarts it and takes
+``CONTROL.mode`` whatever ``CONTROL.enable`` is. The checker then takes records
+only if ``CONTROL.enable`` is set. The reset also clears
 ``cfg_halt`` and the halted state, and that first transfer brings back
 ``CONTROL.halt`` with the other fields.
 
@@ -854,7 +858,8 @@ ring's current mode if ``CONTROL.enable`` is set. The reset also clears
 the checker. The trace side keeps clearing until it has seen ``core_alive``
 fall and rise again, so both sides restart from empty. The log, the counters
 and the configuration are kept. The flush is a restart, so a halted checker is
-released with it and ``cfg_halt`` keeps its value. The records waiting in the
+released with it and ``cfg_halt`` keeps its value. A flush keeps the core
+side's mode. The records waiting in the
 FIFO are lost with the flush, as they are without a halt.
 
 **Ring reset** returns ``CONTROL`` and ``SCRATCH`` to their defaults, clears

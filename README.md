@@ -94,7 +94,7 @@ Open, each with its history and what closes it in [doc/open_items.rst](doc/open_
 - M8 straps over the macros: rows fed from M9
 - shift-mode repair behind clock gates: timed by sign-off only
 - snapshot before an apply cycle: argued, not simulated
-- resume timing: halt off for one launch period (about 27 cycles)
+- resume timing: halt off until the write of 1 arrives, one launch period (about 30 ns) or more
 - resume cases not simulated: four cases
 - spare reach: one fix at a time near each unit
 - unused spares: cannot be tested
