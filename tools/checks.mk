@@ -18,7 +18,7 @@ XPROP_NETLIST ?= build/flow/synth.v
 # Floorplan and scan targets
 check-floorplan: $(CHECK_DEF) $(CHECK_SYNTH)
 	@mkdir -p $(CHECKS_DIR)
-	@CHECK_DEF=$(CHECK_DEF) CHECK_SYNTH=$(CHECK_SYNTH) FLOW_CONFIG=flow/config.mk SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) PLATFORM_DIR=$(KIT_DIR) \
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SYNTH=$(CHECK_SYNTH) FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(KIT_DIR) \
 	  openroad -threads $(CHECKS_THREADS) -no_init -exit scripts/check_floorplan.tcl > $(CHECKS_DIR)/floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|Error)|check of' $(CHECKS_DIR)/floorplan.log; \
 	  if [ $$status -ne 0 ]; then echo "check-floorplan: FAIL, see $(CHECKS_DIR)/floorplan.log"; exit 1; fi
@@ -33,7 +33,7 @@ check-floorplan-faults: $(CHECK_DEF) $(CHECK_SYNTH)
 	  FAULT=$$fault FAULT_DEF=$(CHECK_DEF) FAULT_OUT=$$copy PLATFORM_DIR=$(KIT_DIR) \
 	    openroad -threads $(CHECKS_THREADS) -no_init -exit tests/faults/make_fault.tcl \
 	    > $(CHECKS_DIR)/faults/$$fault.make.log 2>&1 || { echo "$$fault: the bad copy was not made"; exit 1; }; \
-	  CHECK_DEF=$$copy CHECK_SYNTH=$(CHECK_SYNTH) FLOW_CONFIG=flow/config.mk SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) PLATFORM_DIR=$(KIT_DIR) \
+	  CHECK_DEF=$$copy CHECK_SYNTH=$(CHECK_SYNTH) FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(KIT_DIR) \
 	    openroad -threads $(CHECKS_THREADS) -no_init -exit scripts/check_floorplan.tcl \
 	    > $(CHECKS_DIR)/faults/$$fault.log 2>&1; status=$$?; \
 	  if [ $$status -eq 1 ] && grep -q "^FAIL  $$check " $(CHECKS_DIR)/faults/$$fault.log; then \

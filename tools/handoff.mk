@@ -113,13 +113,9 @@ HANDOFF_SPEF ?= $(HANDOFF_DIR)/$(DESIGN_NAME).spef
 HANDOFF_SDC_DIR ?= $(HANDOFF_DIR)
 HANDOFF_TIMING_MODES ?= $(HANDOFF_MODES)
 HANDOFF_TIMING_CORNERS ?= $(HANDOFF_CORNERS)
-HANDOFF_SEQ_DIR := $(HANDOFF_DIR)/check/liberty
 handoff-check-timing:
-	@mkdir -p $(HANDOFF_CHECK) $(HANDOFF_SEQ_DIR)
+	@mkdir -p $(HANDOFF_CHECK)
 	@test -f $(SIGNOFF_REPORT) || { echo "handoff-check-timing: FAIL, no sign-off report $(SIGNOFF_REPORT)"; exit 1; }
-	@for view in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*.lib; do \
-	  sed '/^ *when : "(ENA) + (!ENA \* SE)";$$/d' $$view > $(HANDOFF_SEQ_DIR)/$$(basename $$view); \
-	done
 	@failed=0; \
 	for mode in $(HANDOFF_TIMING_MODES); do \
 	  for corner in $(HANDOFF_TIMING_CORNERS); do \
@@ -130,7 +126,6 @@ handoff-check-timing:
 	      HANDOFF_RESULTS=$(abspath $(HANDOFF_CHECK))/timing_$${mode}_$$corner.txt \
 	      SIGNOFF_REPORT=$(abspath $(SIGNOFF_REPORT)) HANDOFF_SLACK_TOLERANCE=$(HANDOFF_SLACK_TOLERANCE) \
 	      HANDOFF_DEF_NAME=$(HANDOFF_LAYOUT)/final.def \
-	      HANDOFF_SEQ_DIR=$(abspath $(HANDOFF_SEQ_DIR)) \
 	      $(HANDOFF_TIMER) -exit flow/handoff_timing_check.tcl > $$log 2>&1; \
 	    status=$$?; grep -E '^(ok|FAIL|      |Error)' $$log; \
 	    if [ $$status -ne 0 ] || ! grep -q '^ok ' $$log; then \
