@@ -49,18 +49,18 @@ ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
 
 # Full sign-off from a clean checkout
-# The sign-off command judges the routed block, with release 4.0's routed DEF rebuilt from its commit as
+# The sign-off command judges the routed block, with release 3.0's routed DEF rebuilt from its commit as
 # the start of its frozen pins and outline. Our own scripts cover what it does not measure: floorplan and scan
 # targets, scan shift, four-state reset, yield rules and the clock tree's figures, the spare cells, every
 # testbench run in four states, the reset runs from chosen two-state starts, at the minimum lengths and in
 # both power-up orders, the resume case, the ECO stage's fault check and the read-back of every hand-off
-# view, and the power grid against release 4.0's.
+# view, and the power grid against release 3.0's.
 SIGNOFF_CHECKS := check-floorplan check-floorplan-final check-scan check-xprop rules-report rules-report-fault clock-report \
   clock-report-fault spare-report spare-report-faults bench-four-state resume-case bench-starts \
   bench-minimum-resets bench-power-order eco-fault handoff-check handoff-check-faults grid-compare \
   grid-compare-fault check-macro-access
 
-signoff: gds release40-def
+signoff: gds release30-def
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
@@ -73,7 +73,7 @@ signoff: gds release40-def
 check-floorplan-final: $(LAYOUT_DIR)/final.def
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(LAYOUT_DIR)/final.def CHECKS_DIR=$(CHECKS_DIR)/final
 
-signoff-run: release40-def
+signoff-run: release30-def
 	signoff run $(SIGNOFF_CONFIG) -D spares=$(SIGNOFF_SPARES) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Release 1.2's routed DEF, rebuilt by make from its commit: the start of release 2.0's to 3.0's [frozen]
@@ -100,10 +100,11 @@ $(RELEASE12_DEF):
 	cp $(RELEASE12_DIR)/src/build/eco1/flow/final.def $@
 
 # Releases 2.0, 2.1, 3.0 and 4.0, rebuilt by make from their commits as release 1.2 is, each in a folder of its
-# own and from an empty environment. Releases 2.0 and 3.0 are their full flows; release 2.1 is release
-# 2.0's flow followed by its metal-only stage. Release 3.0's routed DEF sets the pin places of the compact
-# outline (make pin-places), and release 4.0's is the start of release 5.0's frozen pins and outline and of
-# its grid comparison; the others are not part of make signoff. The commits of 2.0 and 2.1 predate the
+# own and from an empty environment. Releases 2.0, 3.0 and 4.0 are their full flows; release 2.1 is release
+# 2.0's flow followed by its metal-only stage. Release 3.0's routed DEF gives the pin places (make
+# pin-places) and is the start of the frozen pins and outline and of the grid comparison, and release
+# 4.0's is the start of the power prediction (make macro-prediction); the others are not part of make
+# signoff. The commits of 2.0 and 2.1 predate the
 # testbench that the sign-off now holds fixed, so a sign-off run in such a checkout reads tb/ as changed.
 RELEASE20_COMMIT := e1bf9116dbe5206d2510d2c12074d55349f31844
 RELEASE20_MD5 := 95da6ace4f068dc1018e971b88caa762
@@ -147,29 +148,25 @@ $(RELEASE30_DIR)/final.def:
 $(RELEASE40_DIR)/final.def:
 	$(call release_def,$(RELEASE40_DIR),$(RELEASE40_COMMIT),gds,build/flow/final.def,$(RELEASE40_MD5))
 
-# Power grid against release 4.0
-# The special wiring and the supply pins must equal release 4.0's line for line, and a copy with one M9
-# strap moved must fail. Releases 2.0 to 3.0 were held to release 1.2's grid in the first slot, and release
-# 4.0 laid the grid anew for the compact outline.
+# Power grid against release 3.0
+# The special wiring and the supply pins must equal release 3.0's line for line, and a copy with one M9
+# strap moved must fail.
 .PHONY: grid-compare grid-compare-fault
-grid-compare: $(RELEASE40_DIR)/final.def
-	python3 scripts/compare_grid.py compare $(RELEASE40_DIR)/final.def $(LAYOUT_DIR)/final.def
+grid-compare: $(RELEASE30_DIR)/final.def
+	python3 scripts/compare_grid.py compare $(RELEASE30_DIR)/final.def $(LAYOUT_DIR)/final.def
 
-grid-compare-fault: $(RELEASE40_DIR)/final.def
+grid-compare-fault: $(RELEASE30_DIR)/final.def
 	mkdir -p $(LAYOUT_DIR)/fault
 	python3 scripts/compare_grid.py fault $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/fault/grid.def
-	if python3 scripts/compare_grid.py compare $(RELEASE40_DIR)/final.def $(LAYOUT_DIR)/fault/grid.def; then \
+	if python3 scripts/compare_grid.py compare $(RELEASE30_DIR)/final.def $(LAYOUT_DIR)/fault/grid.def; then \
 	  echo "The grid comparison passed a moved strap"; exit 1; fi
 	echo "The grid comparison failed on the moved strap, as it must"
 
-# Pin places on the compact outline
-# Every pin keeps release 3.0's edge and its order along that edge, at places scaled to the new die and,
-# inside the spans of PIN_MAPS, laid out afresh.
-DIE_SIZE = $(shell python3 -c 'print($(CORE_WIDTH) + 2 * $(CORE_MARGIN), $(CORE_HEIGHT) + 2 * $(CORE_MARGIN))')
+# Pin places
+# Every pin takes its place in release 3.0's routed DEF, on the same outline.
 .PHONY: pin-places
 pin-places: $(RELEASE30_DIR)/final.def
-	python3 scripts/pin_places.py $< flow/pin_places.tcl --die $(DIE_SIZE) $(PIN_MAPS:%=--map %) \
-	  --title "Pin places of the compact outline, in release 3.0's order along each edge"
+	python3 scripts/pin_places.py $< flow/pin_places.tcl --title "Pin places of release 3.0"
 
 # Release: the same run with the release bars, under which nothing may stay open
 release:

@@ -9,7 +9,7 @@ export SHIFT_SDC_FILE = constraints/shift.sdc
 export PLATFORM = asap7
 export NUM_CORES ?= 6
 # The sign-off configuration in use: its targets, and the folder of its run, which the own scripts read
-SIGNOFF_CONFIG ?= signoff/marlow_mcc_compact.toml
+SIGNOFF_CONFIG ?= signoff/marlow_mcc.toml
 SIGNOFF_OUT = build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
 # Synthesis
@@ -25,12 +25,12 @@ SIGNOFF_OUT = build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 export DONT_USE_CELLS = DFFHQx4_* SDF* ICG* DFFL* DHL* DLL* FAx1*
 
 # Floorplan
-export CORE_UTILIZATION = 56
+export CORE_UTILIZATION = 48
 export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN = 1.08
-# The compact slot: 6,234 um2 of cells and 5,775 um2 of macros at 56% and 1.5, on whole sites and rows
-export CORE_WIDTH = 119.556
-export CORE_HEIGHT = 179.280
+# 6,224 um2 of cells and 5,775 um2 of macros at 48% and 1.5, on whole sites and rows
+export CORE_WIDTH = 129.168
+export CORE_HEIGHT = 193.860
 export PLACE_SITE = asap7sc7p5t
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -38,18 +38,12 @@ export STORE_CHANNEL = 4
 export REGFILE_CHANNEL = 20
 export REGFILE_STACK_GAP = 1
 export CHANNEL_MOUTH = 5
-# The log's lower edge above the core's, in um
-export LOG_Y = 64
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
-# Pins keep release 3.0's edges and order. Along the north edge the trace pins stay over the channel
-# between the register-file columns, and along the east edge the violation pins move up just above the
-# log and the ring pins above them, as spans of release 3.0's edge (um) laid onto spans of the new one.
-PIN_MAPS = N:33:56:34.5:53 E:14:49.5:109:126 E:135:164:128:176
 
 # Placement
 export PLACE_DENSITY = 0.60
@@ -64,7 +58,7 @@ export SPARE_VT = R
 export MATRIX_X = 25.92
 export MATRIX_Y = 3.24
 export MATRIX_PITCH_X = 1.134
-export MATRIX_PITCH_Y = 0.81
+export MATRIX_PITCH_Y = 1.08
 
 # Clock tree
 # The trees use LVT buffers, which reach the far corner within the insertion limit and do not count

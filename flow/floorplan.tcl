@@ -24,8 +24,9 @@ foreach inst [$block getInsts] {
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
-# The block keeps the outline of release 1.0, which the chip has placed, so the core is given as the
-# starting utilization and aspect ratio sized it then. The first line shows what the present cells would ask.
+# The core is given in whole sites and rows, as the starting utilization and aspect ratio size it for the
+# synthesized cells, so that a new synthesis does not move the outline. The first line shows what the
+# present cells ask for, and the second the utilization that the given core makes of them.
 set core_width $::env(CORE_WIDTH)
 set core_height $::env(CORE_HEIGHT)
 set margin $::env(CORE_MARGIN)

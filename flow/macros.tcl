@@ -88,9 +88,9 @@ place [lindex $order_macros 2] $east_column $first_row R0
 place [lindex $order_macros 3] $east_column $second_row R0
 
 # Violation log
-# East edge, just above the reach matrix, with its pins facing west toward the graph.
+# South-east corner, with its pins facing west toward the graph and the violation pins.
 lassign [size $log_macro] log_width log_height
-place $log_macro [expr {$core_right - $log_width}] [on_pin_grid [expr {$core_bottom + $::env(LOG_Y)}] ceil] R0
+place $log_macro [expr {$core_right - $log_width}] [on_pin_grid $core_bottom ceil] R0
 
 # Channel mouths
 # Soft blockages at the open south ends of the two channels keep the placer from packing logic where the

@@ -1,10 +1,9 @@
 # Floorplan and scan check of a placed or routed DEF, run as: openroad -exit scripts/check_floorplan.tcl
-# with CHECK_DEF, CHECK_SYNTH (the synthesized netlist), FLOW_CONFIG, SIGNOFF_CONFIG and PLATFORM_DIR set.
+# with CHECK_DEF, CHECK_SYNTH (the synthesized netlist), FLOW_CONFIG and PLATFORM_DIR set.
 
 set def_file $::env(CHECK_DEF)
 set synth_file $::env(CHECK_SYNTH)
 set config_file $::env(FLOW_CONFIG)
-set signoff_config $::env(SIGNOFF_CONFIG)
 set platform $::env(PLATFORM_DIR)
 
 # Flow settings
@@ -77,17 +76,9 @@ foreach inst [$block getInsts] {
 }
 
 # Starting utilization
-# The target is the slot's, from the sign-off configuration in use. The synthesized cells are counted
-# from their netlist, since placement adds buffers and taps.
-set target_utilization ""
-set channel [open $signoff_config]
-foreach line [split [read $channel] \n] {
-  regexp {^\s*starting_utilization_pct\s*=\s*"([0-9.]+)"} $line -> target_utilization
-}
-close $channel
-if {$target_utilization eq ""} {
-  error "$signoff_config gives no starting_utilization_pct"
-}
+# The target is the specification's 48%. The synthesized cells are counted from their netlist, since
+# placement adds buffers and taps.
+set target_utilization 48.0
 set cell_area 0.0
 set masters [dict create]
 set channel [open $synth_file]
@@ -207,17 +198,6 @@ proc pin_side {inst} {
   return mixed
 }
 
-# The reach matrix's upper edge, from its bits
-set matrix_top [$core yMin]
-foreach inst $cells {
-  if {[string match {u_checker_pipeline.graph.matrix_row*} [$inst getName]]} {
-    set matrix_top [expr {max($matrix_top, [[$inst getBBox] yMax])}]
-  }
-}
-if {$matrix_top == [$core yMin]} {
-  error "found no reach matrix bits"
-}
-
 set touch [expr {round(0.05 * $dbu)}]
 foreach inst $macros {
   set master [[$inst getMaster] getName]
@@ -228,8 +208,8 @@ foreach inst $macros {
     report [expr {[$inst getOrient] eq "MY" && $side eq "east" && [$box xMin] - [$core xMin] <= $touch && [$core yMax] - [$box yMax] <= $touch}] \
       store-table "$where (west edge, top, pins east)"
   } elseif {$master eq "fakeram_256x64"} {
-    report [expr {[$inst getOrient] eq "R0" && $side eq "west" && [$core xMax] - [$box xMax] <= $touch && [$box yMin] >= $matrix_top}] \
-      log "$where (east edge above the reach matrix, pins west)"
+    report [expr {[$inst getOrient] eq "R0" && $side eq "west" && [$core xMax] - [$box xMax] <= $touch && [$box yMin] - [$core yMin] <= $touch}] \
+      log "$where (south-east corner, pins west)"
   }
 }
 

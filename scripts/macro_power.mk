@@ -38,7 +38,7 @@ RELEASE40_DIR ?= build/release-4.0
 RELEASE40_SIGNOFF ?= $(RELEASE40_DIR)/power
 RELEASE40_SPARES := 538
 GATE_LIBERTY ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
-MACRO_LIMITS ?= signoff/marlow_mcc_compact.limits.toml
+MACRO_LIMITS ?= signoff/marlow_mcc.limits.toml
 
 .PHONY: macro-duty macro-duty-fault macro-prediction check-macro-access check-macro-access-fault
 

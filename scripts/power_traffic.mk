@@ -1,17 +1,17 @@
-# Power and static drop of release 5.0's routed block in other traffic than the workload
+# Power and static drop of the routed block in other traffic than the workload
 #
 # Sign-off measures them itself: each traffic has a configuration of its own, with the locked limits and
-# release 5.0's settings, that names the run and its window, and runs only its power and drop checks
+# the sign-off settings, that names the run and its window, and runs only its power and drop checks
 # (SIGNOFF PARTIAL). The workload's run under the configuration of record gives the same figures as the
 # sign-off of record, and the hot run is the workload at the slow corner, for the cells' leakage at 100 C.
 
 POWER_SIGNOFF_DIR ?= build/signoff/power
 POWER_JOBS ?= 4
 POWER_RUNS := workload idle stress hot
-POWER_CONFIG_workload := signoff/marlow_mcc_compact.toml
-POWER_CONFIG_idle := signoff/marlow_mcc_compact_idle.toml
-POWER_CONFIG_stress := signoff/marlow_mcc_compact_stress.toml
-POWER_CONFIG_hot := signoff/marlow_mcc_compact_hot.toml
+POWER_CONFIG_workload := signoff/marlow_mcc.toml
+POWER_CONFIG_idle := signoff/marlow_mcc_idle.toml
+POWER_CONFIG_stress := signoff/marlow_mcc_stress.toml
+POWER_CONFIG_hot := signoff/marlow_mcc_hot.toml
 POWER_BENCH := design_power.json tests/power/marlow_mcc_power_tb.sv tests/power/stress_traffic.sv
 POWER_TABLE := doc/traffic_power.rst
 # Release 4.0's workload power run, the reference of every prediction (scripts/macro_power.mk builds it)
@@ -36,7 +36,7 @@ $(addprefix power-,$(POWER_RUNS)): power-%: $(POWER_SIGNOFF_DIR)-%/report.json
 
 # A run passes when both checks pass; its verdict is PARTIAL, since it runs no other check
 $(POWER_SIGNOFF_DIR)-%/report.json: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds design.json $(POWER_BENCH) \
-    signoff/settings/marlow_mcc_compact.toml signoff/marlow_mcc_compact.limits.toml | check-power-design
+    signoff/settings/marlow_mcc.toml signoff/marlow_mcc.limits.toml | check-power-design
 	@test -n "$(POWER_CONFIG_$*)" || { echo "no power run named $*"; exit 1; }
 	@mkdir -p $(dir $(POWER_SIGNOFF_DIR))
 	signoff run $(POWER_CONFIG_$*) --only power,ir -j $(POWER_JOBS) --out $(POWER_SIGNOFF_DIR)-$* \

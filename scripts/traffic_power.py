@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Power of release 5.0 in each traffic, from sign-off's power runs, as the integration notes' table.
+"""Power of the routed block in each traffic, from sign-off's power runs, as the integration notes' table.
 
 Usage:
   traffic_power.py passed REPORT CHECK ...

@@ -1,4 +1,4 @@
-include = ["signoff/marlow_mcc_compact.limits.toml", "signoff/settings/marlow_mcc_compact.toml"]
+include = ["signoff/marlow_mcc.limits.toml", "signoff/settings/marlow_mcc.toml"]
 design = "design.json"
 
 # The workload of the sign-off of record at the slow corner, whose 100 C gives the cells' hot leakage

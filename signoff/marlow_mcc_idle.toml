@@ -1,4 +1,4 @@
-include = ["signoff/marlow_mcc_compact.limits.toml", "signoff/settings/marlow_mcc_compact.toml"]
+include = ["signoff/marlow_mcc.limits.toml", "signoff/settings/marlow_mcc.toml"]
 design = "design_power.json"
 
 # The idle run: the checker enabled over the ring, no trace record and no ring frame in the window

@@ -1,4 +1,4 @@
-include = ["signoff/marlow_mcc_compact.limits.toml", "signoff/settings/marlow_mcc_compact.toml"]
+include = ["signoff/marlow_mcc.limits.toml", "signoff/settings/marlow_mcc.toml"]
 design = "design_power.json"
 
 # The stress run: a record on every trace cycle over every order-table set, records held in the log and read out

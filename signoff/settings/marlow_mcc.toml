@@ -1,4 +1,4 @@
-# Release 5.0's sign-off settings, shared by the sign-off of record and the power runs in other traffic
+# Release 5.1's sign-off settings, shared by the sign-off of record and the power runs in other traffic
 
 [[mode]]
 name = "func"
@@ -20,7 +20,7 @@ model = ["rtl/models/fakeram7_2048x39.sv"]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
-# Release 5.0's routed block
+# The routed block
 [files]
 synth = "build/flow/synth.v"
 def = "build/flow/final.def"
