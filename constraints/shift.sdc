@@ -19,10 +19,6 @@ set macro_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram7_2048x39 */fakera
 set_timing_derate -early -cell_delay 0.90 $macro_cells
 set_timing_derate -late -cell_delay 1.10 $macro_cells
 
-# Test mode
-# Scan enable is held high, so every flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 8 [get_ports trace_ready]
@@ -41,6 +37,30 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set_input_delay {*}$chain_clock -min 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$chain_clock -max 4500 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$chain_clock -min 0 [get_ports "scan_out\[$chain\]"]
+}
+
+# Scan enable
+# The tester drives scan enable against all three clocks, so the port carries the scan budget on each of
+# them, and its paths reach the scan-enable pin of every flop and the test enable of every clock gate.
+set scan_clocks {clk_core clk_trace clk_ring}
+set scan_enable [get_ports scan_en]
+set delay_options {}
+foreach clock $scan_clocks {
+  set scan_clock [at_mean_arrival $clock]
+  set_input_delay {*}$scan_clock -max 4500 {*}$delay_options $scan_enable
+  set_input_delay {*}$scan_clock -min 0 -add_delay $scan_enable
+  set delay_options -add_delay
+}
+
+# Each of those budgets also reaches the registers of the other two clocks, where the crossing bound below
+# would hold it to 1 ns. The budget that counts at a register is the one on its own clock, so the pairs
+# of different clocks are taken out for this port alone.
+foreach launch $scan_clocks {
+  foreach capture $scan_clocks {
+    if {$launch ne $capture} {
+      set_false_path -from [get_clocks $launch] -through $scan_enable -to [get_clocks $capture]
+    }
+  }
 }
 
 # Trace stream

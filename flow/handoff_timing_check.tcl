@@ -11,9 +11,6 @@ set results [open $::env(HANDOFF_RESULTS) w]
 set failed 0
 
 # Libraries of the one corner
-# The clock gates' sequential views come from copies without the arcs' when conditions, because with
-# scan_en held high the timer passes no clock edge through a gate whose condition names SE, and every
-# register behind one would go untimed in shift mode. Sign-off times them.
 set grade [dict get {slow SS typical TT fast FF} $corner]
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -27,9 +24,6 @@ define_corners $corner
 foreach vt {R L SL} {
   foreach group {SIMPLE AO OA INVBUF SEQ} {
     set view [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${grade}_nldm_2*]] 0]
-    if {$group eq "SEQ"} {
-      set view $::env(HANDOFF_SEQ_DIR)/[file tail $view]
-    }
     read_liberty -corner $corner $view
   }
 }
