@@ -40,28 +40,13 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 
 # Scan enable
-# The tester drives scan enable against all three clocks, so the port carries the scan budget on each of
-# them, and its paths reach the scan-enable pin of every flop and the test enable of every clock gate.
-set scan_clocks {clk_core clk_trace clk_ring}
-set scan_enable [get_ports scan_en]
-set delay_options {}
-foreach clock $scan_clocks {
-  set scan_clock [at_mean_arrival $clock]
-  set_input_delay {*}$scan_clock -max 4500 {*}$delay_options $scan_enable
-  set_input_delay {*}$scan_clock -min 0 -add_delay $scan_enable
-  set delay_options -add_delay
-}
-
-# Each of those budgets also reaches the registers of the other two clocks, where the crossing bound below
-# would hold it to 1 ns. The budget that counts at a register is the one on its own clock, so the pairs
-# of different clocks are taken out for this port alone.
-foreach launch $scan_clocks {
-  foreach capture $scan_clocks {
-    if {$launch ne $capture} {
-      set_false_path -from [get_clocks $launch] -through $scan_enable -to [get_clocks $capture]
-    }
-  }
-}
+# The tester drives scan enable against the core clock, and the three clocks shift in phase from one
+# waveform. Its paths reach the scan-enable pin of every flop and the test enable of every clock gate,
+# and those into the trace and ring registers are timed against their own clock's edge. The crossing
+# bounds below start at registers, so they leave these paths alone.
+set scan_enable_clock [at_mean_arrival clk_core]
+set_input_delay {*}$scan_enable_clock -max 4500 [get_ports scan_en]
+set_input_delay {*}$scan_enable_clock -min 0 [get_ports scan_en]
 
 # Trace stream
 # The functional ports keep their budgets while the chains shift, at the slower clocks.
@@ -102,13 +87,15 @@ set_max_delay 1000 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # Clock domain crossings
-# The three clocks stay asynchronous while shifting. Every path between them ends on a synchronizer or on a
-# word that a synchronized handshake holds still, so setup is replaced by a bound and hold is not checked.
+# The registers of the three clocks stay asynchronous to each other while shifting. Every path between
+# them ends on a synchronizer or on a word that a synchronized handshake holds still, so setup is replaced
+# by a bound and hold is not checked.
 foreach launch {clk_core clk_trace clk_ring} {
+  set launch_registers [all_registers -clock $launch -clock_pins]
   foreach capture {clk_core clk_trace clk_ring} {
     if {$launch ne $capture} {
-      set_max_delay 1000 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
-      set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+      set_max_delay 1000 -ignore_clock_latency -from $launch_registers -to [get_clocks $capture]
+      set_false_path -hold -from $launch_registers -to [get_clocks $capture]
     }
   }
 }
