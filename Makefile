@@ -99,8 +99,8 @@ $(RELEASE12_DEF):
 	echo "$(RELEASE12_MD5)  $(RELEASE12_DIR)/src/build/eco1/flow/final.def" | md5sum -c
 	cp $(RELEASE12_DIR)/src/build/eco1/flow/final.def $@
 
-# Releases 2.0, 2.1, 3.0 and 4.0, rebuilt by make from their commits as release 1.2 is, each in a folder of its
-# own and from an empty environment. Releases 2.0, 3.0 and 4.0 are their full flows; release 2.1 is release
+# Releases 2.0, 2.1, 3.0, 4.0 and 5.0, rebuilt by make from their commits as release 1.2 is, each in a folder
+# of its own and from an empty environment. Releases 2.0, 3.0, 4.0 and 5.0 are their full flows; release 2.1 is release
 # 2.0's flow followed by its metal-only stage. Release 3.0's routed DEF gives the pin places (make
 # pin-places) and is the start of the frozen pins and outline and of the grid comparison, and release
 # 4.0's is the start of the power prediction (make macro-prediction); the others are not part of make
@@ -118,12 +118,16 @@ RELEASE30_DIR := build/release-3.0
 RELEASE40_COMMIT := becf9a8f557b771552055923a0c0bd58dc4d04ac
 RELEASE40_MD5 := dade2925c92057428ad38edd59386f97
 RELEASE40_DIR := build/release-4.0
+RELEASE50_COMMIT := c15c950937556acc8e5c5a6f9f54815cb6001d8c
+RELEASE50_MD5 := 8bda63c1ef8f06e0673091f8dc0676f3
+RELEASE50_DIR := build/release-5.0
 
-.PHONY: release20-def release21-def release30-def release40-def
+.PHONY: release20-def release21-def release30-def release40-def release50-def
 release20-def: $(RELEASE20_DIR)/final.def
 release21-def: $(RELEASE21_DIR)/final.def
 release30-def: $(RELEASE30_DIR)/final.def
 release40-def: $(RELEASE40_DIR)/final.def
+release50-def: $(RELEASE50_DIR)/final.def
 
 # release_def: folder, commit, make goals, DEF inside the build, MD5
 define release_def
@@ -147,6 +151,9 @@ $(RELEASE30_DIR)/final.def:
 
 $(RELEASE40_DIR)/final.def:
 	$(call release_def,$(RELEASE40_DIR),$(RELEASE40_COMMIT),gds,build/flow/final.def,$(RELEASE40_MD5))
+
+$(RELEASE50_DIR)/final.def:
+	$(call release_def,$(RELEASE50_DIR),$(RELEASE50_COMMIT),gds,build/flow/final.def,$(RELEASE50_MD5))
 
 # Power grid against release 3.0
 # The special wiring and the supply pins must equal release 3.0's line for line, and a copy with one M9
