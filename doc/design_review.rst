@@ -1399,3 +1399,84 @@ across the documents and the reports, and no open item lost.
      - note
      - It begins with one short line.
      - ``tests/power/marlow_mcc_power_tb.sv``.
+
+
+Release 5.1: the 48% outline and ``scan_en`` in shift mode
+==========================================================
+
+The plan for release 5.1 takes the outline back to the specification's 48%
+starting utilization in release 3.0's slot, and times ``scan_en`` in shift
+mode. It was reviewed before sign-off by one reviewer who got the requirements
+and the plan alone. The reviewer recomputed the utilization (47.9%), the
+aspect ratio, the die (25,743 um2 against 26,500), the store table against
+the core height, the reserved tracks (513 periods), the array's clearance from
+every macro and the ``scan_en`` budget (about 4.7 ns for the tree at SS), and
+found that the functional paths that shift mode now times read as in the
+functional mode. Findings R95 to R101 follow, one error, two gaps and four
+notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R95
+     - The plan gave ``scan_en`` no minimum outside delay. With one 4.5 ns
+       figure for both, the hold check at FF would pass by about 4.5 ns
+       whatever the buffer tree does, while a tester may move the pin at the
+       clock edge. At FF the fastest branch needs about 51 ps.
+     - gap
+     - The budget runs from 0 to 4.5 ns on each clock, counted from the mean
+       arrival at the corner being checked, and the specification says so
+       for every port budget.
+     - Sign-off's slack and sdc checks in shift mode (record 027).
+   * - R96
+     - The plan did not say that the three clocks shift in phase. One edge of
+       ``scan_en`` can meet the budget on all three clocks only if they share
+       one waveform, and a capture pulse on all three at once leaves the
+       crossings' first stages with no hold check.
+     - gap
+     - The specification and the integration notes state the rule: one
+       waveform, in phase at the pins, and capture on one clock at a time.
+     - *Marlow-MCC Integration Notes*, Scan. No pattern generator is
+       installed, so no pattern applies it yet (open item test patterns).
+   * - R97
+     - The specification's Verification still said that every run carries
+       ``+revision=3`` and expects release 3.0's ``ID``, while the design file
+       gives ``+revision=5``.
+     - error
+     - The text names ``+revision=5`` and release 5.0's ``ID``, and RTL
+       freeze names release 5.1 as the one that ``make signoff`` builds.
+     - Sign-off's bench check, every run with ``+revision=5``.
+   * - R98
+     - The clock tree's estimate took the farthest sink at 280 um, where the
+       ring node's sinks are about 320 um from the entry. Five trunk segments
+       give about 316 ps with LVT buffers.
+     - note
+     - The table uses 320 um and five segments (about 316 ps LVT, 398 ps RVT).
+     - The clock report's insertion on the routed block (record 027).
+   * - R99
+     - The reach matrix array beside the log in the south-east corner fits up
+       to W = 74 only, while every unit works up to 80.
+     - note
+     - The specification states the limit of this floorplan. The block is
+       built at W = 73.
+     - Floorplan check (macro halo, log corner) on the routed block.
+   * - R100
+     - The static drop takes each FIFO macro at 3 mW, where the requirements
+       give 2 mW.
+     - note
+     - None. It is review R73's finding, and the locked limits set it, which
+       makes the drop check stricter.
+     - Open item FIFO macro power in the limits.
+   * - R101
+     - Two slips in the Floorplan section: the first synthesis's area (5,994
+       um2 against the floorplan's count of 6,074 um2) and the spans of the
+       matrix's rows and columns given in swapped order.
+     - note
+     - Both are corrected.
+     - *Marlow-MCC Specification*, Floorplan.

@@ -16,6 +16,43 @@ behaviour seen at the ports are specified in *Marlow-MCC Interface*, and the
 checking rules, clocking and resets in *Marlow-MCC Specification*.
 
 
+Changes in release 5.1
+======================
+
+Release 5.1 is release 5.0's RTL and function laid out anew at 48% starting
+utilization, in the slot that releases 1.2 to 3.0 held. Every mask changes.
+The die, every pin with its shape and order, and the power grid are release
+3.0's: sign-off's frozen check compares the pins, their order and the outline
+with release 3.0's routed DEF, and ``make grid-compare`` its special wiring and
+supply pins line for line.
+
+==========================  ==============================================================
+Item                        Change in release 5.1
+==========================  ==============================================================
+Masks                       all layers, base layers included
+Outline                     die 131.328 x 196.020 um (25,743 um2), core 129.168 x
+                            193.860 um, as in release 3.0
+Pins and power grid         release 3.0's
+Reserved M7 tracks          the same offset from the die's west edge, x = 0.208 + 0.256 k
+                            um. The die is 513 periods wide, so both edges fall on a
+                            period.
+Ring registers              ``ID`` reads 0x4D43_0549, revision 5, as in release 5.0
+Netlist                     new layout: 49,878 placed cells, 538 of them spares (50
+                            groups and the four revision twins), none used
+Power, workload run         51.48 mW (release 5.0: 51.34 mW), 40.13 mW of it in the
+                            macros
+Timing views                rebuilt (Liberty, netlist, SPEF, SDC). In shift mode
+                            ``scan_en`` now carries the scan budget of 0 to 4.5 ns on
+                            ``clk_core``, and the crossing bounds start at registers.
+                            The functional constraints are unchanged.
+Scan chains                 the same eight chains on the same ports and clocks, stitched
+                            anew, so the test patterns must be generated again for 5.1
+                            from ``marlow_mcc_scan_chains.txt``. No pattern generator is
+                            installed where the block was built, so none were made.
+LEF                         release 3.0's size and pins, new obstructions
+==========================  ==============================================================
+
+
 Changes in release 5.0
 ======================
 
@@ -330,14 +367,14 @@ their models have no power of their own, so the drop is an estimate.
    :end-before: .. end of drop
 
 Since release 5.0 each macro clock pin is gated by its access, so the block's
-power follows its traffic. Sign-off measured it in three runs on release 5.0's
-routed block: the workload of the sign-off of record, an idle run with the
+power follows its traffic. Sign-off measured it in three runs on the routed
+block: the workload of the sign-off of record, an idle run with the
 checker enabled and no trace record, and a stress run with a record on every
 trace cycle over every order-table set, in which violations collect in the log
 while the host is stalled (113 records, about 110 of its 256 entries) and leave
 it after (record 026). The bound clocks every macro on every edge, as release
-4.0 did, with the stress run's logic. The workload's logic draws 0.08 mW more,
-which gives 68.82 mW on the same terms. The chip's
+4.0 did, with the stress run's logic. The workload's logic draws 0.09 mW more,
+which gives 68.95 mW on the same terms. The chip's
 budget can take the stress figure for sustained traffic, the idle figure for a
 block that is enabled and waiting, and the bound as the most the macros can
 draw. All figures are at TT, and the macro figures rest on the kit's
@@ -369,12 +406,12 @@ outputs within these outside delays.
    :start-after: .. budgets
    :end-before: .. end of budgets
 
-In shift mode ``scan_en`` is held high, and the timer then passes no clock
-edge through the kit's clock gate (``ICGx1``), whose arcs carry a ``when``
-condition on its test enable. Every register behind a gate would go untimed.
-The chip must time shift mode with copies of the kit's sequential Liberty
-files that drop that condition, as sign-off and the hand-off read-back do, or
-those registers drop out of shift-mode timing.
+In shift mode ``scan_en`` is timed, not held at a constant. The hand-off
+constraints give it the scan budget of 0 to 4.5 ns on each of the three clocks
+and cut the copies that reach the other two clocks' registers. The chip should
+time it the same way. Note that holding ``scan_en`` at 1 by case analysis
+also stops the timer at every kit clock gate (``ICGx1``), whose arcs carry a
+``when`` condition on the test enable, so that 17,159 endpoints go untimed.
 
 The block's own slack from the sign-off run:
 
@@ -417,8 +454,12 @@ Scan
 
 The block has eight chains, stitched after placement, that never mix clocks,
 so no lockup latch is needed. Shift runs on all three clocks with ``scan_en``
-high, which also opens every clock gate. Every scan flop has only an inverting
-output, so each link of a chain inverts the shifted bit.
+high, which also opens every clock gate. The tester must drive the three
+clocks from one waveform, in phase at the pins, and ``scan_en`` within 0 to
+4.5 ns of their edges, so that one edge of it meets the budget on every clock.
+Capture must pulse one clock at a time, because the first stages of the
+crossings have no hold check between clocks. Every scan flop has only an
+inverting output, so each link of a chain inverts the shifted bit.
 
 .. include:: integration_figures.rst
    :start-after: .. scan

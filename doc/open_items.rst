@@ -2,7 +2,7 @@
 Marlow-MCC Open Items
 =====================
 
-Release 5.0 of Marlow-MCC (commit c15c950, record 025) passes its sign-off, and
+Release 5.1 of Marlow-MCC (record 027) passes its sign-off, and
 ``signoff/pending`` is empty, so none of the items below fails a check. They are
 what the releases so far have left open: limits of the kit and its models,
 cases that are argued and not simulated, rules that the chip must keep, and
@@ -19,23 +19,11 @@ short name in the first column is the one the README uses.
      - Shown by
      - History
      - What closes it
-   * - hold margin
-     - The hold repair margin of 12 ps is 0.2 ps short of the margin budget on
-       release 5.0. The lowest 1% of hold endpoints reads 4.6 ps worse in
-       sign-off than in the flow, against the 4.4 ps that the margin allows.
-       Sign-off's hold is +10.0 ps against the +5 ps target.
-     - Record 025, ``make margin-budget``
-     - Opened in release 5.0. The margins have come from the endpoint budget
-       since release 3.0 (85 and 12 ps at repair, 81 and 10 ps after routing,
-       record 023) and held on release 4.0's layout (4.4 ps, record 024). They
-       were left as they are for release 5.0.
-     - The next layout repairs hold to 13 ps (*Marlow-MCC Specification*,
-       Repair margins), and its margin budget reads within it.
    * - macro gate and buffer
      - The tree builder puts a ``BUFx16f`` after each of the fourteen
        ``ICGx8DC`` macro clock gates, and the buffer drives the 25 fF pin, so
-       one of the two cells is surplus. Sign-off reads 0.040 mW for the gates
-       and 0.112 mW for the buffers in the workload (0.153 mW together, against
+       one of the two cells is surplus. On release 5.0 sign-off read 0.040 mW
+       for the gates and 0.112 mW for the buffers in the workload (0.153 mW together, against
        the 0.108 mW predicted for the gates alone). Estimates: a gate driving
        the pin with no buffer takes 0.104 mW, with the pin slew at most 44.6 ps
        at SS, and an ``ICGx2`` before the buffer 0.132 mW.
@@ -43,20 +31,23 @@ short name in the first column is the one the README uses.
      - Opened in release 5.0. The ``ICGx8DC`` was chosen to drive the macro
        pin itself (48 ps of transition at 30 fF at SS, where ``ICGx5`` gives
        77 ps and ``ICGx1`` 348 ps), and the tree builder then put a buffer of
-       its own after it (record 025).
-     - The next layout leaves each gate's output net out of the tree
+       its own after it (record 025). Release 5.1 changed only the outline and
+       the shift constraints, so it keeps the buffers.
+     - A later layout leaves each gate's output net out of the tree
        (OpenROAD's ``set_cts_config -skip_nets``), so that the gate drives its
        pin, and its clock report and sign-off show the insertion and slew.
    * - test patterns
-     - No test patterns exist for release 5.0. Its eight chains are listed in
+     - No test patterns exist for release 5.1. Its eight chains are listed in
        the hand-off's ``marlow_mcc_scan_chains.txt``.
-     - Record 025 (not run), *Marlow-MCC Integration Notes*, Changes in
-       release 5.0
+     - Record 027 (not run), *Marlow-MCC Integration Notes*, Changes in
+       release 5.1
      - First listed for release 2.1, whose four used spare flops hold state.
-       Releases 3.0 to 5.0 stitched the chains anew, so their order and last
+       Releases 3.0 to 5.1 stitched the chains anew, so their order and last
        flops changed each time. No pattern generator is installed on the
        machine that built the releases.
-     - Patterns generated for release 5.0 from the chain list.
+     - Patterns generated for release 5.1 from the chain list, with the
+       three clocks in phase and capture on one clock at a time
+       (*Marlow-MCC Integration Notes*, Scan).
    * - survivor 24
      - One mutant of the sign-off draw is neither caught nor proved: slot 44's
        record written while stage E is empty (the slot-44 gate of the edge
@@ -82,24 +73,13 @@ short name in the first column is the one the README uses.
      - Nothing within the bench limit, since bit 30 of the sequence number
        shows only after 2^30 events and the testbench may not preset it. The
        long run stays its check.
-   * - reserved M7 tracks
-     - The die is 475.45 periods of the reserved-track pattern wide, so the
-       block's west edge must sit on a period of the chip's pattern, with the
-       block unmirrored. The rules report finds no block shape on a reserved
-       track.
-     - *Marlow-MCC Integration Notes*, Changes in release 4.0, rules report
-       (record 025)
-     - Opened by release 4.0's outline. Release 5.0 keeps that outline
-       frozen.
-     - The chip's floorplan placing the west edge on a period, or a die width
-       of a whole number of periods at the next change of outline.
    * - Liberty views against flat timing
      - The views come from the router's timer and flat timing from
        OpenROAD's. Where the two read a cell's arcs differently, a port can
        read better in a view than flat: ``ring_in_data[8]``'s hold by 2.27 ps
        at a revision tie (release 3.0, record 024), ``trace_valid``'s setup by
-       10.8 ps at an ``FAx1`` (release 5.0's first layout, record 025). Release
-       5.0's views read within the 2 ps port tolerance.
+       10.8 ps at an ``FAx1`` (release 5.0's first layout, record 025). The views
+       of releases 5.0 and 5.1 read within the 2 ps port tolerance.
      - Records 024 and 025 (hand-off Liberty read-back)
      - Opened in release 3.0, when the tolerance went to 3 ps. Release 4.0
        found that 0.80 ps was the read-back dropping the derate and the rest a
@@ -123,7 +103,7 @@ short name in the first column is the one the README uses.
      - Synthesis gives the matrix's update logic about 1,200 more SLVT cells
        than in release 2.0 (5,162 in release 3.0, 4,295 of them ``OAI22``).
        The recovery takes them back to LVT where their paths keep 110 ps, and
-       the routed block of release 5.0 has 1.1% SLVT.
+       the routed block of release 5.1 has 0.5% SLVT.
      - Records 024 and 025
      - Found in release 4.0 while explaining release 3.0's SLVT share. The
        cause in synthesis was not found. The recovery (release 4.0) and its
@@ -136,10 +116,10 @@ short name in the first column is the one the README uses.
        it stricter, and sign-off adds the same 24.0 mW of locked macro power
        to every release's power figure, so no goal is loosened.
      - Review R73 (*Marlow-MCC Design Review*),
-       ``signoff/marlow_mcc_compact.limits.toml``
+       ``signoff/marlow_mcc.limits.toml``
      - Found by the review of the macro clock gates in release 5.0. The FIFO
        and order-table macros share one master, so the limits give one figure
-       for the six. The first outline's limits have the same figure.
+       for the six. The compact outline's limits have the same figure.
      - A change of the locked limits, which the project does not edit. Nothing
        fails under the present figure, so no pending row can stand for it.
    * - power-up reset order
@@ -163,8 +143,8 @@ short name in the first column is the one the README uses.
    * - SRAM models
      - The kit's SRAMs have no layout, so LVS takes them as their LEF pins, and
        their timing and power are typical-only estimates. They are 40.13 of
-       release 5.0's 51.34 mW.
-     - Record 025, *Marlow-MCC Integration Notes*
+       release 5.1's 51.48 mW.
+     - Record 027, *Marlow-MCC Integration Notes*
      - Since release 1.0. Since release 5.0 the saving of the macro clock
        gates shows only in these models, whose clock-pin energy does not
        depend on the enable. A compiled SRAM would give back about 0.1 mW in
@@ -172,21 +152,27 @@ short name in the first column is the one the README uses.
      - Compiled SRAM views with layout, corners and power.
    * - M8 straps over the macros
      - The power grid puts M8 straps over the macros only and feeds the rows
-       from M9 through stacked vias. Release 5.0's static drop is 1.73%
+       from M9 through stacked vias. Release 5.1's static drop is 1.73%
        against 3% per rail.
-     - Record 025 (sign-off IR), *Marlow-MCC Specification*, Floorplan
+     - Record 027 (sign-off IR), *Marlow-MCC Specification*, Floorplan
      - Since release 1.0, because M8 straps over the rows cut the other net's
        rails from their stacks. Every grid since has kept the recipe.
      - A grid with M8 over the rows that leaves both nets' rail stacks whole.
        No check needs it.
    * - shift-mode repair behind clock gates
      - The flow's own shift-mode timing reads the kit's clock gates as they
-       are, so its repair skips the registers behind them with ``scan_en``
-       high. Sign-off and the hand-off check time them and pass (shift setup
-       +440.6 ps and hold +10.0 ps in release 5.0).
-     - Record 025 (sign-off slack)
-     - Since release 1.0.
-     - The flow's shift-mode timing taking the gates' test enable.
+       are, so its repair may skip the registers behind them. Sign-off and the
+       hand-off check time them and pass (shift setup +390.8 ps and hold
+       +12.3 ps in release 5.1).
+     - Record 027 (sign-off slack)
+     - Since release 1.0. From release 5.1 ``scan_en`` is no longer a constant
+       in shift mode, and OpenROAD's timer then reaches every register behind
+       a gate with the kit's views (no unconstrained endpoint, against 17,159
+       with ``scan_en`` held high). The flow's own timer reports no
+       unconstrained endpoint with either constraint, so which registers its
+       repair skipped was not measured.
+     - The flow's shift-mode timing shown to reach every register behind a
+       gate.
    * - snapshot before an apply cycle
      - A snapshot launched in the cycle before a transfer's apply cycle shows a
        state from two cycles earlier. This is argued and not simulated, since
@@ -264,7 +250,7 @@ short name in the first column is the one the README uses.
    * - SLVT share of ECO cells
      - The ECO stage does not bound the SLVT share of the cells it adds. The
        floorplan check on the final DEF holds the whole block to 28% (release
-       5.0: 1.1%).
+       5.1: 0.5%).
      - ``flow/eco.tcl``, floorplan check (records 024 and 025)
      - Listed since release 1.1. The final-DEF check came in release 4.0.
      - A bound in the ECO stage itself.
@@ -393,3 +379,13 @@ closed them.
      - record 024
      - record 025
      - The proof log on release 5.0's RTL names ``cfg_restart``.
+   * - hold margin 0.2 ps short of the budget
+     - record 025
+     - record 027
+     - Release 5.1's lowest 1% of hold endpoints reads 4.3 ps worse in
+       sign-off than in the flow, within the 4.4 ps that the 12 ps margin
+       allows, and its sign-off hold is +12.3 ps.
+   * - reserved M7 tracks: west edge on a period
+     - record 024
+     - record 027
+     - Release 5.1's die is 513 periods wide, so both edges fall on a period.

@@ -2,13 +2,14 @@
 Marlow-MCC Release History
 ==========================
 
-Marlow-MCC has had eight releases, from 1.0 at commit 804a318 to 5.0 at
-c15c950. Releases 1.0, 2.0, 3.0, 4.0 and 5.0 are new layouts with every mask
-new. Release 1.1 keeps release 1.0's RTL and layout and adds checks, release
+Marlow-MCC has had nine releases, from 1.0 at commit 804a318 to 5.1
+(record 027). Releases 1.0, 2.0, 3.0, 4.0, 5.0 and 5.1 are new layouts with every
+mask new. Release 1.1 keeps release 1.0's RTL and layout and adds checks, release
 1.2 is an ECO on release 1.1's routed database, and release 2.1 is a fix in
-metal alone on release 2.0's base layers. Releases 1.0 to 3.0 sit in the
-chip's first slot (die 25,743 um2), and releases 4.0 and 5.0 in its smaller
-slot (22,084 um2). Each release is one commit, its routed DEF rebuilds from
+metal alone on release 2.0's base layers. Releases 1.0 to 3.0 and 5.1 sit in
+the chip's first slot (die 25,743 um2, 48% starting utilization), and releases
+4.0 and 5.0 in a smaller slot (22,084 um2, 56%) that the requirements do not
+give. Each release is one commit, its routed DEF rebuilds from
 that commit byte for byte, and its record in ``runs/`` gives the runs that
 released it.
 
@@ -22,15 +23,20 @@ released it.
      - ``ID``
      - Routed DEF MD5
      - Rebuilt by
+   * - 5.1
+     - the commit of record 027
+     - 027
+     - 0x4D43_0549
+     - b32de271
+     - ``make signoff`` or ``make gds`` at the release commit or later, from RTL to GDS.
+       Make holds no MD5 of this DEF. Record 027's release run compared it
+       with the working checkout's.
    * - 5.0
      - c15c950
      - 025
      - 0x4D43_0549
      - 8bda63c1
-     - ``make signoff`` or ``make gds`` at c15c950 or later, from RTL to GDS.
-       Make holds no MD5 of this DEF. Record 025's release run compared it
-       with the working checkout's, and record 026 rebuilt it in a fresh
-       clone of 9914057 with the same MD5.
+     - ``make release50-def``, with its MD5 checked
    * - 4.0
      - becf9a8
      - 024
@@ -88,6 +94,7 @@ The main sign-off figures of each release, from its record:
 Release   Setup, SS   Hold, FF    Power     Placed cells,       Wire        Record
                                             without spares
 ========  ==========  ==========  ========  ==================  ==========  ==========
+5.1       +139.8 ps   +12.3 ps    51.48 mW  49,340              374,349 um  027
 5.0       +143.4 ps   +10.0 ps    51.34 mW  48,947              368,543 um  025
 4.0       +124.3 ps   +9.4 ps     68.79 mW  48,915              383,968 um  024
 3.0       +152.4 ps   +13.3 ps    68.97 mW  48,877              389,316 um  023
@@ -100,6 +107,23 @@ Release   Setup, SS   Hold, FF    Power     Placed cells,       Wire        Reco
 Power is the sign-off's workload run at TT. Release 3.0's 48,877 counts 538
 spares, and its layout held 546, so the count of record 024 is 48,869.
 
+
+Release 5.1
+===========
+
+Release 5.1 (record 027) is release 5.0's RTL laid out anew at
+the specification's 48% starting utilization, in release 3.0's slot, with the
+outline, pins, pin order and power grid of release 3.0. Releases 4.0 and 5.0
+had moved to 56% in a smaller slot that the requirements do not give, and
+every floorplan check had followed the moved figure. Shift mode now times
+``scan_en`` against the scan budget on the core clock, where releases 1.0 to
+5.0 held it at 1 by case analysis, so that no check reached its paths.
+``ID`` still reads 0x4D43_0549, since the RTL is release 5.0's.
+
+Sign-off with ``--record`` at f5a3fc9 gave SIGNOFF PASS marlow_mcc (30 passed,
+the lock compared), with the pins, pin order and outline frozen against
+release 3.0's routed DEF, and every project script passed. Release 5.0's routed
+DEF now rebuilds from c15c950 by ``make release50-def`` (MD5 8bda63c1).
 
 Release 5.0
 ===========
@@ -177,10 +201,9 @@ Outside the release run, the proof of survivor 24 by hand ended without an
 answer after 1,355 s. Test patterns were not generated, because no pattern
 generator is installed.
 
-To rebuild release 5.0, run ``make signoff`` (or ``make release``) at c15c950
-or a later commit. No RTL, constraint, flow script or layout has changed
-since c15c950. Later commits change documents and add record 026's power runs
-(their testbench, configurations and scripts, and one CI step).
+To rebuild release 5.0, run ``make release50-def`` (its routed DEF, with the
+MD5 checked), or ``make signoff`` in a checkout of c15c950 or of any commit up
+to record 026's, which changed documents and added the power runs.
 
 
 Release 4.0

@@ -982,8 +982,21 @@ Modes, scan and clock gating
 ============================
 
 The modes are ``func`` and ``shift``. In ``shift`` all three clocks run at
-10 ns and ``scan_en`` is high. Scan is full, with 8 chains that never mix
-domains, so no lockup latches are needed.
+10 ns and ``scan_en`` is high while the chains shift. The tester drives the
+three clocks from one waveform, in phase at the pins. Capture pulses one clock
+at a time, because the first stages of the crossings have no hold check
+between clocks. Scan is full, with 8 chains that never mix domains, so no
+lockup latches are needed.
+
+``scan_en`` is held at 0 in ``func``. In ``shift`` it is timed like the other
+scan ports. The tester drives it against all three clocks, so it carries the
+budget of 0 to 4.5 ns on each, and its paths to the scan enable of every flop and the
+test enable of every clock gate are checked for setup and hold against the
+budget on that register's own clock. The copies of the budget on the other two
+clocks are cut for this port alone, since the crossing bound would otherwise
+hold them to 1 ns. This bounds the buffer tree that drives the port's
+12,500 loads, which must settle after ``scan_en`` falls before a capture edge
+and after it rises before the next shift edge.
 
 =========  =============  ====================================
 Chain      Clock          Ports
@@ -1216,12 +1229,10 @@ block is idle for long stretches.
 Floorplan
 =========
 
-The core outline is a rectangle of about 2:3 with the long side vertical. In
-releases 1.0 to 3.0 it is sized at 48% starting utilization (synthesized cell
-area plus macro area over core area), and from release 4.0 on, in the chip's
-smaller slot, at 56% (see Compact outline below). The first outline was set
-from the first synthesis. We planned it from the
-estimate below, which the first synthesis then replaced.
+The core outline is a rectangle of about 2:3 with the long side vertical, sized
+at 48% starting utilization (synthesized cell area plus macro area over core
+area). We planned it from the estimate below, which the first synthesis then
+replaced.
 
 =========================  ==============  =====  ===========
 Item                       Size (um)       Count  Area (um2)
@@ -1253,15 +1264,14 @@ of cells, so the core is (6,234 + 5,775) / 0.48 = 25,018 um2, or 129.2 um
 wide by 193.9 um tall. A core margin of 1.08 um (four rows) on every side
 makes the die 131.3 by 196.0 um, 25,743 um2 against the outline goal of
 26,500 um2. The first synthesis at W = 64, with those cells barred, gave
-5,994 um2 and a core of 128.3 by 192.5 um. Synthesis can move the count by
-a few hundred cells between neighbouring windows (W = 72 gave more than 73),
-so up to release 1.1 the outline was set again from each new synthesis.
+6,074 um2 by the floorplan's count and a core of 128.3 by 192.5 um. Synthesis can move the count by
+a few hundred cells between neighbouring windows (W = 72 gave more than 73).
 
-The chip has placed the block since, so release 2.0 keeps release 1.2's die,
-core, pins, pin order and power grid exactly. The flow gives the core as
-129.168 by 193.860 um and places each pin where release 1.2's routed DEF has
-it. Release 2.0's own synthesis would ask for a core 0.1% smaller, which the
-starting utilization of 47.9% reflects.
+The flow gives the core as 129.168 by 193.860 um (2,392 sites by 718 rows), so
+that a new synthesis does not move the outline. Release 5.0's synthesis gives
+6,223.7 um2 of cells, which makes the starting utilization 47.9%. The outline,
+the pins and the power grid are release 3.0's, and each pin sits where release
+3.0's routed DEF has it (``make pin-places``).
 
 ::
 
@@ -1280,11 +1290,12 @@ The reach matrix is placed as an array from release 3.0 on. Row r of the closure
 goes to x = 25.92 + 1.134 r um and column c to y = 3.24 + 1.08 c um, odd rows
 one placement row higher because a padded scan flop (1.458 um) is wider than
 the pitch, and the bits are held there through global placement. Each row's
-and each column's terms then run straight, across 83 um and 79 um. Left to the
+and each column's terms then run straight, across 79 um and 83 um. Left to the
 placer, the 5,324 bits (synthesis drops five diagonal bits that nothing reads)
 took no order, and the matrix's wire grew with each new synthesis. Release
-3.0's routed wire is 389,300 um against release 2.0's 441,560. Release 4.0
-packs the columns at 0.81 um (see Compact outline).
+3.0's routed wire is 389,300 um against release 2.0's 441,560. The array fits
+beside the log in the south-east corner up to W = 74. A window above that
+moves the array's origin or the log.
 
 Macro placement:
 
@@ -1300,8 +1311,8 @@ Macro placement:
   With both macro groups in the west half, the farthest core clock pin is
   about 200 to 280 um of wire from the clock entry.
 * The graph matrix sits south-centre, where most clock sinks get a short
-  branch. Up to release 3.0 the log sits at the south-east with its pins
-  facing west, near the violation pins.
+  branch. The log sits at the south-east corner with its pins facing west,
+  near the violation pins.
 * The regfile columns are 4 um east of the store table, with 1 um between
   regfiles in a column and a 20 um channel between the two columns.
 * Every macro keeps a 2 um halo and abuts the core edge where it sits on one,
@@ -1339,135 +1350,22 @@ so the rows are fed from M9 directly. The M9 straps are the block's supply
 pins.
 
 
-Compact outline
----------------
-
-From release 4.0 the block sits in the chip's smaller slot. The slot keeps the
-2:3 shape with the long side vertical at 56% starting utilization, and each
-pin keeps release 3.0's edge and its order along that edge, so that the chip's
-top-level nets keep their topology. With the 6,234 um2 of cells and 5,775 um2
-of macros of the planned synthesis the core is (6,234 + 5,775) / 0.56 =
-21,445 um2. On whole sites and rows that is 2,214 sites by 664 rows, or
-119.556 by 179.280 um (21,434 um2). Release 4.0's own synthesis gives
-6,207.6 um2 of cells, so the starting utilization is 55.9%. With the same
-four rows of margin the die is 121.716 by 181.440 um, 22,084 um2 against the
-slot's 22,300 um2. Figures below are in um from the core's lower left corner
-unless they are marked as die coordinates.
-
-The store table (166.6 um) still fits the height, with 12.7 um of core left
-under it for the clock entry (27.2 um in the first outline). Release 3.0's
-arrangement does not fit as it stands. Its register files stand three high
-from the top of the core and end 76.4 um above the core's lower edge, while
-the reach matrix at release 3.0's origin and pitch reaches 80.5 um, and the
-matrix's east end (107.8 um) passes the west edge of the log (102.8 um) in the
-south-east corner. We set the budget of both axes before the trials.
-
-=============================================  ==========  ==========  ==========
-Vertical budget                                First       Columns     Release
-                                               outline     of two      4.0
-=============================================  ==========  ==========  ==========
-Core height                                    193.86      179.28      179.28
-Register files, from the top                   102.8       68.2        102.8
-Halo under the register files                  2           2           2
-Band for decode, compare and the edge builder  6.6         26.6        11.4
-Halo over the reach matrix                     2           2           2
-Reach matrix (73 columns)                      78.3        78.3        58.9
-Space under the matrix                         2.2         2.2         2.2
-=============================================  ==========  ==========  ==========
-
-=============================================  ==========  ==========  ==========
-Horizontal budget                              First       Columns     Release
-                                               outline     of two      4.0
-=============================================  ==========  ==========  ==========
-Core width                                     129.17      119.56      119.56
-Store table and its channel                    24.3        24.3        24.3
-Register files and channels                    36.7        65.1        36.7
-East of the register files                     68.1        30.1        58.5
-Reach matrix (73 rows at 1.134), from 24.8     83.0        83.0        83.0
-East of the matrix                             21.3        11.7        11.7
-=============================================  ==========  ==========  ==========
-
-Two ways answer both axes. The register files can stand in three columns of
-two (the middle column of the tables), which ends them 26.6 um above the
-matrix but leaves only 30 um east of them for the log, the ring node and the
-trace write side. Or the matrix can take three placement rows per column
-instead of four, a 0.81 um column pitch, so that it is 58.9 um tall and
-release 3.0's stacks fit over it. The odd rows still sit one placement row
-higher, since a padded scan flop (1.458 um) is wider than the 1.134 um row
-pitch, so each column holds its flops in two rows and leaves the third free.
-In either case the log leaves the south-east corner for the east edge just
-above the matrix.
-
-Each way was taken through global route (record 024). Three columns of two
-routed with 410,315 um of wire and a tightest global-route cell at 109% of
-what detailed routing can fill. The tighter matrix routed with 383,968 um and
-99%, with no cell above 100%, although its area now holds 76% of its area in
-cells (39% in its flops) against 63% in release 3.0. The row terms run 58.9 um
-instead of 78.3 um, and decode, the order table and the log stay as close as
-in release 3.0. Release 4.0 takes the tighter matrix:
-
-* The store table and the register files keep release 3.0's places, pairs
-  and orientations. The stacks end 76.4 um above the core's lower edge.
-* The reach matrix puts row r at x = 25.92 + 1.134 r and column c at
-  y = 3.24 + 0.81 c (die coordinates), odd rows one placement row higher.
-* The log sits on the east edge from 64.0 to 106.0 um, 2.9 um above the
-  matrix, with its pins facing west.
-* The violation pins move up the east edge to just above the log (die 109 to
-  126 um), so that their nets do not cross the macro, and the ring pins spread
-  above them (die 128 to 176 um). The trace pins are packed over the channel
-  between the register-file columns (die 34.5 to 53 um along the north edge).
-  The scan pins and the core clock and reset keep their places scaled to the
-  new south edge, with ``clk_core`` 5.5 um from the south-west corner.
-* ``make pin-places`` writes every place from release 3.0's routed DEF onto
-  the M4 or M5 tracks, at least two tracks (0.096 um) apart, and fails if a
-  pin falls off its edge or an edge's order changes.
-
-::
-
-               N: trace_*, clk_trace, rst_trace_n
-      +------------------------------------------+
-      | ST  | FIFO | decode | FIFO |             |
-      |     | ORD  | compare| ORD  | trace write |  E: ring node,
-      | AD  | ORD  | fwd    | ORD  |  ring node  |     ring_*, clk_ring
-      | WD  |  edge builder, slot records  |     |  E: viol_*
-      | RD  |                              | LOG |
-      |     |  graph matrix (73 x 73)            |
-      |     |                                    |
-      +------------------------------------------+
-      SW: clk_core, rst_core_n        S: scan_*
-
 The farthest core clock sinks, at the ring node in the north-east corner, are
-about 295 um from the entry as a Manhattan distance, against about 320 um in
-the first outline. Release 3.0's tree reached 283 ps of insertion at the slow
-corner with 18 ps of skew, so the same tree settings serve here.
-
-The power grid keeps the first outline's recipe, which is derived as follows.
-The drop has two parts, along the M9 straps from the block's supply pins and
-along the M1 and M2 rails between straps. The vertical M9 straps stay 1.2 um
-wide at a 5.12 um pitch between the reserved M7 tracks, 23 pairs over the
-narrower core against 25. The block draws the same current, so each strap
-carries about 8% more over a length 7% shorter, and the drop along a strap
-stays about the same. The rails run the same 5.12 um between straps. Their
-current per length follows the cell density, which is 17% higher on average
-and higher still in the matrix, but a rail segment's drop is small beside the
-strap's, because the segment is 5.12 um long against the strap's 181 um. So the
-same pitch and width keep the drop near release 3.0's 2.31%, and any part of
-the 0.69% of headroom serves the rails. Sign-off's IR analysis judges the new
-grid. The M8 straps over the macros are laid by the macros' own grid, which
-finds every macro by its master, so they follow the moved log.
+about 320 um from the clock entry as a Manhattan distance. Release 3.0's tree
+reached 283 ps of insertion at the slow corner with 18 ps of skew.
 
 The reserved M7 tracks keep their place from the die's west edge, at
-x = 0.208 + 0.256 k um. The die is 475.45 periods wide, so the chip must
-place the block's west edge on a period of its own reserved pattern and keep
-the block unmirrored, as it does for the first outline.
+x = 0.208 + 0.256 k um. The chip must place the block's west edge on a period
+of its own reserved pattern, unmirrored. The die is exactly 513 periods wide,
+so the east edge then falls on a period as well.
 
-The grid comparison held releases 2.0 to 3.0 to release 1.2's grid. It has no
-earlier grid in this slot and is not part of release 4.0's sign-off; from the
-next release in the slot it compares against release 4.0's routed DEF.
+The grid comparison holds the power grid to release 3.0's routed DEF, line for
+line.
 
 The spare plan keeps 50 groups placed farthest-first from every standard cell
 (see Spare cells and revision), with the full groups at the ring node, the
 pipeline control and the log, and the spare report holds the layout to it.
+
 
 Spare cells and revision
 ========================
@@ -1709,7 +1607,9 @@ a later metal-only step. Each later release adds one, whether it changes metal
 alone or every layer, so after release 3.0 the field counts 12 more releases
 (4 to 15), and a release after 15 needs a wider field in new base layers.
 Release 4.0 reads 4 (0x4D43_0449) and release 5.0 reads 5 (0x4D43_0549),
-each from its own tie cells.
+each from its own tie cells. Release 5.1 is release 5.0's RTL laid out anew
+at 48% starting utilization, so it reads 5 as well, and ``make signoff``
+builds and signs off release 5.1 alone.
 
 
 Clock tree
@@ -1723,23 +1623,23 @@ The tree runs through every clock gate to the registers behind it, so from
 release 5.0 each macro pin is a sink behind its own gate, like a register group
 behind its gate. The tree builder puts a buffer of its own after each gate,
 which then drives the macro pin alone, and balances the gate's delay and that
-buffer into the macro's branch. On release 5.0's layout after the repair on the
-global routes, the core clock's macro pins arrive at SS 265 to 273 ps late, and
+buffer into the macro's branch. On release 5.1's layout after the repair on the
+global routes, the core clock's macro pins arrive at SS 267 to 277 ps late, and
 no macro clock pin slews more than 29 ps.
 
-The farthest sink is about 280 um of wire from the root. At the slow corner,
-with 40 ps input slew:
+The farthest sinks, at the ring node in the north-east corner, are about 320 um
+of wire from the root. At the slow corner, with 40 ps input slew:
 
 ========================================  ==========  ==========
 Stage                                     RVT (ps)    LVT (ps)
 ========================================  ==========  ==========
-4 trunk repeaters (``BUFx12f``, 11.5 fF)  4 x 38      4 x 29
-4 trunk segments of 70 um on M7           4 x 5       4 x 5
+5 trunk repeaters (``BUFx12f``, 11.5 fF)  5 x 38      5 x 29
+5 trunk segments of 64 um on M6 and M7    5 x 5       5 x 5
 branch buffer (``BUFx4f``, about 10 fF)   49          38
 clock gate (``ICGx1``, 3 to 4 fF)         58          45
 leaf buffer                               45          35
 root input and 5% derate                  31          28
-Total                                     about 355   about 280
+Total                                     about 398   about 316
 ========================================  ==========  ==========
 
 So the tree uses LVT buffers and gates, which do not count against the 28%
@@ -1791,8 +1691,12 @@ Interface             Mode    Clock          Outside delay        Left inside
 Trace stream          func    ``clk_trace``  700 ps in and out    about 850 ps
 Violation stream      func    ``clk_core``   450 ps in and out    about 630 ps
 Ring                  func    ``clk_ring``   4.5 ns in and out    about 5.2 ns
-Scan                  shift   chain's clock  4.5 ns in and out    about 5.2 ns
+Scan chains           shift   chain's clock  4.5 ns in and out    about 5.2 ns
+Scan enable           shift   every clock    4.5 ns in            about 5.2 ns
 ====================  ======  =============  ===================  ==============
+
+Every outside delay runs from 0 to the figure in the table, so each port also
+has a hold check with no outside delay.
 
 Hold is checked at the fast corner with 8 ps uncertainty. SLVT cells are kept
 to at most 28% of cells and used only where a path needs them.
@@ -1839,22 +1743,23 @@ Repair margin after the tree and global route   85           12
 Margin of the repair on the routed block        81           10
 ==============================================  ===========  ===========
 
-The gaps are the largest of the first three layouts:
+The gaps are the largest of the first three layouts, and the later layouts
+are measured against them:
 
-===========================================  ==========  ==========  ==========  ==========
-Sign-off minus flow (ps)                     2.0         3.0         4.0         5.0
-===========================================  ==========  ==========  ==========  ==========
-Setup, near-critical, lowest                 +0.8        +4.3        +6.7        +1.4
-Setup, all endpoints, lowest 1%              -0.5        not taken   +0.1        +0.1
-Hold, near-critical, lowest                  -3.6        -3.4        -4.9        -4.2
-Hold, all endpoints, lowest 1%               -4.0        not taken   -4.4        -4.6
-Hold lost in routing after the last repair   2.6         not taken   1.5         not taken
-===========================================  ==========  ==========  ==========  ==========
+===========================================  ==========  ==========  ==========  ==========  ==========
+Sign-off minus flow (ps)                     2.0         3.0         4.0         5.0         5.1
+===========================================  ==========  ==========  ==========  ==========  ==========
+Setup, near-critical, lowest                 +0.8        +4.3        +6.7        +1.4        +6.4
+Setup, all endpoints, lowest 1%              -0.5        not taken   +0.1        +0.1        +0.1
+Hold, near-critical, lowest                  -3.6        -3.4        -4.9        -4.2        -5.3
+Hold, all endpoints, lowest 1%               -4.0        not taken   -4.4        -4.6        -4.3
+Hold lost in routing after the last repair   2.6         not taken   1.5         not taken   not taken
+===========================================  ==========  ==========  ==========  ==========  ==========
 
-Release 5.0's lowest 1% of hold endpoints reads 0.2 ps more than the 4.4 ps
-of the table above, so its 12 ps hold margin is that much short of the
-budget. Its sign-off hold is +10.0 ps, and the next layout repairs hold to
-13 ps.
+Release 5.0's lowest 1% of hold endpoints read 0.2 ps more than the 4.4 ps
+of the table above, so its 12 ps hold margin was that much short of the
+budget, with a sign-off hold of +10.0 ps. Release 5.1 reads 4.3 ps, within
+the budget, and its sign-off hold is +12.3 ps, so the margins stay.
 
 Near-critical means within 200 ps of setup or 30 ps of hold in the flow.
 Sign-off read every near-critical setup endpoint better than the flow on all
@@ -2007,8 +1912,8 @@ of event 2^30.
 The testbench runs below check the halt, each against the rule in Halt on the
 first violation, and the ``ID`` fields. Every run reads ``ID`` after reset and
 holds its revision to the value of its ``+revision=N`` option. Every run of the
-design file carries ``+revision=3``, and make's own runs take the value from
-there, so they all expect release 3.0's ``ID``.
+design file carries ``+revision=5``, and make's own runs take the value from
+there, so they all expect release 5.0's ``ID``.
 
 =============================  ==================  ============================================
 Case                           Run                 Checked

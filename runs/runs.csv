@@ -59,3 +59,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 025-no-vt-recovery,1ac705b,final,137.8,0,11.6,0,0,,
 025-no-fax1,5406b1f,final,125.5,0,10.6,0,0,,
 026-fresh-clone-make-gds,9914057,final,125.5,0,10.6,0,0,13749,
+027-outline-48,59b0781,global_route,,,,0,,,
+027-outline-48,59b0781,final,120.5,0,12.6,0,0,13824,
+027-scan-en-core-clock,f5a3fc9,final,120.5,0,12.6,0,0,13824,

@@ -8,20 +8,20 @@ marlow_mcc,bench_halt_resume_ready_ns,43.2
 marlow_mcc,bench_head_to_record_cycles,8
 marlow_mcc,bench_workload_end_ns,32662
 marlow_mcc,bench_workload_start_ns,13459.1
-marlow_mcc,cell_area_um2,7919.39
+marlow_mcc,cell_area_um2,7955.36
 marlow_mcc,core_area_um2,25040.5
 marlow_mcc,die_area_um2,25742.9
 marlow_mcc,excepted_endpoints,1492
-marlow_mcc,exceptions,14
-marlow_mcc,hold_slack_ns,0.013306
+marlow_mcc,exceptions,13
+marlow_mcc,hold_slack_ns,0.012304
 marlow_mcc,max_delays_ns,1
 marlow_mcc,period_ns,1.111
-marlow_mcc,placed_cells_without_spares,48877
-marlow_mcc,power_mw,68.9677
-marlow_mcc,setup_slack_ns,0.152353
-marlow_mcc,synth_cells,41106
-marlow_mcc,timed_endpoints,50784
-marlow_mcc,wire_length_um,389316
+marlow_mcc,placed_cells_without_spares,49340
+marlow_mcc,power_mw,51.4787
+marlow_mcc,setup_slack_ns,0.139797
+marlow_mcc,synth_cells,41285
+marlow_mcc,timed_endpoints,63333
+marlow_mcc,wire_length_um,374349
 marlow_mcc_2_1,bench_cycles,30491
 marlow_mcc_2_1,bench_events_per_cycle,1
 marlow_mcc_2_1,bench_halt_drain_fewest,0
