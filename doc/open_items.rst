@@ -2,7 +2,7 @@
 Marlow-MCC Open Items
 =====================
 
-Release 5.1 of Marlow-MCC (record 027) passes its sign-off, and
+Release 5.1 of Marlow-MCC (commit b9df8dd, record 027) passes its sign-off, and
 ``signoff/pending`` is empty, so none of the items below fails a check. They are
 what the releases so far have left open: limits of the kit and its models,
 cases that are argued and not simulated, rules that the chip must keep, and

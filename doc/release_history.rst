@@ -2,8 +2,8 @@
 Marlow-MCC Release History
 ==========================
 
-Marlow-MCC has had nine releases, from 1.0 at commit 804a318 to 5.1
-(record 027). Releases 1.0, 2.0, 3.0, 4.0, 5.0 and 5.1 are new layouts with every
+Marlow-MCC has had nine releases, from 1.0 at commit 804a318 to 5.1 at
+b9df8dd. Releases 1.0, 2.0, 3.0, 4.0, 5.0 and 5.1 are new layouts with every
 mask new. Release 1.1 keeps release 1.0's RTL and layout and adds checks, release
 1.2 is an ECO on release 1.1's routed database, and release 2.1 is a fix in
 metal alone on release 2.0's base layers. Releases 1.0 to 3.0 and 5.1 sit in
@@ -24,11 +24,11 @@ released it.
      - Routed DEF MD5
      - Rebuilt by
    * - 5.1
-     - the commit of record 027
+     - b9df8dd
      - 027
      - 0x4D43_0549
      - b32de271
-     - ``make signoff`` or ``make gds`` at the release commit or later, from RTL to GDS.
+     - ``make signoff`` or ``make gds`` at b9df8dd or later, from RTL to GDS.
        Make holds no MD5 of this DEF. Record 027's release run compared it
        with the working checkout's.
    * - 5.0
@@ -111,7 +111,7 @@ spares, and its layout held 546, so the count of record 024 is 48,869.
 Release 5.1
 ===========
 
-Release 5.1 (record 027) is release 5.0's RTL laid out anew at
+Release 5.1 (commit b9df8dd, record 027) is release 5.0's RTL laid out anew at
 the specification's 48% starting utilization, in release 3.0's slot, with the
 outline, pins, pin order and power grid of release 3.0. Releases 4.0 and 5.0
 had moved to 56% in a smaller slot that the requirements do not give, and
@@ -124,6 +124,14 @@ Sign-off with ``--record`` at f5a3fc9 gave SIGNOFF PASS marlow_mcc (30 passed,
 the lock compared), with the pins, pin order and outline frozen against
 release 3.0's routed DEF, and every project script passed. Release 5.0's routed
 DEF now rebuilds from c15c950 by ``make release50-def`` (MD5 8bda63c1).
+A fresh clone of b9df8dd beside the project folder ran ``make release`` with
+only PATH set and an empty HOME and exited 0 in 60 minutes. Release 3.0's
+routed DEF was rebuilt from its commit byte for byte (MD5 ba8ad020), release
+5.1's routed DEF came out as b32de271, the same as in the working checkout,
+and the sign-off gave SIGNOFF PASS marlow_mcc under the release bars (31
+passed, the lock and the record compared) with every project script passing.
+A second fresh clone passed ``.ci/run`` with only PATH set (ci: 9 passed, 0
+failed, 841 s).
 
 Release 5.0
 ===========

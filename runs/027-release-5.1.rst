@@ -111,6 +111,19 @@ within the 4.4 ps that the 12 ps hold margin allows.
 51.69 mW in stress (IR 1.72%), with a bound of 68.86 mW, and 49.32 mW at SS with 0.209 mW of cell
 leakage (``doc/traffic_power.rst``).
 
+Release run
+-----------
+
+A fresh clone of b9df8dd, the release commit, ran ``make release`` beside the project folder with only
+PATH set and an empty HOME, and exited 0 in 60 minutes::
+
+   SIGNOFF PASS marlow_mcc: 31 passed; not applicable: antenna, rebuilt, levels
+   sign-off and own scripts: passed
+
+Release 3.0's routed DEF was rebuilt from af490a5 byte for byte (MD5 ba8ad020), and release 5.1's routed
+DEF came out as b32de271, as in the working checkout. A second fresh clone passed ``.ci/run`` with only
+PATH set (ci: 9 passed, 0 failed, 841 s).
+
 Review
 ------
 

@@ -62,3 +62,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 027-outline-48,59b0781,global_route,,,,0,,,
 027-outline-48,59b0781,final,120.5,0,12.6,0,0,13824,
 027-scan-en-core-clock,f5a3fc9,final,120.5,0,12.6,0,0,13824,
+027-release-run,b9df8dd,final,120.5,0,12.6,0,0,13824,

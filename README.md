@@ -18,9 +18,11 @@ reach matrix as an array in the south, and spots for the 50 spare groups (red) a
 Release 5.1 is release 5.0's RTL (`ID` 0x4D43_0549) laid out anew at the specification's 48% starting
 utilization, in release 3.0's slot: its outline, pins and power grid are release 3.0's, checked by
 sign-off's frozen check and `make grid-compare`. Shift mode now times `scan_en` against the scan budget,
-and the hand-off constraints carry that budget. Release 5.1 is the commit that adds record 027. Its figures
-are from `make signoff` with `--record` in a clone of f5a3fc9, the same flow, constraints and routed
-DEF (MD5 b32de271): SIGNOFF PASS marlow_mcc, 30 passed, and every own script passed.
+and the hand-off constraints carry that budget. Release 5.1 is commit b9df8dd (record 027), routed DEF MD5
+b32de271. A fresh clone of b9df8dd ran `make release` with only PATH set and an empty HOME in 60
+minutes: release 3.0's routed DEF rebuilt byte for byte, SIGNOFF PASS marlow_mcc under the release bars
+(31 passed, lock and record compared), and every own script passed. A second fresh clone passed
+`.ci/run` (ci: 9 passed, 0 failed, 841 s). Later commits change only documents.
 
 Release 5.0 (c15c950, record 025) sat at 56% in a smaller slot of the chip's own choosing, which the
 requirements do not give, and held `scan_en` at a constant in both modes, so its paths were never
@@ -28,7 +30,8 @@ timed. Earlier releases and how each is rebuilt are in [doc/release_history.rst]
 
 ## Targets and results
 
-The figures are record 027's sign-off. Power, macro power and IR drop are estimates at TT, because the
+The figures are record 027's sign-off with `--record` in a clone of f5a3fc9, whose flow, constraints and
+routed DEF are b9df8dd's; the release run read the same. Power, macro power and IR drop are estimates at TT, because the
 SRAM models are typical-only. The goals and their derivations are in `signoff/marlow_mcc.toml`, the
 locked limits in `signoff/marlow_mcc.limits.toml`.
 
