@@ -1430,9 +1430,9 @@ notes.
        whatever the buffer tree does, while a tester may move the pin at the
        clock edge. At FF the fastest branch needs about 51 ps.
      - gap
-     - The budget runs from 0 to 4.5 ns on each clock, counted from the mean
-       arrival at the corner being checked, and the specification says so
-       for every port budget.
+     - The budget runs from 0 to 4.5 ns on ``clk_core``, counted from the
+       mean arrival at the corner being checked, and the specification says
+       so for every port budget.
      - Sign-off's slack and sdc checks in shift mode (record 027).
    * - R96
      - The plan did not say that the three clocks shift in phase. One edge of
@@ -1449,8 +1449,8 @@ notes.
        ``+revision=3`` and expects release 3.0's ``ID``, while the design file
        gives ``+revision=5``.
      - error
-     - The text names ``+revision=5`` and release 5.0's ``ID``, and RTL
-       freeze names release 5.1 as the one that ``make signoff`` builds.
+     - The text names ``+revision=5`` and release 5.0's ``ID``, and Revision
+       names release 5.1 as the one that ``make signoff`` builds.
      - Sign-off's bench check, every run with ``+revision=5``.
    * - R98
      - The clock tree's estimate took the farthest sink at 280 um, where the

@@ -407,8 +407,9 @@ outputs within these outside delays.
    :end-before: .. end of budgets
 
 In shift mode ``scan_en`` is timed, not held at a constant. The hand-off
-constraints give it the scan budget of 0 to 4.5 ns on each of the three clocks
-and cut the copies that reach the other two clocks' registers. The chip should
+constraints give it the scan budget of 0 to 4.5 ns on the core clock, and its
+paths into the trace and ring registers are timed against their own clock's
+edge, since the three clocks shift in phase. The chip should
 time it the same way. Note that holding ``scan_en`` at 1 by case analysis
 also stops the timer at every kit clock gate (``ICGx1``), whose arcs carry a
 ``when`` condition on the test enable, so that 17,159 endpoints go untimed.
@@ -456,7 +457,7 @@ The block has eight chains, stitched after placement, that never mix clocks,
 so no lockup latch is needed. Shift runs on all three clocks with ``scan_en``
 high, which also opens every clock gate. The tester must drive the three
 clocks from one waveform, in phase at the pins, and ``scan_en`` within 0 to
-4.5 ns of their edges, so that one edge of it meets the budget on every clock.
+4.5 ns of their edges, its budget on the core clock.
 Capture must pulse one clock at a time, because the first stages of the
 crossings have no hold check between clocks. Every scan flop has only an
 inverting output, so each link of a chain inverts the shifted bit.

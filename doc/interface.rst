@@ -157,18 +157,19 @@ ID:
 Bits   Name              Access  Reset   Since  Meaning
 =====  ================  ======  ======  =====  ==========================================================
 7:0    window            fixed   0x49           ``WINDOW``, the events that the graph window holds (73)
-11:8   revision          fixed   0x5     2.0    the layout's revision, 5 in release 5.0 and stepped by
-                                                each later release
+11:8   revision          fixed   0x5     2.0    the layout's revision, 5 in releases 5.0 and 5.1, and
+                                                stepped by each later release
 15:12                    fixed   0              read 0, writes ignored
 31:16  block_type        fixed   0x4D43         Marlow-MCC, "MC" in ASCII
 =====  ================  ======  ======  =====  ==========================================================
 
-The table gives release 5.0's values. ``ID`` reads 0x4D43_0049 in releases 1.0
-to 1.2, 0x4D43_0149 in release 2.0, 0x4D43_0249 in release 2.1, 0x4D43_0349
-in release 3.0, 0x4D43_0449 in release 4.0 and 0x4D43_0549 in release 5.0, so
-the revision tells the releases from 2.0 on apart. Releases
-1.0 and 1.1 have no halt, so a host that reads revision 0 writes
-``CONTROL.halt`` as 1 and reads it back to tell a 1.2 block:
+The table gives the values of releases 5.0 and 5.1. ``ID`` reads 0x4D43_0049 in
+releases 1.0 to 1.2, 0x4D43_0149 in release 2.0, 0x4D43_0249 in release 2.1,
+0x4D43_0349 in release 3.0, 0x4D43_0449 in release 4.0 and 0x4D43_0549 in
+release 5.0, so the revision tells the releases from 2.0 on apart, except 5.0
+and 5.1, which have the same RTL and function. Releases 1.0 and 1.1 have no
+halt, so a host that reads revision 0 writes ``CONTROL.halt`` as 1 and reads it
+back to tell a 1.2 block:
 
 =========  ============  =================================  ==================  =======================
 Release    ID            ``CONTROL.halt`` written 1 reads   ``core_halted``     Halt 0 then 1 resumes
@@ -179,7 +180,7 @@ Release    ID            ``CONTROL.halt`` written 1 reads   ``core_halted``     
 2.1        0x4D43_0249   1                                  present             at any spacing
 3.0        0x4D43_0349   1                                  present             at any spacing
 4.0        0x4D43_0449   1                                  present             at any spacing
-5.0        0x4D43_0549   1                                  present             at any spacing
+5.0, 5.1   0x4D43_0549   1                                  present             at any spacing
 =========  ============  =================================  ==================  =======================
 
 CONTROL:
@@ -227,10 +228,10 @@ to them. A field counts as reached when the run has read it at its reset value
 after a reset, and, for ``RW``, written each of its bits as 0 and as 1 and read
 it back. For ``RO`` a write must have been ignored and the field seen at more
 than one value, and for ``fixed`` a write must have been ignored and every
-answer must show the value. The tables give release 5.0's values, and the check
-runs on the RTL of this release. The run holds ``ID.revision`` to the value of
-its ``+revision=N`` option, which every run of the design file gives as 5, so
-the table's value is checked as it stands.
+answer must show the value. The tables give the values of releases 5.0 and 5.1,
+and the check runs on the RTL of this release. The run holds ``ID.revision`` to
+the value of its ``+revision=N`` option, which every run of the design file
+gives as 5, so the table's value is checked as it stands.
 ``make handoff`` writes the same tables as a plain list of fields,
 ``build/handoff/marlow_mcc_registers.csv``.
 

@@ -989,12 +989,10 @@ between clocks. Scan is full, with 8 chains that never mix domains, so no
 lockup latches are needed.
 
 ``scan_en`` is held at 0 in ``func``. In ``shift`` it is timed like the other
-scan ports. The tester drives it against all three clocks, so it carries the
-budget of 0 to 4.5 ns on each, and its paths to the scan enable of every flop and the
-test enable of every clock gate are checked for setup and hold against the
-budget on that register's own clock. The copies of the budget on the other two
-clocks are cut for this port alone, since the crossing bound would otherwise
-hold them to 1 ns. This bounds the buffer tree that drives the port's
+scan ports. It carries the budget of 0 to 4.5 ns on ``clk_core``, and because
+the three clocks shift in phase, its paths to the scan enable of every flop and
+the test enable of every clock gate are checked for setup and hold against the
+edge of that register's own clock. This bounds the buffer tree that drives the port's
 12,500 loads, which must settle after ``scan_en`` falls before a capture edge
 and after it rises before the next shift edge.
 
@@ -1603,9 +1601,10 @@ has its twin of the other value within 5 um.
 Release 3.0 is laid out anew, so it reads 3 from its own tie cells, which the
 RTL's ``REVISION`` parameter sets (bits 0 and 1 high, bits 2 and 3 low), and
 ``ID`` reads 0x4D43_0349. No net has moved to a twin, and the twins remain for
-a later metal-only step. Each later release adds one, whether it changes metal
-alone or every layer, so after release 3.0 the field counts 12 more releases
-(4 to 15), and a release after 15 needs a wider field in new base layers.
+a later metal-only step. Each later release but 5.1 adds one, whether it
+changes metal alone or every layer, so after release 3.0 the field counts 12
+more releases (4 to 15), and a release after 15 needs a wider field in new base
+layers.
 Release 4.0 reads 4 (0x4D43_0449) and release 5.0 reads 5 (0x4D43_0549),
 each from its own tie cells. Release 5.1 is release 5.0's RTL laid out anew
 at 48% starting utilization, so it reads 5 as well, and ``make signoff``
@@ -1692,7 +1691,7 @@ Trace stream          func    ``clk_trace``  700 ps in and out    about 850 ps
 Violation stream      func    ``clk_core``   450 ps in and out    about 630 ps
 Ring                  func    ``clk_ring``   4.5 ns in and out    about 5.2 ns
 Scan chains           shift   chain's clock  4.5 ns in and out    about 5.2 ns
-Scan enable           shift   every clock    4.5 ns in            about 5.2 ns
+Scan enable           shift   ``clk_core``   4.5 ns in            about 5.2 ns
 ====================  ======  =============  ===================  ==============
 
 Every outside delay runs from 0 to the figure in the table, so each port also
@@ -1913,7 +1912,7 @@ The testbench runs below check the halt, each against the rule in Halt on the
 first violation, and the ``ID`` fields. Every run reads ``ID`` after reset and
 holds its revision to the value of its ``+revision=N`` option. Every run of the
 design file carries ``+revision=5``, and make's own runs take the value from
-there, so they all expect release 5.0's ``ID``.
+there, so they all expect the ``ID`` of releases 5.0 and 5.1.
 
 =============================  ==================  ============================================
 Case                           Run                 Checked
@@ -2044,7 +2043,7 @@ Release 3.0 folds that patch into ``rtl/`` and ``tb/`` for good (b0fe9a4), so
 its RTL has release 2.1's function, and steps the revision to 3 (0eae696). Its
 testbench equals release 2.1's patched one, and the sign-off's lock now holds
 it fixed. Release 3.0 is laid out anew in every layer, in the same slot on the
-chip, and ``make signoff`` builds and signs off this release alone. Releases
+chip. Releases
 2.0 and 2.1 still build from their commits (e1bf911 and 912de5f):
 ``make release20-def`` and ``make release21-def`` rebuild their routed DEFs
 under ``build/release-2.0`` and ``build/release-2.1`` and check each against

@@ -17,16 +17,14 @@ reach matrix as an array in the south, and spots for the 50 spare groups (red) a
 
 Release 5.1 is release 5.0's RTL (`ID` 0x4D43_0549) laid out anew at the specification's 48% starting
 utilization, in release 3.0's slot: its outline, pins and power grid are release 3.0's, checked by
-sign-off's frozen check and `make grid-compare`. Shift mode now times `scan_en` against the scan budget,
-and the hand-off constraints carry that budget. Release 5.1 is commit b9df8dd (record 027), routed DEF MD5
-b32de271. A fresh clone of b9df8dd ran `make release` with only PATH set and an empty HOME in 60
-minutes: release 3.0's routed DEF rebuilt byte for byte, SIGNOFF PASS marlow_mcc under the release bars
-(31 passed, lock and record compared), and every own script passed. A second fresh clone passed
-`.ci/run` (ci: 9 passed, 0 failed, 841 s). Later commits change only documents.
+sign-off's frozen check and `make grid-compare`. Shift mode times `scan_en` against the scan budget on
+the core clock, and the hand-off constraints carry that budget. Release 5.1 is commit b9df8dd (record
+027), routed DEF MD5 b32de271. A fresh clone of b9df8dd ran `make release` with only PATH set and an
+empty HOME in 60 minutes: release 3.0's routed DEF rebuilt byte for byte, SIGNOFF PASS marlow_mcc under
+the release bars (31 passed, lock and record compared), and every own script passed. A second fresh
+clone passed `.ci/run` (ci: 9 passed, 0 failed, 841 s). Later commits change only documents.
 
-Release 5.0 (c15c950, record 025) sat at 56% in a smaller slot of the chip's own choosing, which the
-requirements do not give, and held `scan_en` at a constant in both modes, so its paths were never
-timed. Earlier releases and how each is rebuilt are in [doc/release_history.rst](doc/release_history.rst).
+Earlier releases and how each is rebuilt are in [doc/release_history.rst](doc/release_history.rst).
 
 ## Targets and results
 
@@ -73,10 +71,8 @@ locked limits in `signoff/marlow_mcc.limits.toml`.
 
 ## What is closed and what is open
 
-Release 5.1 passes its sign-off under the limits of the first outline with every target met, every own
-script passes on its database, and `signoff/pending` is empty. It closes the outline of releases 4.0 and
-5.0, which missed the required 48%, the untimed `scan_en`, and the reserved M7 tracks' west edge, since
-the die is now 513 periods wide. Items of earlier releases that later records closed are listed under
+Release 5.1 passes its sign-off under the locked limits with every target met, every own script passes
+on its database, and `signoff/pending` is empty. Items that records have closed are listed under
 "Closed since" in [doc/open_items.rst](doc/open_items.rst).
 
 Open, each with its history and what closes it in [doc/open_items.rst](doc/open_items.rst):
